@@ -1,0 +1,189 @@
+freesia-ralt interface
+======================
+
+This is what the board and the host see of freesia-ralt: its pins, its SPI frames
+and its registers. Behaviour behind the registers is in the specification
+(doc/plan.rst).
+
+Pins
+----
+
+Pins are numbered as on the 64-lead QFN, counterclockwise from pin 1 at the north
+end of the west side. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. Every output drives up to 10 pF.
+
+====  ===============  ======  =====================  ==================================
+pin   name             dir     pad cell               function
+====  ===============  ======  =====================  ==================================
+1     IOVSS                    sg13g2_IOPadIOVss      I/O ground
+2     IOVDD                    sg13g2_IOPadIOVdd      I/O supply
+3     ``scan_out[1]``  out     sg13g2_IOPadOut16mA    scan chain 1 out, 0 in func
+4     ``scan_in[1]``   in      sg13g2_IOPadIn         scan chain 1 in
+5     VSS                      sg13g2_IOPadVss        core ground
+6     VDD                      sg13g2_IOPadVdd        core supply
+7     ``scan_out[0]``  out     sg13g2_IOPadOut16mA    scan chain 0 out, 0 in func
+8     ``scan_in[0]``   in      sg13g2_IOPadIn         scan chain 0 in
+9     IOVSS                    sg13g2_IOPadIOVss      I/O ground
+10    IOVDD                    sg13g2_IOPadIOVdd      I/O supply
+11    ``scan_en``      in      sg13g2_IOPadIn         scan enable, asynchronous
+12    ``test_mode``    in      sg13g2_IOPadIn         test mode, asynchronous
+13    ``rst_n``        in      sg13g2_IOPadIn         reset, active low, asynchronous
+14    VSS                      sg13g2_IOPadVss        core ground
+15    VDD                      sg13g2_IOPadVdd        core supply
+16    ``clk``          in      sg13g2_IOPadIn         core clock, 137.5 MHz
+17    ``alt_irq``      out     sg13g2_IOPadOut16mA    interrupt, active high
+18    ``spi_miso``     out     sg13g2_IOPadOut16mA    SPI data out, 0 outside data bits
+19    ``spi_mosi``     in      sg13g2_IOPadIn         SPI data in
+20    ``spi_cs_n``     in      sg13g2_IOPadIn         SPI chip select, active low
+21    ``spi_sclk``     in      sg13g2_IOPadIn         SPI clock, up to 20 MHz
+22    IOVDD                    sg13g2_IOPadIOVdd      I/O supply
+23    IOVSS                    sg13g2_IOPadIOVss      I/O ground
+24    ``code_clk``     out     sg13g2_IOPadOut16mA    forwarded code clock, 34.375 MHz
+25    ``code_out``     out     sg13g2_IOPadOut16mA    transmit code
+26    ``tr_gate``      out     sg13g2_IOPadOut16mA    transmit/receive gate
+27    ``gain_stb``     out     sg13g2_IOPadOut16mA    gain strobe
+28-32 ``gain[0:4]``    out     sg13g2_IOPadOut16mA    receiver gain, pin 28 is bit 0
+33    IOVDD                    sg13g2_IOPadIOVdd      I/O supply
+34    IOVSS                    sg13g2_IOPadIOVss      I/O ground
+35    VDD                      sg13g2_IOPadVdd        core supply
+36    VSS                      sg13g2_IOPadVss        core ground
+37-41 ``adc_q[0:4]``   in      sg13g2_IOPadIn         Q sample, pin 37 is bit 0
+42    VDD                      sg13g2_IOPadVdd        core supply
+43    VSS                      sg13g2_IOPadVss        core ground
+44-48 ``adc_q[5:9]``   in      sg13g2_IOPadIn         Q sample, pin 48 is bit 9
+49    ``adc_clk``      in      sg13g2_IOPadIn         ADC data clock, 68.75 MHz
+50    ``adc_ovr``      in      sg13g2_IOPadIn         ADC overrange
+51-55 ``adc_i[9:5]``   in      sg13g2_IOPadIn         I sample, pin 51 is bit 9
+56    VSS                      sg13g2_IOPadVss        core ground
+57    VDD                      sg13g2_IOPadVdd        core supply
+58-62 ``adc_i[4:0]``   in      sg13g2_IOPadIn         I sample, pin 62 is bit 0
+63    VSS                      sg13g2_IOPadVss        core ground
+64    VDD                      sg13g2_IOPadVdd        core supply
+====  ===============  ======  =====================  ==================================
+
+Port timing
+-----------
+
+=================================================  =====  ===================================================
+ports                                              mode   budget at the pins
+=================================================  =====  ===================================================
+``adc_i``, ``adc_q``, ``adc_ovr``                  func   input delay 1.0 ns min, 5.8 ns max to ``adc_clk``
+``code_out``, ``tr_gate``, ``gain``, ``gain_stb``  func   output delay 12 ns max, hold 1 ns, to ``code_clk``
+``spi_mosi``, ``spi_cs_n``                         func   input delay 10 ns max to the rising ``spi_sclk``
+``spi_miso``                                       func   output delay 10 ns, launched on the falling edge
+``scan_in``, ``scan_out`` and every other port     shift  16 ns input and output delay to ``clk``
+``rst_n``, ``scan_en``, ``test_mode``, ``alt_irq``  both   asynchronous, synchronized on chip
+=================================================  =====  ===================================================
+
+The ADC presents a new word on each rising edge of ``adc_clk`` and the chip takes
+it on that edge. The transmitter samples ``code_out``, ``tr_gate``, ``gain`` and
+``gain_stb`` on the rising edge of ``code_clk``. The outputs change one core
+cycle after a rising edge of ``code_clk``, so the transmitter sees each value on
+the following rising edge.
+
+SPI frames
+----------
+
+The SPI slave works in mode 0: ``spi_mosi`` is sampled on the rising edge of
+``spi_sclk`` and ``spi_miso`` changes on the falling edge, most significant bit
+first. Edges are counted from the first rising edge after ``spi_cs_n`` falls.
+
+=======  ==================  =====================================================
+bits     content             notes
+=======  ==================  =====================================================
+1-8      command             bit 7: 1 = read, 0 = write; bits 6:0 register address
+9-40     write data          write frames; the write is requested at rising edge 40
+9-16     dummy byte          read frames; gives the core 375 ns
+17-48    read data           read frames; bit 31 is valid before rising edge 17
+49-80    next read word      continued clocking, see below
+=======  ==================  =====================================================
+
+A write takes effect only if all 32 data bits arrive. A frame that ends earlier
+writes nothing, and clocks after edge 40 are ignored. A read request is made at
+rising edge 8. With continued clocking, a read of ``PROFILE_DATA`` returns the
+next bin in each following word, and a read of any other register returns the
+same register again, read afresh. The next word is requested when the current
+one is loaded, 32 SCLK periods before it is needed. ``spi_miso`` is 0 outside
+read data bits. ``spi_cs_n`` must stay high for at least 25 ns between frames.
+
+Registers
+---------
+
+All registers are 32 bits. Unlisted addresses read as 0 and ignore writes. Bits
+not listed read as 0.
+
+=====  ================  ====  ===========================================================
+addr   name              acc   fields (reset value)
+=====  ================  ====  ===========================================================
+0x00   ``ID``            RO    [31:16] 0x5241, [15:8] ``LAGS``, [7:0] 0x01
+0x01   ``CTRL``          RW    [0] START (pulse), [1] ABORT (pulse), [2] TRACK_EN (0),
+                               [3] FREEZE (0), [4] TX_EN (0), [5] GAIN_AUTO (0),
+                               [6] CAPTURE_RESTART (pulse)
+0x02   ``STATUS``        RO    [1:0] MODE (0 idle, 1 search, 2 track, 3 waiting on FREEZE),
+                               [2] ALT_VALID, [3] COMPLETED (0 = buffer A, 1 = B),
+                               [4] DETECTOR_BUSY, [5] CAPTURE_RUNNING,
+                               [11:8] FIFO_LEVEL, [23:16] SEQ
+0x03   ``IRQ_STATUS``    W1C   [0] SWEEP_DONE, [1] DETECT_DONE, [2] TRACK_ENTERED,
+                               [3] ALT_UPDATE, [4] LOCK_LOST, [5] FIFO_SLIP
+0x04   ``IRQ_ENABLE``    RW    [5:0] (0)
+0x05   ``SWEEP``         RW    [3:0] PERIODS_MINUS_1 (15), [13:8] POSITIONS (ceil(1024/LAGS)),
+                               [25:16] START_BIN (0)
+0x06   ``PROCESS``       RW    [3:0] POWER_SHIFT (8), [11:8] DC_LEAK (8)
+0x07   ``DETECT``        RW    [9:0] NOISE_START (896), [19:16] NOISE_LOG2 (7),
+                               [31:24] THRESH_FACTOR (0x40, 4.4 fixed point)
+0x08   ``LOOP``          RW    [4:0] KP_SHIFT (12), [12:8] KI_SHIFT (18),
+                               [23:16] LOCK_BLOCKS (4)
+0x09   ``GAIN_CTRL``     RW    [4:0] GAIN_MANUAL (16), [27:16] OVR_LIMIT (20)
+0x0A   ``MAG_LOW``       RW    [23:0] (0x040000)
+0x0B   ``MAG_HIGH``      RW    [23:0] (0x0C0000)
+0x0C   ``GAIN_RATIO``    RW    [11:0] GAIN_UP_RATIO (0x195), [27:16] GAIN_DOWN_RATIO (0x0A1),
+                               8 fraction bits each
+0x10   ``DET_RESULT``    RO    [9:0] BIN, [16] FOUND, [17] NOISE_INVALID, [18] DONE,
+                               [31:24] SEQ of the buffer scanned
+0x11   ``DET_FLOOR``     RO    noise floor
+0x12   ``DET_THRESHOLD`` RO    threshold
+0x13   ``DET_PEAK``      RO    power of the crossing bin, 0 without a crossing
+0x14   ``ALTITUDE``      RO    [24:0] prompt delay, 11 integer and 14 fraction bits of half chips
+0x15   ``NCO_RATE``      RO    [23:0] (0x800000)
+0x16   ``LOCK_SUM``      RO    prompt sum of the last block
+0x17   ``LOCK_STATUS``   RO    [4:0] current gain, [15:8] low block count
+0x18   ``FIFO_SLIPS``    RO    [7:0] inserted, [15:8] dropped, [23:16] underflow,
+                               [31:24] overflow, each saturating at 255
+0x19   ``LOCK_THRESHOLD`` RO   lock threshold in force
+0x1C   ``PROFILE_ADDR``  RW    [9:0] bin (0)
+0x1D   ``PROFILE_DATA``  RO    bin ``PROFILE_ADDR`` of the completed buffer, 0 outside its
+                               range; each read advances ``PROFILE_ADDR`` by one, modulo 1,024
+0x1E   ``PROFILE_RANGE`` RO    [10:0] lo, [26:16] hi of the completed buffer
+=====  ================  ====  ===========================================================
+
+Writes of ``POSITIONS`` are clamped to 1 to ceil(1024/``LAGS``), of
+``NOISE_LOG2`` to at most 10, and of ``LOCK_BLOCKS`` to at least 1, and read back
+as stored. ``alt_irq`` is high while any bit of ``IRQ_STATUS`` is set together
+with its bit of ``IRQ_ENABLE``. ``ALT_UPDATE`` is set at each altitude update,
+``TRACK_ENTERED`` at each entry, ``LOCK_LOST`` when lock is lost, ``SWEEP_DONE``
+at each swap in search, ``DETECT_DONE`` when the detector finishes, and
+``FIFO_SLIP`` whenever a slip counter counts.
+
+When requests meet
+------------------
+
+=========================================  ==============================================================
+case                                       outcome
+=========================================  ==============================================================
+detector and SPI read the completed        both get the stored words; the SPI read goes first and the
+buffer in the same cycle                   detector waits a cycle, so the order is free to the host
+swap during an SPI profile readout,        each word comes from the buffer that is completed when the
+``FREEZE`` clear                           core serves its request; ``STATUS.SEQ`` before and after the
+                                           readout tells the host whether a swap came between
+swap due during a readout, ``FREEZE`` set  no swap; a finished sweep waits (``MODE`` = 3) until ``FREEZE``
+                                           is cleared, a track block is overwritten by the next one
+register write while a sweep runs          ``SWEEP`` and ``POWER_SHIFT`` take effect at the next sweep,
+                                           ``DETECT`` at the next detector run, ``LOOP`` and gain settings
+                                           at their next use, ``CTRL`` at once
+SPI frame cut short                        no write; a read has no effect but the ``PROFILE_ADDR`` advance
+                                           of a ``PROFILE_DATA`` word already requested
+a read in the first frame after ``rst_n``  reset values; the frame may start as soon as ``rst_n`` is high
+a sample in the first slot after           zero until the read side sees 4 words; ``CAPTURE_RUNNING`` is 0
+``CAPTURE_RESTART``                        until then
+``START`` while running, ``ABORT`` idle    ignored
+=========================================  ==============================================================

@@ -1,0 +1,387 @@
+freesia-ralt specification
+==========================
+
+freesia-ralt is the baseband processor of a pseudo-noise radar altimeter. It sends
+a 1,023-chip code to the transmitter at 34.375 Mchip/s, takes the echo from a dual
+10-bit ADC at two complex samples per chip, correlates the echo against a delayed
+replica of the code in ``LAGS`` lag lanes at half-chip spacing, and builds a
+1,024-bin delay profile. A detector finds the earliest ground return in the profile,
+and a second-order code-delay loop then tracks it and reports the altitude.
+
+The chip is one flat level, ``freesia_ralt``, with its pad ring, in IHP SG13G2 at
+137.5 MHz. Ports, pins and registers are given in the interface specification
+(doc/interface.rst). This document gives the behaviour, the floorplan and the
+clocking. The reference model in ``model/`` follows it bit for bit from the FIFO's
+read side on.
+
+Units
+-----
+
+=====================  ============  ==================================================
+module                 clock         function
+=====================  ============  ==================================================
+``ralt_capture``       ``adc_clk``   ADC pin registers and the FIFO write side
+``ralt_sample_fifo``   both          8 words of 21 bits, Gray pointers, level regulation
+``ralt_offset``        ``clk``       DC estimate per rail, subtracted from each sample
+``ralt_replica``       ``clk``       24-bit code NCO, replica LFSR, moves, tapped delay line
+``ralt_code_tx``       ``clk``       transmit LFSR, ``code_clk`` divider, output registers
+``ralt_corr_bank``     ``clk``       ``LAGS`` lag lanes, early/prompt/late lanes, dump chain
+``ralt_corr_lane``     ``clk``       one lane: chip latch, I/Q accumulators, chain stage
+``ralt_square``        ``clk``       arbiter, skid buffer, I² + Q², scaling to 32 bits
+``ralt_profile``       ``clk``       bin read-modify-write, buffers, swap, readout port
+``ralt_detector``      ``clk``       noise floor, threshold, earliest crossing
+``ralt_track``         ``clk``       discriminator, loop filter, rate clamp, altitude
+``ralt_gain``          ``clk``       magnitude and overrange counts, gain steps
+``ralt_sequencer``     ``clk``       search, track, positions, periods, lock monitor
+``ralt_spi``           ``spi_sclk``  mode 0 slave, toggle handshake into ``clk``
+``ralt_regs``          ``clk``       control and status registers, profile data port
+``ralt_core``          all           units, resets, test-mode synchronizers
+=====================  ============  ==================================================
+
+The wrappers ``ralt_sram`` (the kit SRAM), ``ralt_clock_gate``
+(``sg13g2_slgcp_1``), ``ralt_sync``, ``ralt_reset_sync`` and ``ralt_clock_mux``
+hold every kit cell that the RTL instantiates, apart from the pads in the chip top.
+
+Clocks and modes
+----------------
+
+===============  ============================  ==========================================
+clock            period                        source and use
+===============  ============================  ==========================================
+``clk``          7.2727 ns (137.5 MHz)         pin 16; everything but capture and SPI
+``adc_clk``      14.5454 ns (68.75 MHz)        pin 49; capture registers, FIFO write side
+``spi_sclk``     50 ns (20 MHz), bursts        pin 21; SPI shift logic
+``code_clk``     29.0909 ns (``clk`` / 4)      divider in ``ralt_code_tx``, pin 24
+===============  ============================  ==========================================
+
+The three input clocks are mutually asynchronous. In ``func`` mode ``test_mode`` is
+0 and the synchronized scan enable is 0. In ``shift`` mode both are 1, ``clk`` runs
+at 40 ns on its pad, and leaf clock muxes put every capture and SPI flop on ``clk``.
+
+Time in the core
+----------------
+
+We count core cycles from the release of the core reset. Cycle 0 is the first
+cycle in which the synchronized reset is high. The frame counter ``frame`` runs
+from 0 to 4,091 and wraps, so ``frame = n mod 4092`` in cycle ``n``. A cycle with
+``frame = 0`` is a *boundary*, and a *period* is the 4,092 cycles from one boundary
+to the next. Even cycles are *I cycles* and odd cycles are *Q cycles*. Every
+register below is updated at the end of a cycle, and a value "in cycle n" is the
+register's output during that cycle.
+
+Transmit code
+-------------
+
+The code is the maximal-length sequence of x^10 + x^3 + 1. The LFSR state
+``s[9:0]`` starts at all ones, the chip is ``s[0]``, and a step shifts right with
+``s[9] <= s[3] ^ s[0]``. Chip ``c`` (0 to 1,022) of a period is transmitted in
+cycles ``4c`` to ``4c+3`` of the frame, so the transmit LFSR holds the start state
+in cycles 0 to 3 of every frame. ``code_clk`` is high in frame cycles 4c and 4c+1
+(its register rises at the start of 4c), and ``code_out``, ``tr_gate``, ``gain``
+and ``gain_stb`` change only at the start of frame cycles 4c+1. So each output
+changes one core cycle after a rising edge of ``code_clk`` and holds for four
+cycles. ``code_out`` shows chip ``c`` in cycles 4c+1 to 4c+4. ``tr_gate`` follows
+``CTRL.TX_EN`` and changes only at frame cycle 1.
+
+A chip value of 0 multiplies a sample by +1 and a chip value of 1 by -1.
+
+Sample path
+-----------
+
+**Capture.** On every rising edge of ``adc_clk`` the capture registers take
+``adc_i``, ``adc_q`` and ``adc_ovr``. ADC data are two's complement. On the next
+rising edge the captured word is written into the FIFO, unless the capture domain
+is in reset or the FIFO is full, in which case the word is dropped and the
+overflow counter counts it.
+
+**FIFO.** The FIFO holds 8 words of 21 bits (I, Q, overrange). The write pointer
+is a 4-bit Gray count, updated with the write, and passes through two flops on
+``clk``. The read pointer passes back through two flops on ``adc_clk`` for the full
+test. The read side sees the level ``L`` as the synchronized write pointer minus
+the read pointer. After a restart the read side is idle until it sees ``L >= 4``
+in an I cycle. From then on it acts once in every I cycle:
+
+=============  ============================================  ===================
+level ``L``    action                                        counted as
+=============  ============================================  ===================
+0              zero sample, no pop                           underflow, inserted
+1 or 2         zero sample, no pop                           inserted
+3 to 5         pop one word, which is the sample             none
+6 to 8         pop two words, the second is the sample       dropped
+=============  ============================================  ===================
+
+The regulation keeps the latency within one sample of its value at the start, so
+a slow or fast ``adc_clk`` costs an occasional slip and never shifts the measured
+delay. At exactly half the core clock the level never leaves 3 to 5. A zero
+sample has I = Q = 0 after offset removal, no overrange, and leaves the DC
+estimate unchanged.
+
+**Offset removal.** Each rail keeps a DC estimate ``dc`` of 26 bits (10 integer
+and 16 fraction bits, two's complement), cleared by reset. For a popped value
+``x`` the corrected sample is ``x - (dc >>> 16)``, which always fits 11 bits, and
+the estimate then moves by ``((x << 16) - dc) >>> DC_LEAK``. With ``DC_LEAK = 0``
+the estimate stays at zero. Shifts are arithmetic, rounding toward minus infinity.
+
+**Alignment.** A word popped in I cycle ``p`` is correlated as I in cycle ``p+4``
+and as Q in cycle ``p+5``. We call ``t = p+4`` the sample's cycle. The RTL may
+pipeline differently inside, but the lanes must see exactly this alignment
+against the replica taps defined below.
+
+Replica
+-------
+
+**NCO.** The replica runs on a 24-bit phase accumulator. In each cycle
+``{carry, phase} <= phase + rate``, and a carry is a *strobe*. The nominal rate
+2^23 gives a strobe at the end of every odd cycle. The rate is 2^23 except in
+track, where the loop sets it.
+
+**Half-chip index.** ``H`` (0 to 2,045) counts the replica's half chips, and each
+strobe adds one, modulo 2,046. The replica LFSR holds the code state of chip
+``H >> 1`` and steps on each strobe that makes ``H`` even. A second counter of
+``H`` is kept beside the LFSR for the altitude, because the LFSR state alone does
+not give its index.
+
+**Delay line.** ``tap[0..LAGS-1]`` shifts on every strobe: ``tap[k] <= tap[k-1]``
+and ``tap[0] <=`` the replica chip after the strobe. So tap ``k`` is the replica
+delayed by ``k`` half chips.
+
+**Delay.** The replica's delay against the transmit code, in units of 2^-24 half
+chip, is ``frame * 2^23 - (H * 2^24 + phase)`` modulo 2,046 * 2^24. At the nominal
+rate it stays constant.
+
+**Moves.** A move sets the delay to ``D`` half chips (0 to 2,045) at a boundary
+``B``. It replaces the update at the end of cycle ``B-1``: ``phase <= 0``,
+``H <= (-D) mod 2046``, the LFSR is loaded with the state of chip ``H >> 1``, and
+the delay line shifts as for a strobe with ``tap[0] <=`` the new chip, whatever
+the NCO gave in that cycle. The LFSR state is built from ten stored matrices
+A^(2^i) in the ten cycles before the boundary, so a move must be known at least
+16 cycles ahead. At the nominal rate tap ``k`` reaches the new replica exactly in
+cycle ``B+2k``, which is where lane ``k``'s window starts, so a sweep has no dead
+time. Moves are absolute, so leaving track also returns the replica to the
+transmit code's timing.
+
+Correlator bank
+---------------
+
+Lane ``k`` (0 to ``LAGS-1``) uses tap ``k``. In each I cycle ``t`` it latches
+``tap[k]`` as it is in cycle ``t``, adds or subtracts the I sample in cycle ``t``
+and the Q sample in cycle ``t+1`` with that one chip, so both rails always meet
+the same chip even when an off-nominal rate moves the strobes. Each rail has a
+22-bit two's complement accumulator (2,046 samples of at most 1,023).
+
+A window is 4,092 cycles. Lane ``k``'s window closes at ``B + 2k`` for every
+boundary ``B``: the *dump* loads the accumulators into the lane's stage of the
+dump chain and restarts them with the product of cycle ``B+2k``. So the dumped
+pair holds the samples whose cycle ``t`` lies in ``[B+2k-4092, B+2k)``. Dumps are
+counted in cycles, not strobes, so no two lanes load one chain stage in the same
+cycle at any rate. The chain moves one stage a cycle from lane 0 toward lane
+``LAGS-1`` and on to the squaring pipelines, so lane values leave it in lane
+order, one a cycle.
+
+The early, prompt and late lanes are lanes of the same kind on taps ``m-1``,
+``m`` and ``m+1``, with ``m = LAGS/2``, and close at ``B + 2(m-1)``, ``B + 2m``
+and ``B + 2(m+1)``. They are clock-gated in search and deliver their sums straight
+to the arbiter, which gives them priority. A four-entry skid buffer at the end of
+the lag chain holds the lag values that lose a cycle, and their order is kept.
+The strobe is computed one cycle ahead and registered in one copy for each group
+of eight lanes, placed with its group.
+
+**Bins.** If the closing window of lane ``k`` belongs to a replica at delay ``D``,
+its power belongs to bin ``D + k``. An echo of delay ``d`` half chips (counted
+from the transmit code in the core to the sample's cycle) peaks in bin ``d``. The
+fixed part of the delay between ``code_out`` and the sample's cycle is derived in
+Sizes and margins.
+
+Power
+-----
+
+For each dumped pair the power is ``I*I + Q*Q`` (up to 44 bits), shifted right by
+``POWER_SHIFT`` and saturated to 32 bits. Two pipelines square the rails and a
+third stage sums, shifts and saturates.
+
+Profile
+-------
+
+The profile has two buffers of 1,024 bins of 32 bits. Bin ``b`` of buffer A is
+word ``b >> 2`` of SRAM ``b mod 4``, and of buffer B word ``b >> 2`` of SRAM
+``4 + (b mod 4)``. Consecutive lanes therefore go to different SRAMs, and each
+SRAM sees its read and its write-back two cycles apart with no two bins of one
+SRAM in flight. The first period at a position writes the power, and each later
+period adds to it with saturation at 2^32 - 1. A power for a bin of 1,024 or above
+is dropped.
+
+Each buffer keeps the range of bins that its last sweep wrote, ``[lo, hi)``. A
+search sweep writes ``[START_BIN, min(1024, START_BIN + N * LAGS))``, and a track
+block writes ``[D, min(1024, D + LAGS))``. Bins outside the range read as zero
+and are never used by the detector, so neither stale sweeps nor the SRAMs'
+power-up contents can produce a crossing. After reset both ranges are empty.
+
+One buffer accumulates and the other is *completed*. The detector and the SPI
+profile port read only the completed buffer. After reset buffer A accumulates.
+When a sweep or track block is complete (its last write done), the buffers
+*swap*: the accumulating buffer becomes the completed one, ``STATUS.SEQ``
+increments and the next sweep accumulates in the other buffer. A swap comes at
+most 128 cycles after the sweep's last boundary. While ``CTRL.FREEZE`` is set no
+swap happens, so the completed buffer stays put for the host.
+
+Sequencer
+---------
+
+The sequencer is idle after reset. ``CTRL.START`` starts a search at the first
+boundary ``B0`` at least 16 cycles after the write reaches the core. ``CTRL.ABORT``
+returns it to idle at once: the rate returns to nominal, the partial sweep or block
+is abandoned without a swap, altitude valid is cleared, and no register changes.
+
+**Search.** A sweep reads ``SWEEP`` and ``POWER_SHIFT`` at its first boundary. It
+has ``N`` positions with ``P`` periods each (``N`` from 1 to ceil(1024/``LAGS``),
+``P`` from 1 to 16). Position ``p`` starts with a move to
+``D = START_BIN + p * LAGS`` at boundary ``B0 + p*P*4092``, and the windows that
+close in the ``P`` periods after it are its periods 0 to ``P-1``. At the sweep's
+last boundary ``BN = B0 + N*P*4092`` the next sweep starts with a move back to
+``START_BIN`` (it reads ``SWEEP`` again), and the finished sweep swaps when its
+last write is done. If ``FREEZE`` is set at ``BN``, the sequencer waits instead:
+no move, no windows used. When ``FREEZE`` is cleared, the swap happens and the
+next sweep starts at the first boundary at least 16 cycles later. At 16 periods a
+32-position sweep takes 32 × 16 × 4,092 = 2,095,104 cycles, plus at most 128
+cycles of tail before its swap.
+
+**Detection.** After each swap in search the detector scans the completed buffer
+(see Detector). If it finds a crossing at bin ``b`` and ``CTRL.TRACK_EN`` is set,
+the chip enters track at the first boundary at least 3,072 cycles after the swap
+(normally the first boundary after the sweep's last one), abandoning the sweep in
+progress.
+
+**Track.** Entry is a move to ``D = (b - m) mod 2046``, so that the prompt lane
+sits on the detected bin, with the rate at 2^23 and the loop's integrator at zero.
+Altitude valid is set, and the lock threshold is the detector's threshold. Track
+runs in blocks of ``P`` periods from the entry boundary. The lag lanes keep
+running, and each block writes bins ``D + k`` into the accumulating buffer as a
+one-position sweep (labels stay those of the entry delay while the loop moves the
+replica), then swaps unless frozen. The detector does not run in track.
+
+**Lock monitor.** At the end of each block the prompt powers of its ``P`` windows
+are summed (saturated to 32 bits) and compared with the lock threshold, which was
+built from the same number of periods. A sum below the threshold counts a low
+block, and any other sum clears the count. When the count reaches
+``LOCK_BLOCKS``, altitude valid is cleared and the chip returns to search at the
+next boundary with a move to ``START_BIN``, which also clears the NCO phase and
+the half-chip parity.
+
+Detector
+--------
+
+The detector reads the completed buffer's range ``[lo, hi)``. The noise window is
+``[NOISE_START, NOISE_START + 2^NOISE_LOG2)``. If the window is not inside
+``[lo, hi)`` the result is *noise invalid* and there is no crossing. Otherwise the
+floor is the sum of the window's bins shifted right by ``NOISE_LOG2``, the
+threshold is ``(floor * THRESH_FACTOR) >> 4`` saturated to 32 bits, and the
+crossing is the smallest bin ``b`` in ``[lo, hi)`` whose power exceeds the
+threshold. The detector reads its parameters when it starts and finishes within
+3,000 cycles of the swap.
+
+Track loop and altitude
+-----------------------
+
+For each period in track after the entry, the loop takes the early and late
+powers of the windows that closed at ``B + 2(m-1)`` and ``B + 2(m+1)``:
+
+.. code-block:: text
+
+   e      = early - late
+   integ  = clamp(integ + (e >>> KI_SHIFT), -762600, 762600)
+   rate   = clamp(2^23 + integ + (e >>> KP_SHIFT), 2^23 - 762600, 2^23 + 762600)
+
+The clamp is 2^23/11 rounded down. The new rate is used by the NCO from cycle
+``B + 2(m+1) + 12`` on, exactly 12 cycles after the late dump, in the RTL and in
+the model alike. The RTL computes it in at most 10 cycles and holds it until that
+cycle. A rate that applied on a chip edge instead would move by a cycle with the
+rate, because the dump is counted in cycles and the chips in strobes.
+
+In each boundary cycle ``B`` in track, ``ALTITUDE`` takes the prompt delay,
+``((m - H) * 2^24 - phase) mod (2046 * 2^24)``, shifted right by 10, so it has 11
+integer and 14 fraction bits of half chips.
+
+Gain control
+------------
+
+Gain control measures each period from boundary to boundary: the number of
+samples with overrange set, and the sum of ``|I| + |Q|`` over the corrected
+samples whose cycle lies in the period. At a *gain boundary* it compares the
+counts of the period that ended one period earlier (``[B - 8184, B - 4092)``),
+because the last period's counts are not ready at ``B``. More overranges than
+``OVR_LIMIT`` or a sum above ``MAG_HIGH`` steps the gain down by one, a sum below
+``MAG_LOW`` steps it up by one, within 0 to 31.
+
+In search the gain boundaries are the first boundaries of the sweeps, so every bin
+of a profile and its noise floor come from one gain. In track they are the first
+boundaries of the blocks after the entry block, so a lock test never mixes two
+gains, and at each step the lock threshold is multiplied by ``GAIN_UP_RATIO`` or
+``GAIN_DOWN_RATIO`` (8 fraction bits) and saturated, to follow the noise power. A
+changed gain appears on ``gain`` at frame cycle 1 of the gain boundary with
+``gain_stb`` high for one ``code_clk`` period. Lanes whose windows start a few
+cycles after the boundary take some samples at the old gain, and the model does
+the same. With ``GAIN_AUTO`` clear the gain follows ``GAIN_MANUAL`` at the next
+boundary.
+
+SPI
+---
+
+The SPI slave works in mode 0, most significant bit first, and is described with
+its frames in the interface specification. Requests cross into ``clk`` by a toggle
+with the command and data held beside it. ``spi_cs_n`` high clears only the bit
+counter and the shift register, so a frame that ends 25 ns after its last edge
+still delivers its request, and in test mode it clears nothing. The held command
+and data stay valid until the next request, at least 32 SCLK periods later. Read
+data come back in a held register with its own acknowledge toggle, synchronized
+on ``spi_sclk`` during the dummy byte.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously everywhere. Every flop has an asynchronous
+reset, so the minimum low time of ``rst_n`` is 30 ns, two ``adc_clk`` half-periods
+and far more than any reset tree needs. The release passes through a two-stage
+synchronizer on ``clk`` and another on ``adc_clk``. The SPI flops are released
+directly, because ``spi_sclk`` is stopped between frames, and a frame may start as
+soon as ``rst_n`` is high.
+
+==========================  ====================================================================
+reset                       effect
+==========================  ====================================================================
+``rst_n``                   every domain, all registers to their reset values, FIFO empty,
+                            profile ranges empty, sequencer idle
+``CTRL.CAPTURE_RESTART``    capture domain and FIFO only: the ``adc_clk`` reset is held for
+                            8 ``clk`` cycles, the FIFO empties and its slip counters clear, the
+                            read side gives uncounted zero samples until it sees 4 words again;
+                            the sequencer, replica and profile keep running
+``spi_cs_n`` high           SPI bit counter and shift register only (not in test mode)
+``CTRL.ABORT``              sequencer only, as above
+==========================  ====================================================================
+
+No interface accepts a transfer while the logic behind it is in reset: the FIFO
+takes no word while the capture domain is in reset, and the SPI request is held
+until the core can take it.
+
+Test
+----
+
+Every flop but the two synchronizers of ``scan_en`` and ``test_mode`` is a scan
+flop, on two chains of about equal length stitched by location, with no chain
+ending on a synchronizer's first stage. Each ``scan_out`` pad is driven through an
+AND with the synchronized ``test_mode``. In test mode the reset synchronizers are
+bypassed, so ``rst_n`` drives the resets directly. A test mux at each leaf
+cluster of at most eight capture or SPI flops takes its ``clk`` input from a leaf
+of the ``clk`` tree. For the SPI flops that work on the falling edge the mux sits
+after the clock inverter, so in shift every flop launches on the rising edge of
+``clk``.
+
+Clock gates with the synchronized scan enable on their test pin gate the tracking
+lanes in search, the squaring pipelines and the accumulate path between dumps,
+the detector and the register groups. The readout port and the completed
+buffer's interface have a gate of their own, open whenever an SPI or detector
+request is pending.
+
+Sizes and margins
+-----------------
+
+This section is completed from the first synthesis and placement.
