@@ -1,0 +1,114 @@
+// Offset removal
+
+// Each rail keeps a DC estimate of 10 integer and 16 fraction bits. A popped
+// word is corrected by the integer part of the estimate, and the estimate then
+// moves toward the word by its error shifted right by DC_LEAK. The result
+// leaves three cycles after the FIFO slot, in the I cycle in which the lanes
+// take it, and odd cycles without a slot give a zero sample.
+
+module ralt_offset (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [11:0] frame,
+  input  logic [3:0]  dc_leak,
+  input  logic        fifo_slot,
+  input  logic        fifo_real,
+  input  logic [9:0]  fifo_i,
+  input  logic [9:0]  fifo_q,
+  input  logic        fifo_ovr,
+  output logic        meas_valid,
+  output logic        meas_real,
+  output logic [10:0] meas_i,
+  output logic [10:0] meas_q,
+  output logic        meas_ovr
+);
+
+  logic        word_slot;
+  logic        word_real;
+  logic        word_ovr;
+  logic        corrected_slot;
+  logic        corrected_real;
+  logic        corrected_ovr;
+  logic        odd_cycle;
+
+  logic [9:0]  rail_in [2];
+  logic [10:0] rail_out [2];
+
+  assign odd_cycle = frame[0];
+  assign rail_in[0] = fifo_i;
+  assign rail_in[1] = fifo_q;
+
+  // slot flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_slot <= 1'b0;
+      word_real <= 1'b0;
+      word_ovr <= 1'b0;
+      corrected_slot <= 1'b0;
+      corrected_real <= 1'b0;
+      corrected_ovr <= 1'b0;
+    end else begin
+      word_slot <= fifo_slot;
+      word_real <= fifo_slot && fifo_real;
+      word_ovr <= fifo_ovr;
+      corrected_slot <= word_slot;
+      corrected_real <= word_real;
+      corrected_ovr <= word_real && word_ovr;
+    end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_rail
+    logic [9:0]  word;
+    logic [10:0] corrected;
+    logic [26:0] error;
+    logic [26:0] step;
+    logic [25:0] dc;
+
+    // popped word, correction and estimate error
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+        corrected <= '0;
+        error <= '0;
+      end else begin
+        word <= rail_in[r];
+        corrected <= {word[9], word} - {dc[25], dc[25:16]};
+        error <= {word[9], word, 16'd0} - {dc[25], dc};
+      end
+    end
+
+    // estimate update
+    // DC_LEAK = 0 holds the estimate, which stays at zero from reset.
+    assign step = $signed(error) >>> dc_leak;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dc <= '0;
+      end else if (corrected_real && (dc_leak != 4'd0)) begin
+        dc <= dc + step[25:0];
+      end
+    end
+
+    assign rail_out[r] = corrected;
+  end
+
+  // sample for the lanes, changed at the end of odd cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_valid <= 1'b0;
+      meas_real <= 1'b0;
+      meas_ovr <= 1'b0;
+      meas_i <= '0;
+      meas_q <= '0;
+    end else begin
+      meas_valid <= odd_cycle && corrected_slot;
+      if (odd_cycle) begin
+        meas_real <= corrected_real;
+        meas_ovr <= corrected_ovr;
+        meas_i <= corrected_real ? rail_out[0] : '0;
+        meas_q <= corrected_real ? rail_out[1] : '0;
+      end
+    end
+  end
+
+endmodule
