@@ -103,7 +103,10 @@ writes nothing, and clocks after edge 40 are ignored. A read request is made at
 rising edge 8. With continued clocking, a read of ``PROFILE_DATA`` returns the
 next bin in each following word, and a read of any other register returns the
 same register again, read afresh. The next word is requested when the current
-one is loaded, 32 SCLK periods before it is needed. ``spi_miso`` is 0 outside
+one is loaded, at rising edge 17 + 32i, 32 SCLK periods before it is needed. So a
+``PROFILE_DATA`` frame that carries W words advances ``PROFILE_ADDR`` by W + 1,
+and the host writes ``PROFILE_ADDR`` before each burst. For example, a burst of
+64 words from bin 40 leaves ``PROFILE_ADDR`` at 105. ``spi_miso`` is 0 outside
 read data bits. ``spi_cs_n`` must stay high for at least 25 ns between frames.
 
 Registers
@@ -122,7 +125,7 @@ addr   name              acc   fields (reset value)
 0x02   ``STATUS``        RO    [1:0] MODE (0 idle, 1 search, 2 track, 3 waiting on FREEZE),
                                [2] ALT_VALID, [3] COMPLETED (0 = buffer A, 1 = B),
                                [4] DETECTOR_BUSY, [5] CAPTURE_RUNNING,
-                               [11:8] FIFO_LEVEL, [23:16] SEQ
+                               [12:8] FIFO_LEVEL, [23:16] SEQ
 0x03   ``IRQ_STATUS``    W1C   [0] SWEEP_DONE, [1] DETECT_DONE, [2] TRACK_ENTERED,
                                [3] ALT_UPDATE, [4] LOCK_LOST, [5] FIFO_SLIP
 0x04   ``IRQ_ENABLE``    RW    [5:0] (0)

@@ -21,7 +21,7 @@ Units
 module                 clock         function
 =====================  ============  ==================================================
 ``ralt_capture``       ``adc_clk``   ADC pin registers and the FIFO write side
-``ralt_sample_fifo``   both          8 words of 21 bits, Gray pointers, level regulation
+``ralt_sample_fifo``   both          16 words of 21 bits, Gray pointers, level regulation
 ``ralt_offset``        ``clk``       DC estimate per rail, subtracted from each sample
 ``ralt_replica``       ``clk``       24-bit code NCO, replica LFSR, moves, tapped delay line
 ``ralt_code_tx``       ``clk``       transmit LFSR, ``code_clk`` divider, output registers
@@ -94,8 +94,8 @@ rising edge the captured word is written into the FIFO, unless the capture domai
 is in reset or the FIFO is full, in which case the word is dropped and the
 overflow counter counts it.
 
-**FIFO.** The FIFO holds 8 words of 21 bits (I, Q, overrange). The write pointer
-is a 4-bit Gray count, updated with the write, and passes through two flops on
+**FIFO.** The FIFO holds 16 words of 21 bits (I, Q, overrange). The write pointer
+is a 5-bit Gray count, updated with the write, and passes through two flops on
 ``clk``. The read pointer passes back through two flops on ``adc_clk`` for the full
 test. The read side sees the level ``L`` as the synchronized write pointer minus
 the read pointer. After a restart the read side is idle until it sees ``L >= 4``
@@ -107,12 +107,16 @@ level ``L``    action                                        counted as
 0              zero sample, no pop                           underflow, inserted
 1 or 2         zero sample, no pop                           inserted
 3 to 5         pop one word, which is the sample             none
-6 to 8         pop two words, the second is the sample       dropped
+6 to 16        pop two words, the second is the sample       dropped
 =============  ============================================  ===================
 
 The regulation keeps the latency within one sample of its value at the start, so
 a slow or fast ``adc_clk`` costs an occasional slip and never shifts the measured
-delay. At exactly half the core clock the level never leaves 3 to 5. A zero
+delay. At exactly half the core clock the level never leaves 3 to 5. The write side sees
+the level about three words higher than the read side, because each pointer
+reaches the other side two flops late, so 16 words are needed for the write side
+never to find the FIFO full while the read side regulates at 6. With 8 words a
+fast ``adc_clk`` overflowed at each drop. A zero
 sample has I = Q = 0 after offset removal, no overrange, and leaves the DC
 estimate unchanged.
 
@@ -120,7 +124,7 @@ estimate unchanged.
 and 16 fraction bits, two's complement), cleared by reset. For a popped value
 ``x`` the corrected sample is ``x - (dc >>> 16)``, which always fits 11 bits, and
 the estimate then moves by ``((x << 16) - dc) >>> DC_LEAK``. With ``DC_LEAK = 0``
-the estimate stays at zero. Shifts are arithmetic, rounding toward minus infinity.
+the estimate is held at zero and nothing is removed. Shifts are arithmetic, rounding toward minus infinity.
 
 **Alignment.** A word popped in I cycle ``p`` is correlated as I in cycle ``p+4``
 and as Q in cycle ``p+5``. We call ``t = p+4`` the sample's cycle. The RTL may
@@ -212,7 +216,8 @@ is dropped.
 
 Each buffer keeps the range of bins that its last sweep wrote, ``[lo, hi)``. A
 search sweep writes ``[START_BIN, min(1024, START_BIN + N * LAGS))``, and a track
-block writes ``[D, min(1024, D + LAGS))``. Bins outside the range read as zero
+block writes ``[D, min(1024, D + LAGS))``, which is empty for ``D`` of 1,024
+or more (an entry on a bin below ``m``). Bins outside the range read as zero
 and are never used by the detector, so neither stale sweeps nor the SRAMs'
 power-up contents can produce a crossing. After reset both ranges are empty.
 
@@ -228,11 +233,16 @@ Sequencer
 ---------
 
 The sequencer is idle after reset. ``CTRL.START`` starts a search at the first
-boundary ``B0`` at least 16 cycles after the write reaches the core. ``CTRL.ABORT``
+boundary ``B0`` at least 16 cycles after the write reaches the core, and
+``STATUS.MODE`` reads idle until ``B0``. An ``ABORT`` before ``B0`` is ignored,
+like any ``ABORT`` while idle. ``CTRL.ABORT``
 returns it to idle at once: the rate returns to nominal, the partial sweep or block
 is abandoned without a swap, altitude valid is cleared, and no register changes.
 
-**Search.** A sweep reads ``SWEEP`` and ``POWER_SHIFT`` at its first boundary. It
+**Search.** A sweep reads ``SWEEP`` and ``POWER_SHIFT`` for its first boundary,
+and a track block reads ``PERIODS_MINUS_1`` and ``POWER_SHIFT`` for its own. The
+settings and ``FREEZE`` are sampled at frame 4,074 before that boundary, 18
+cycles ahead, because the move must be set up 16 cycles ahead. It
 has ``N`` positions with ``P`` periods each (``N`` from 1 to ceil(1024/``LAGS``),
 ``P`` from 1 to 16). Position ``p`` starts with a move to
 ``D = START_BIN + p * LAGS`` at boundary ``B0 + p*P*4092``, and the windows that
@@ -251,7 +261,8 @@ the chip enters track at the first boundary at least 3,072 cycles after the swap
 (normally the first boundary after the sweep's last one), abandoning the sweep in
 progress.
 
-**Track.** Entry is a move to ``D = (b - m) mod 2046``, so that the prompt lane
+**Track.** Entry takes precedence over a sweep that would start at the same
+boundary. It is a move to ``D = (b - m) mod 2046``, so that the prompt lane
 sits on the detected bin, with the rate at 2^23 and the loop's integrator at zero.
 Altitude valid is set, and the lock threshold is the detector's threshold. Track
 runs in blocks of ``P`` periods from the entry boundary. The lag lanes keep
@@ -316,7 +327,9 @@ In search the gain boundaries are the first boundaries of the sweeps, so every b
 of a profile and its noise floor come from one gain. In track they are the first
 boundaries of the blocks after the entry block, so a lock test never mixes two
 gains, and at each step the lock threshold is multiplied by ``GAIN_UP_RATIO`` or
-``GAIN_DOWN_RATIO`` (8 fraction bits) and saturated, to follow the noise power. A
+``GAIN_DOWN_RATIO`` (8 fraction bits) and saturated, to follow the noise power.
+The product is formed by a short sequential multiply and is in force within 128
+cycles of the gain boundary, long before the block's lock test. A
 changed gain appears on ``gain`` at frame cycle 1 of the gain boundary with
 ``gain_stb`` high for one ``code_clk`` period. Lanes whose windows start a few
 cycles after the boundary take some samples at the old gain, and the model does

@@ -202,7 +202,7 @@ class Harness:
         write_pointer = 0
         write_gray = 0
         read_sync_1 = read_sync_2 = 0
-        memory = [-1] * 8
+        memory = [-1] * 16
         overflow = 0
 
         # clk domain
@@ -222,13 +222,13 @@ class Harness:
                 word = adc_index
                 if adc_sync_2:
                     if capture_valid:
-                        level = (write_pointer - ungray(read_sync_2)) % 16
-                        if level >= 8:
+                        level = (write_pointer - ungray(read_sync_2)) % 32
+                        if level >= 16:
                             overflow += 1
                             self.overflow.set(max(cycle, 0), min(overflow, 255))
                         else:
-                            memory[write_pointer % 8] = capture_word
-                            write_pointer = (write_pointer + 1) % 16
+                            memory[write_pointer % 16] = capture_word
+                            write_pointer = (write_pointer + 1) % 32
                             write_gray = gray(write_pointer)
                     capture_word = word
                     capture_valid = 1
@@ -243,7 +243,7 @@ class Harness:
 
             # clk edge that ends `cycle` and starts `cycle + 1`
             if core_sync_2 and cycle >= 0:
-                level = (ungray(write_sync_2) - read_pointer) % 16
+                level = (ungray(write_sync_2) - read_pointer) % 32
                 if cycle < len(self.level):
                     self.level[cycle] = level
                 if cycle % 2 == 0 and cycle // 2 < len(self.pop_word):
@@ -260,14 +260,14 @@ class Harness:
                             inserted += 1
                             self.pop_kind[slot] = 1
                         elif level <= 5:
-                            self.pop_word[slot] = memory[read_pointer % 8]
+                            self.pop_word[slot] = memory[read_pointer % 16]
                             self.pop_kind[slot] = 2
-                            read_pointer = (read_pointer + 1) % 16
+                            read_pointer = (read_pointer + 1) % 32
                         else:
                             dropped += 1
-                            self.pop_word[slot] = memory[(read_pointer + 1) % 8]
+                            self.pop_word[slot] = memory[(read_pointer + 1) % 16]
                             self.pop_kind[slot] = 3
-                            read_pointer = (read_pointer + 2) % 16
+                            read_pointer = (read_pointer + 2) % 32
                         read_gray = gray(read_pointer)
                         self.inserted.set(cycle + 1, min(inserted, 255))
                         self.dropped.set(cycle + 1, min(dropped, 255))

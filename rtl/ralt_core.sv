@@ -105,7 +105,7 @@ module ralt_core #(
   logic [9:0]              fifo_i;
   logic [9:0]              fifo_q;
   logic                    fifo_ovr;
-  logic [3:0]              fifo_level;
+  logic [4:0]              fifo_level;
   logic                    fifo_running;
   logic [7:0]              slip_inserted;
   logic [7:0]              slip_dropped;

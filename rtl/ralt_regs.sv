@@ -54,7 +54,7 @@ module ralt_regs #(
   input  logic        completed_buffer,
   input  logic        detect_busy,
   input  logic        fifo_running,
-  input  logic [3:0]  fifo_level,
+  input  logic [4:0]  fifo_level,
   input  logic [7:0]  seq,
   input  logic        detect_start,
   input  logic        detect_done,
@@ -446,7 +446,7 @@ module ralt_regs #(
     case (request_address)
       ADDRESS_ID:             read_value = {16'h5241, 8'(LAGS), 8'h01};
       ADDRESS_CTRL:           read_value = {26'd0, gain_auto, tx_enable, freeze, track_en, 2'd0};
-      ADDRESS_STATUS:         read_value = {8'd0, seq, 4'd0, fifo_level, 2'd0, fifo_running, detect_busy, completed_buffer, alt_valid, mode};
+      ADDRESS_STATUS:         read_value = {8'd0, seq, 3'd0, fifo_level, 2'd0, fifo_running, detect_busy, completed_buffer, alt_valid, mode};
       ADDRESS_IRQ_STATUS:     read_value = {26'd0, irq_status};
       ADDRESS_IRQ_ENABLE:     read_value = {26'd0, irq_enable};
       ADDRESS_SWEEP:          read_value = {6'd0, start_bin, 2'd0, positions, 4'd0, periods_minus_1};

@@ -1,7 +1,7 @@
 // Sample FIFO between adc_clk and clk
 
-// Captured words are written on adc_clk into eight words of storage under a
-// 4-bit Gray write pointer, and the read side on clk regulates the level: in
+// Captured words are written on adc_clk into sixteen words of storage under a
+// 5-bit Gray write pointer, and the read side on clk regulates the level: in
 // every I cycle it pops one word, inserts a zero sample when the level is low
 // or drops a word when it is high, so the latency never drifts. A capture
 // restart holds the adc_clk reset and the read side for eight clk cycles.
@@ -25,7 +25,7 @@ module ralt_sample_fifo (
   output logic [9:0]  fifo_q,
   output logic        fifo_ovr,
 
-  output logic [3:0]  fifo_level,
+  output logic [4:0]  fifo_level,
   output logic        fifo_running,
   output logic [7:0]  slip_inserted,
   output logic [7:0]  slip_dropped,
@@ -34,29 +34,31 @@ module ralt_sample_fifo (
   output logic        slip_event
 );
 
-  localparam int WORDS = 8;
+  localparam int WORDS = 16;
   localparam int GROUPS = 3;
   localparam int GROUP_BITS = 7;
 
-  function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
-    gray_to_binary[3] = gray[3];
-    gray_to_binary[2] = gray[3] ^ gray[2];
-    gray_to_binary[1] = gray[3] ^ gray[2] ^ gray[1];
-    gray_to_binary[0] = gray[3] ^ gray[2] ^ gray[1] ^ gray[0];
+  function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
+    gray_to_binary[4] = gray[4];
+    gray_to_binary[3] = gray[4] ^ gray[3];
+    gray_to_binary[2] = gray[4] ^ gray[3] ^ gray[2];
+    gray_to_binary[1] = gray[4] ^ gray[3] ^ gray[2] ^ gray[1];
+    gray_to_binary[0] = gray[4] ^ gray[3] ^ gray[2] ^ gray[1] ^ gray[0];
   endfunction
 
-  function automatic logic [3:0] binary_to_gray(input logic [3:0] binary);
+  function automatic logic [4:0] binary_to_gray(input logic [4:0] binary);
     binary_to_gray = binary ^ (binary >> 1);
   endfunction
 
   // ---------------------------------------------------------------- adc_clk side
 
   logic                    control_clk;
-  logic                    read_sync_clk;
-  logic [3:0]              write_gray;
-  logic [3:0]              write_binary;
-  logic [3:0]              read_gray;
-  logic [3:0]              read_gray_adc;
+  logic                    read_sync_upper_clk;
+  logic                    read_sync_lower_clk;
+  logic [4:0]              write_gray;
+  logic [4:0]              write_binary;
+  logic [4:0]              read_gray;
+  logic [4:0]              read_gray_adc;
   logic                    write_full;
   logic                    write_enable;
   logic                    overflow_toggle;
@@ -69,23 +71,39 @@ module ralt_sample_fifo (
     .muxed_clk (control_clk)
   );
 
-  ralt_clock_mux u_read_sync_clock_mux (
+  // The read pointer synchronizer is split in two to keep each leaf cluster
+  // within eight flops. Its bits are synchronized independently in any case.
+  ralt_clock_mux u_read_sync_upper_clock_mux (
     .func_clk  (adc_clk),
     .test_clk  (clk),
     .test_mode (test_mode),
-    .muxed_clk (read_sync_clk)
+    .muxed_clk (read_sync_upper_clk)
   );
 
-  ralt_sync #(.WIDTH(4)) u_read_sync (
-    .clk   (read_sync_clk),
+  ralt_sync #(.WIDTH(3)) u_read_sync_upper (
+    .clk   (read_sync_upper_clk),
     .rst_n (adc_rst_n),
-    .d     (read_gray),
-    .q     (read_gray_adc)
+    .d     (read_gray[4:2]),
+    .q     (read_gray_adc[4:2])
   );
 
-  // Full when the pointers differ by exactly eight words
+  ralt_clock_mux u_read_sync_lower_clock_mux (
+    .func_clk  (adc_clk),
+    .test_clk  (clk),
+    .test_mode (test_mode),
+    .muxed_clk (read_sync_lower_clk)
+  );
+
+  ralt_sync #(.WIDTH(2)) u_read_sync_lower (
+    .clk   (read_sync_lower_clk),
+    .rst_n (adc_rst_n),
+    .d     (read_gray[1:0]),
+    .q     (read_gray_adc[1:0])
+  );
+
+  // Full when the pointers differ by exactly sixteen words
   assign write_binary = gray_to_binary(write_gray);
-  assign write_full = (write_gray[3:2] == ~read_gray_adc[3:2]) && (write_gray[1:0] == read_gray_adc[1:0]);
+  assign write_full = (write_gray[4:3] == ~read_gray_adc[4:3]) && (write_gray[2:0] == read_gray_adc[2:0]);
   assign write_enable = word_valid && !write_full;
 
   // Write pointer and overflow toggle
@@ -95,7 +113,7 @@ module ralt_sample_fifo (
       overflow_toggle <= 1'b0;
     end else begin
       if (write_enable) begin
-        write_gray <= binary_to_gray(write_binary + 4'd1);
+        write_gray <= binary_to_gray(write_binary + 5'd1);
       end
       if (word_valid && write_full) begin
         overflow_toggle <= !overflow_toggle;
@@ -107,7 +125,7 @@ module ralt_sample_fifo (
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic word_select;
 
-    assign word_select = write_enable && (write_binary[2:0] == w[2:0]);
+    assign word_select = write_enable && (write_binary[3:0] == w[3:0]);
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       logic                  group_clk;
@@ -134,23 +152,23 @@ module ralt_sample_fifo (
 
   // ---------------------------------------------------------------- clk side
 
-  logic [3:0]  write_gray_clk;
-  logic [3:0]  write_binary_clk;
+  logic [4:0]  write_gray_clk;
+  logic [4:0]  write_binary_clk;
   logic        overflow_toggle_clk;
   logic        overflow_seen;
   logic        overflow_event;
   logic [2:0]  hold_count;
-  logic [3:0]  read_binary;
-  logic [3:0]  level;
+  logic [4:0]  read_binary;
+  logic [4:0]  level;
   logic        act;
   logic        pop_one;
   logic        pop_two;
   logic        insert;
-  logic [2:0]  read_address;
+  logic [3:0]  read_address;
   logic [20:0] first_word;
   logic [20:0] second_word;
 
-  ralt_sync #(.WIDTH(4)) u_write_sync (
+  ralt_sync #(.WIDTH(5)) u_write_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (write_gray),
@@ -183,16 +201,16 @@ module ralt_sample_fifo (
   // Level regulation
   assign write_binary_clk = gray_to_binary(write_gray_clk);
   assign level = write_binary_clk - read_binary;
-  assign act = !odd_cycle && (fifo_running || level >= 4'd4);
-  assign insert = act && level <= 4'd2;
-  assign pop_one = act && level >= 4'd3 && level <= 4'd5;
-  assign pop_two = act && level >= 4'd6;
+  assign act = !odd_cycle && (fifo_running || level >= 5'd4);
+  assign insert = act && level <= 5'd2;
+  assign pop_one = act && level >= 5'd3 && level <= 5'd5;
+  assign pop_two = act && level >= 5'd6;
   assign overflow_event = overflow_toggle_clk != overflow_seen;
 
   // Both candidate words depend only on the read pointer
-  assign read_address = read_binary[2:0];
+  assign read_address = read_binary[3:0];
   assign first_word = storage[read_address];
-  assign second_word = storage[read_address + 3'd1];
+  assign second_word = storage[read_address + 4'd1];
 
   // Read pointer. The Gray copy for adc_clk moves one word per cycle, so a
   // double pop reaches it in the following Q cycle and never changes two bits
@@ -208,12 +226,12 @@ module ralt_sample_fifo (
       fifo_running <= 1'b0;
     end else begin
       if (pop_one) begin
-        read_binary <= read_binary + 4'd1;
+        read_binary <= read_binary + 5'd1;
       end
       if (pop_two) begin
-        read_binary <= read_binary + 4'd2;
+        read_binary <= read_binary + 5'd2;
       end
-      read_gray <= binary_to_gray((pop_one || pop_two) ? read_binary + 4'd1 : read_binary);
+      read_gray <= binary_to_gray((pop_one || pop_two) ? read_binary + 5'd1 : read_binary);
       if (act) begin
         fifo_running <= 1'b1;
       end
@@ -260,7 +278,7 @@ module ralt_sample_fifo (
       if (pop_two && slip_dropped != 8'hff) begin
         slip_dropped <= slip_dropped + 8'd1;
       end
-      if (insert && level == 4'd0 && slip_underflow != 8'hff) begin
+      if (insert && level == 5'd0 && slip_underflow != 8'hff) begin
         slip_underflow <= slip_underflow + 8'd1;
       end
       if (overflow_event && slip_overflow != 8'hff) begin

@@ -46,7 +46,7 @@ VARIANTS = [
     dict(write_latency=292, swap=128, detect=2999, freeze_swap=24),
 ]
 
-STATUS_MASK = 0xFFFFF0FF     # FIFO_LEVEL moves every cycle
+STATUS_MASK = 0xFFFFE0FF     # FIFO_LEVEL moves every cycle
 DET_RESULT_FOUND_MASK = 0xFF0703FF
 DET_RESULT_MISS_MASK = 0xFF070000
 
