@@ -1,8 +1,10 @@
 # Yosys: flat synthesis to the slow corner's cells
 yosys -import
-source flow/settings.tcl
+source flow/settings/common.tcl
+source flow/settings/synthesis.tcl
 
 set out $::env(STAGE_DIR)
+file mkdir $out
 set rtl_files $::env(RTL_FILES)
 set libs $corner_libs(slow)
 
@@ -17,9 +19,14 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 
 hierarchy -check -top $design
-synth -top $design -flatten -run :fine \
+
+# Every pad stays, read or not: the scan inputs only get their loads when the
+# chains are stitched.
+setattr -set keep 1 t:sg13g2_IOPad*
+# The adder map takes effect in the fine step, so it goes with that call.
+synth -top $design -flatten -run :fine
+synth -top $design -flatten -run fine: \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -flatten -run fine:
 chformal -remove
 delete t:\$print
 
