@@ -83,7 +83,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings/common.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -29,7 +29,7 @@ First review
      - high
      - ``spi_cs_n`` clears only the bit counter and shift register, the toggle
        and held words clear on ``rst_n`` alone, and nothing in test mode.
-     - pending
+     - ``spi_regs`` (writes with ``spi_cs_n`` rising 25 ns after edge 40 at 16 ``clk`` phases), ``reset_sweep``; the shift through the SPI flops is the scan shift script
    * - DR-2
      - At rate 2^23 + 2^10 the strobes sit on odd cycles for 8,192 cycles at a
        time, so Q met the chip of tap k-1 and the loop settled half a chip off.
@@ -37,80 +37,80 @@ First review
      - high
      - Each lane latches its chip in the I cycle, and windows close on a cycle
        count from the boundary.
-     - pending
+     - ``track`` (moving target, rate at the clamp, bit for bit against the model); the bank's assertion that no chain stage is loaded while occupied
    * - DR-3
      - The accumulator's gate was open about 70 cycles a period, so an SPI
        profile read could wait 4,020 cycles and return a stale word.
      - high
      - The readout port has its own gate, opened by any pending request.
-     - pending
+     - ``freeze_swap`` (profile reads at random times in a period)
    * - DR-4
      - A fixed +16-chip jump cannot wrap a sweep (-496 chips) or reach a detected
        bin (260.5 chips).
      - medium
      - Moves load an absolute delay from ten stored matrices.
-     - pending
+     - ``sweeps`` (consecutive sweeps), ``track`` (entries on an odd and an even bin)
    * - DR-5
      - At ``LAGS`` = 24 the 43rd position covers bins 1,008 to 1,031, and the
        writes above 1,023 wrapped onto bins 0 to 7.
      - high
      - The bin index travels with the value, writes at 1,024 and above are
        dropped, and the position count is capped at ceil(1024/``LAGS``).
-     - pending
+     - ``profile`` (a sweep ending past bin 1,023 at ``LAGS`` = 24), ``tests/run_lags.sh`` at 32 and 40
    * - DR-6
      - With 16 periods, factor 4, noise N and echo 9N a period, the sweep crosses
        (160N against 64N), but one period's prompt of about 10N is always under
        64N, so lock was lost.
      - high
      - The lock monitor sums the prompt over the same P periods.
-     - pending
+     - ``lock`` (lock held at P = 1 and P = 16)
    * - DR-7
      - In shift the capture flops were clocked through one mux beside pin 49,
        about 3.9 ns of insertion and 1 ns of skew against the bank.
      - high
      - A test mux per leaf cluster of at most eight capture or SPI flops, fed
        from a ``clk`` leaf, with the capture flops clustered.
-     - pending
+     - the insertion and skew script in both modes on the routed design (pending)
    * - DR-8
      - Each 50 um channel carried about 150 nets out through Metal3 alone, more
        than its tracks.
      - high
      - The read-modify-write adder sits in the channel, so about 86 nets cross,
        and Metal5 carries signals over the channels.
-     - pending
+     - the global-route congestion map of each placement run (runs/)
    * - DR-9
      - Bond pads and the seal-ring offset need a 1.92 mm pad-limited die, and a
        1.95 mm die left no room for the core ring.
      - high
      - The outline is derived from these figures (about 2.0 mm).
-     - pending
+     - ``scripts/check_floorplan.tcl`` on every placed design (utilization and outline)
    * - DR-10
      - At rate 2^23 + 1 the third chip after the late dump starts 11 cycles after
        it, so a 12-cycle RTL path missed the model's chip.
      - high
      - Superseded by second review case 5: the rate is applied exactly 12 cycles
        after the late dump, and the RTL path takes at most 10.
-     - pending
+     - ``track``: the model and the RTL apply the rate at the same cycle; a copy of the RTL one cycle late fails at the first update
    * - DR-11
      - The MISO flop behind its clock inverter moved to ``clk`` in shift and
        launched at 20 ns of 40, 4 ns late.
      - high
      - The test mux sits after the inverter, so every flop launches on the rising
        edge of ``clk`` in shift.
-     - pending
+     - shift-mode timing in the whole sign-off run (pending)
    * - DR-12
      - A 0.3 ns early SRAM clock tap left only 0.3 ns of skew for every flop.
      - medium
      - The SRAMs hang on their channel flops' branch, and delay cells mend their
        1.0 ns input hold.
-     - pending
+     - the skew script and hold at both corners on the routed design (pending)
    * - DR-13
      - Gain steps at position boundaries left later noise bins 2.5 times the
        floor, so a factor of 2 reported bin 96 as the ground.
      - medium
      - In search the gain changes only between sweeps, in track at block
        boundaries, and the model follows the staggered windows.
-     - pending
+     - ``sweeps`` (gain steps at sweep starts, against the model with the staggered windows)
 
 Second review
 -------------
@@ -131,28 +131,28 @@ Second review
      - high
      - In track the gain steps only at block boundaries, and the lock threshold
        is scaled by a register-set ratio at each step.
-     - pending
+     - ``lock_loss`` (echo removed with the gain rising, lock lost as the model says)
    * - SR-2
      - A 20 ppm slow ADC clock empties the FIFO within a sweep, and the echo then
        arrives four half chips early, about 8.7 m low.
      - high
      - The read side inserts a zero sample below three words and drops one above
        five, counting each, so latency stays within one sample.
-     - pending
+     - ``fifo_slip`` (``adc_clk`` 400 ppm slow and fast, slip counts, echo bin within one)
    * - SR-3
      - After track has delayed the replica by 60 half chips, a new search measured
        from the shifted origin and reported ground at bin 300 in bin 240.
      - high
      - Moves are absolute against the transmit code and clear the NCO phase and
        parity.
-     - pending
+     - ``research`` (a search after track has moved the replica)
    * - SR-4
      - With the position count cut to 8, the detector still found an old echo at
        bin 500, or the SRAMs' power-up contents.
      - high
      - Each buffer keeps the range its sweep wrote, and the detector and the
        readout use only that range.
-     - pending
+     - ``profile`` (a stale echo outside the written range after ``POSITIONS`` is cut)
    * - SR-5
      - With the late lane on tap 17, the third chip comes 10 cycles after the
        late dump at nominal rate and about 8 at the upper clamp, so the new rate
@@ -160,7 +160,7 @@ Second review
      - high
      - The rate is applied exactly 12 cycles after the late dump in the RTL and
        the model.
-     - pending
+     - ``track`` (rate applied exactly 12 cycles after the late dump, as in DR-10)
    * - SR-6
      - In scan capture, paths between the capture, SPI and core flops run on
        ``clk`` but were timed in neither mode, so a capture could take the new
@@ -168,4 +168,4 @@ Second review
      - medium
      - The shift mode's constraints leave the synchronized scan enable free, so
        capture paths are timed at 25 MHz and repaired for hold.
-     - pending
+     - shift-mode timing in the whole sign-off run (pending)

@@ -113,7 +113,8 @@ Registers
 ---------
 
 All registers are 32 bits. Unlisted addresses read as 0 and ignore writes. Bits
-not listed read as 0.
+not listed read as 0, and so do the pulse bits of ``CTRL``. An empty range in
+``PROFILE_RANGE`` has hi no greater than lo.
 
 =====  ================  ====  ===========================================================
 addr   name              acc   fields (reset value)
@@ -150,8 +151,8 @@ addr   name              acc   fields (reset value)
 0x15   ``NCO_RATE``      RO    [23:0] (0x800000)
 0x16   ``LOCK_SUM``      RO    prompt sum of the last block
 0x17   ``LOCK_STATUS``   RO    [4:0] current gain, [15:8] low block count
-0x18   ``FIFO_SLIPS``    RO    [7:0] inserted, [15:8] dropped, [23:16] underflow,
-                               [31:24] overflow, each saturating at 255
+0x18   ``FIFO_SLIPS``    RO    [7:0] inserted, [15:8] dropped, [31:24] overflow,
+                               each saturating at 255
 0x19   ``LOCK_THRESHOLD`` RO   lock threshold in force
 0x1C   ``PROFILE_ADDR``  RW    [9:0] bin (0)
 0x1D   ``PROFILE_DATA``  RO    bin ``PROFILE_ADDR`` of the completed buffer, 0 outside its

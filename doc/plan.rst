@@ -104,15 +104,17 @@ in an I cycle. From then on it acts once in every I cycle:
 =============  ============================================  ===================
 level ``L``    action                                        counted as
 =============  ============================================  ===================
-0              zero sample, no pop                           underflow, inserted
-1 or 2         zero sample, no pop                           inserted
+0 to 2         zero sample, no pop                           inserted
 3 to 5         pop one word, which is the sample             none
 6 to 16        pop two words, the second is the sample       dropped
 =============  ============================================  ===================
 
 The regulation keeps the latency within one sample of its value at the start, so
 a slow or fast ``adc_clk`` costs an occasional slip and never shifts the measured
-delay. At exactly half the core clock the level never leaves 3 to 5. The write side sees
+delay. The read side never pops below three words, so once it runs the level stays at
+2 or more and an empty FIFO cannot occur. At exactly half the core clock the
+level seen in the I cycles never leaves 3 to 5, and between them it can read one
+more or one less. The write side sees
 the level about three words higher than the read side, because each pointer
 reaches the other side two flops late, so 16 words are needed for the write side
 never to find the FIFO full while the read side regulates at 6. With 8 words a
@@ -238,6 +240,8 @@ boundary ``B0`` at least 16 cycles after the write reaches the core, and
 like any ``ABORT`` while idle. ``CTRL.ABORT``
 returns it to idle at once: the rate returns to nominal, the partial sweep or block
 is abandoned without a swap, altitude valid is cleared, and no register changes.
+A sweep that is finished and waiting on ``FREEZE`` is dropped too, so no swap
+follows when ``FREEZE`` is cleared.
 
 **Search.** A sweep reads ``SWEEP`` and ``POWER_SHIFT`` for its first boundary,
 and a track block reads ``PERIODS_MINUS_1`` and ``POWER_SHIFT`` for its own. The
@@ -356,13 +360,16 @@ reset, so the minimum low time of ``rst_n`` is 30 ns, two ``adc_clk`` half-perio
 and far more than any reset tree needs. The release passes through a two-stage
 synchronizer on ``clk`` and another on ``adc_clk``. The SPI flops are released
 directly, because ``spi_sclk`` is stopped between frames, and a frame may start as
-soon as ``rst_n`` is high.
+soon as ``rst_n`` is high. If ``spi_sclk`` keeps running through a reset, the bit
+counter starts again at the release, so the rest of that frame is taken as a new
+frame. The host must end such a frame with ``spi_cs_n`` before it uses the chip.
 
 ==========================  ====================================================================
 reset                       effect
 ==========================  ====================================================================
 ``rst_n``                   every domain, all registers to their reset values, FIFO empty,
-                            profile ranges empty, sequencer idle
+                            profile ranges empty, sequencer idle, gain 16 (the reset
+                            value of ``GAIN_MANUAL``), transmit code at its start state
 ``CTRL.CAPTURE_RESTART``    capture domain and FIFO only: the ``adc_clk`` reset is held for
                             8 ``clk`` cycles, the FIFO empties and its slip counters clear, the
                             read side gives uncounted zero samples until it sees 4 words again;
@@ -397,4 +404,19 @@ request is pending.
 Sizes and margins
 -----------------
 
-This section is completed from the first synthesis and placement.
+**Lag count.** The first synthesis gave 32,192 logic cells at ``LAGS`` = 24,
+35,096 at 32 and 38,156 at 40 (buffers, ties, pads and SRAMs aside), about 3,000
+cells for each group of eight lanes. ``LAGS`` is therefore 24, the value nearest
+the planned 32,000 cells, so ``m`` = 12 and a full sweep has 43 positions. At 16
+periods a position a full sweep takes 43 × 16 × 4,092 = 2,815,296 cycles (20.5 ms)
+instead of the 2.1 million of a 32-position sweep, and the last position writes
+bins 1,008 to 1,023 and drops 1,024 to 1,031.
+
+**Echo latency.** With ``adc_clk`` at exactly half the core clock, the ADC taking
+``code_out`` in the middle of a core cycle ``n`` gives the sample of cycle
+``n + 14``: 13.5 cycles from the ``adc_clk`` edge through the capture register,
+the FIFO write, two synchronizer flops, the level seen at four words and the
+four-cycle read pipeline. Since ``code_out`` lags the core's transmit code by one
+cycle, an echo of zero delay at the pins peaks in bin 8, and an echo delayed by
+``2d`` core cycles peaks in bin ``8 + d``. The regulation keeps this within one
+sample when ``adc_clk`` drifts.

@@ -435,7 +435,7 @@ class Job:
 
 
 class Chip:
-    def __init__(self, cycles, writes, channel, harness=None, lags=32,
+    def __init__(self, cycles, writes, channel, harness=None, lags=24,
                  write_latency=WRITE_LATENCY, gain_reset=16):
         self.cycles = cycles
         self.lags = lags

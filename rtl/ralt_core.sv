@@ -1,7 +1,7 @@
 // freesia-ralt core: units, resets and test-mode synchronizers
 
 module ralt_core #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -109,7 +109,6 @@ module ralt_core #(
   logic                    fifo_running;
   logic [7:0]              slip_inserted;
   logic [7:0]              slip_dropped;
-  logic [7:0]              slip_underflow;
   logic [7:0]              slip_overflow;
   logic                    slip_event;
 
@@ -269,7 +268,6 @@ module ralt_core #(
     .fifo_running    (fifo_running),
     .slip_inserted   (slip_inserted),
     .slip_dropped    (slip_dropped),
-    .slip_underflow  (slip_underflow),
     .slip_overflow   (slip_overflow),
     .slip_event      (slip_event)
   );
@@ -587,7 +585,6 @@ module ralt_core #(
     .gain_value           (gain_value),
     .slip_inserted        (slip_inserted),
     .slip_dropped         (slip_dropped),
-    .slip_underflow       (slip_underflow),
     .slip_overflow        (slip_overflow),
     .completed_lo         (completed_lo),
     .completed_hi         (completed_hi),

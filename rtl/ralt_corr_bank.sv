@@ -8,7 +8,7 @@
 // search and hand their sums, folded for the squarer, straight to it.
 
 module ralt_corr_bank #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

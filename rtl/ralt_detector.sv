@@ -69,6 +69,8 @@ module ralt_detector (
   logic        issue;
   logic        searching;
 
+  logic        noise_phase;
+  logic        multiply_phase;
   logic        noise_add;
   logic        multiply_add;
   logic [39:0] addend;
@@ -99,8 +101,10 @@ module ralt_detector (
   );
 
   // two-stage accumulator, adding zero when idle
-  assign noise_add = (state == NOISE) && scan_valid;
-  assign multiply_add = (state == MULTIPLY) && factor[0];
+  // The noise and multiply phases have flags of their own beside the state, so
+  // the operand select of the adder comes straight from a flop.
+  assign noise_add = noise_phase && scan_valid;
+  assign multiply_add = multiply_phase && factor[0];
   assign addend = ({40{noise_add}} & {8'd0, scan_data}) | ({40{multiply_add}} & multiplicand);
 
   assign low_sum = {1'b0, total_low} + {1'b0, addend[23:0]};
@@ -149,6 +153,8 @@ module ralt_detector (
       window_start <= '0;
       window_log2 <= '0;
       factor <= '0;
+      noise_phase <= 1'b0;
+      multiply_phase <= 1'b0;
       window_inside <= 1'b0;
       multiplicand <= '0;
       issue_bin <= '0;
@@ -199,6 +205,7 @@ module ralt_detector (
             issue_bin <= {1'b0, window_start};
             issue_left <= 11'd1 << window_log2;
             return_left <= 11'd1 << window_log2;
+            noise_phase <= 1'b1;
             state <= NOISE;
           end
         end
@@ -207,6 +214,7 @@ module ralt_detector (
           if (scan_valid) begin
             return_left <= return_left - 11'd1;
             if (return_left == 11'd1) begin
+              noise_phase <= 1'b0;
               state <= NOISE_END;
             end
           end
@@ -221,6 +229,7 @@ module ralt_detector (
           detect_floor <= 32'(total >> window_log2);
           multiplicand <= {8'd0, 32'(total >> window_log2)};
           multiply_step <= '0;
+          multiply_phase <= 1'b1;
           state <= MULTIPLY;
         end
 
@@ -230,6 +239,7 @@ module ralt_detector (
           factor <= {1'b0, factor[7:1]};
           multiply_step <= multiply_step + 3'd1;
           if (multiply_step == 3'd7) begin
+            multiply_phase <= 1'b0;
             state <= MULTIPLY_END;
           end
         end

@@ -30,6 +30,7 @@ module ralt_offset (
   logic        corrected_real;
   logic        corrected_ovr;
   logic        odd_cycle;
+  logic [3:0]  leak;
 
   logic [9:0]  rail_in [2];
   logic [10:0] rail_out [2];
@@ -38,9 +39,10 @@ module ralt_offset (
   assign rail_in[0] = fifo_i;
   assign rail_in[1] = fifo_q;
 
-  // slot flags
+  // slot flags and a local copy of the leak setting
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      leak <= '0;
       word_slot <= 1'b0;
       word_real <= 1'b0;
       word_ovr <= 1'b0;
@@ -48,6 +50,7 @@ module ralt_offset (
       corrected_real <= 1'b0;
       corrected_ovr <= 1'b0;
     end else begin
+      leak <= dc_leak;
       word_slot <= fifo_slot;
       word_real <= fifo_slot && fifo_real;
       word_ovr <= fifo_ovr;
@@ -61,7 +64,7 @@ module ralt_offset (
     logic [9:0]  word;
     logic [10:0] corrected;
     logic [26:0] error;
-    logic [26:0] step;
+    logic [25:0] step;
     logic [25:0] dc;
 
     // popped word, correction and estimate error
@@ -79,13 +82,13 @@ module ralt_offset (
 
     // estimate update
     // DC_LEAK = 0 holds the estimate, which stays at zero from reset.
-    assign step = $signed(error) >>> dc_leak;
+    assign step = 26'($signed(error) >>> leak);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         dc <= '0;
-      end else if (corrected_real && (dc_leak != 4'd0)) begin
-        dc <= dc + step[25:0];
+      end else if (corrected_real && (leak != 4'd0)) begin
+        dc <= dc + step;
       end
     end
 

@@ -8,7 +8,7 @@
 // return zero outside the buffer's written range.
 
 module ralt_profile #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

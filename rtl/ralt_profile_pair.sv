@@ -43,7 +43,10 @@ module ralt_profile_pair (
 
   update_t          read_stage;
   update_t          wait_stage;
-  update_t          write_stage;
+  logic             write_valid;
+  logic [7:0]       write_address;
+  logic [31:0]      write_power;
+  logic             write_buffer;
   logic [1:0]       write_stored;
 
   logic             readout_valid;
@@ -60,11 +63,18 @@ module ralt_profile_pair (
   logic [1:0]       readout_read;
 
   // bin update pipeline
+  // Every pair takes the same broadcast power, so flat synthesis would merge
+  // these registers into one copy that drives all four channels across the
+  // column. Keep one copy in each channel.
+  (* keep *)
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage <= '0;
       wait_stage <= '0;
-      write_stage <= '0;
+      write_valid <= 1'b0;
+      write_address <= '0;
+      write_power <= '0;
+      write_buffer <= 1'b0;
       write_stored <= '0;
     end else begin
       read_stage.valid <= acc_request && !abort;
@@ -74,14 +84,16 @@ module ralt_profile_pair (
       read_stage.buffer <= acc_buffer;
       wait_stage <= read_stage;
       wait_stage.valid <= read_stage.valid && !abort;
-      write_stage <= wait_stage;
-      write_stage.valid <= wait_stage.valid && !abort;
+      write_valid <= wait_stage.valid && !abort;
+      write_address <= wait_stage.address;
+      write_power <= wait_stage.power;
+      write_buffer <= wait_stage.buffer;
       write_stored[0] <= !wait_stage.first && !wait_stage.buffer;
       write_stored[1] <= !wait_stage.first && wait_stage.buffer;
     end
   end
 
-  assign acc_busy = read_stage.valid || wait_stage.valid || write_stage.valid;
+  assign acc_busy = read_stage.valid || wait_stage.valid || write_valid;
 
   // readout request, then which output flop holds its word
   always_ff @(posedge readout_clk or negedge rst_n) begin
@@ -113,7 +125,7 @@ module ralt_profile_pair (
   // A first-period write adds the power to zero, so the stored word is
   // selected together with the first flag and no multiplexer follows the adder.
   assign stored = ({32{write_stored[0]}} & word[0]) | ({32{write_stored[1]}} & word[1]);
-  assign sum = {1'b0, stored} + {1'b0, write_stage.power};
+  assign sum = {1'b0, stored} + {1'b0, write_power};
   assign sram_write_data = sum[31:0] | {32{sum[32]}};
 
   // pins
@@ -121,13 +133,13 @@ module ralt_profile_pair (
   // reads the buffer that does not accumulate, so at most one term is active.
   for (genvar x = 0; x < 2; x++) begin : g_port
     assign update_read[x] = read_stage.valid && !read_stage.first && (read_stage.buffer == x[0]);
-    assign update_write[x] = write_stage.valid && (write_stage.buffer == x[0]);
+    assign update_write[x] = write_valid && (write_buffer == x[0]);
     assign readout_read[x] = readout_valid && (readout_stage_buffer == x[0]);
 
     assign sram_enable[x] = update_read[x] || update_write[x] || readout_read[x];
     assign sram_write[x] = update_write[x];
     assign sram_read[x] = update_read[x] || readout_read[x];
-    assign sram_address[x] = ({8{update_write[x]}} & write_stage.address)
+    assign sram_address[x] = ({8{update_write[x]}} & write_address)
                            | ({8{update_read[x]}} & read_stage.address)
                            | ({8{readout_read[x]}} & readout_stage_address);
   end

@@ -6,7 +6,7 @@
 // profile readout port and then advances PROFILE_ADDR.
 
 module ralt_regs #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -73,7 +73,6 @@ module ralt_regs #(
   input  logic [4:0]  gain_value,
   input  logic [7:0]  slip_inserted,
   input  logic [7:0]  slip_dropped,
-  input  logic [7:0]  slip_underflow,
   input  logic [7:0]  slip_overflow,
   input  logic [10:0] completed_lo,
   input  logic [10:0] completed_hi,
@@ -465,7 +464,7 @@ module ralt_regs #(
       ADDRESS_NCO_RATE:       read_value = {8'd0, nco_rate};
       ADDRESS_LOCK_SUM:       read_value = lock_sum;
       ADDRESS_LOCK_STATUS:    read_value = {16'd0, lock_low_count, 3'd0, gain_value};
-      ADDRESS_FIFO_SLIPS:     read_value = {slip_overflow, slip_underflow, slip_dropped, slip_inserted};
+      ADDRESS_FIFO_SLIPS:     read_value = {slip_overflow, 8'h00, slip_dropped, slip_inserted};
       ADDRESS_LOCK_THRESHOLD: read_value = lock_threshold;
       ADDRESS_PROFILE_ADDR:   read_value = {22'd0, profile_address};
       ADDRESS_PROFILE_RANGE:  read_value = {5'd0, completed_hi, 5'd0, completed_lo};

@@ -8,7 +8,7 @@
 // 4081 to 4090 and replaces the update at the end of frame 4091.
 
 module ralt_replica #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic            clk,
   input  logic            rst_n,

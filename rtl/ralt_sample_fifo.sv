@@ -29,7 +29,6 @@ module ralt_sample_fifo (
   output logic        fifo_running,
   output logic [7:0]  slip_inserted,
   output logic [7:0]  slip_dropped,
-  output logic [7:0]  slip_underflow,
   output logic [7:0]  slip_overflow,
   output logic        slip_event
 );
@@ -260,14 +259,12 @@ module ralt_sample_fifo (
     if (!rst_n) begin
       slip_inserted <= '0;
       slip_dropped <= '0;
-      slip_underflow <= '0;
       slip_overflow <= '0;
       slip_event <= 1'b0;
       overflow_seen <= 1'b0;
     end else if (capture_hold) begin
       slip_inserted <= '0;
       slip_dropped <= '0;
-      slip_underflow <= '0;
       slip_overflow <= '0;
       slip_event <= 1'b0;
       overflow_seen <= overflow_toggle_clk;
@@ -277,9 +274,6 @@ module ralt_sample_fifo (
       end
       if (pop_two && slip_dropped != 8'hff) begin
         slip_dropped <= slip_dropped + 8'd1;
-      end
-      if (insert && level == 5'd0 && slip_underflow != 8'hff) begin
-        slip_underflow <= slip_underflow + 8'd1;
       end
       if (overflow_event && slip_overflow != 8'hff) begin
         slip_overflow <= slip_overflow + 8'd1;

@@ -9,7 +9,7 @@
 // profile, detector and track units report back.
 
 module ralt_sequencer #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -10,7 +10,7 @@
 // keeps their order.
 
 module ralt_square #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

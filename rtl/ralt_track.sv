@@ -9,7 +9,7 @@
 // altitude takes the prompt delay.
 
 module ralt_track #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -43,7 +43,7 @@ module ralt_track #(
   localparam logic [23:0] NOMINAL_RATE = 24'h800000;
   localparam logic signed [23:0] LIMIT = 24'sd762600;
 
-  // A shifted error that fits 23 bits is added at 24 bits; a larger one
+  // A shifted error that fits 23 bits is added at 24 bits, and a larger one
   // clamps the sum whatever the operand holds.
   typedef struct packed {
     logic               high;

@@ -456,7 +456,7 @@ module freesia_ralt_tb;
     adc_index = 0;
 
     case (test_name)
-      "profile":   play_cases('{"profile_p2n2", "stale_echo"});
+      "profile":   play_cases('{"profile_p2n2", "stale_echo", "full_sweep"});
       "workload":  play_cases('{"workload_p16n2"});
       "track":     play_cases('{"track_odd", "track_even"});
       "lock":      play_cases('{"hold_p1", "hold_p16"});

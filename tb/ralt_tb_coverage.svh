@@ -1,8 +1,9 @@
 // Functional coverage from the pins and the SPI frames on them
 // Bins and crosses follow "Creating High Fidelity Cross Coverage Models",
-// sections Tracking Transfer Sizes (value ranges with edge values in bins of
-// their own), Cross Coverage Bins (matrices) and CPU Coverage (a cross that
-// lists only the legal combinations). Counters stand in for covergroups.
+// sections Tracking Transfer Sizes (value ranges, with edge values in bins of
+// their own), Tracking ALU Input Register Pairs (full matrices) and CPU
+// Coverage (a cross that lists only the legal combinations). Counters stand in
+// for covergroups.
 
   // Bin labels
   localparam int COVERAGE_PERIOD_BINS   = 5;
@@ -171,19 +172,24 @@
     coverage_reset_seen = 1'b0;
   endtask
 
-  // A sweep is counted when SEQ moves in search, with the SWEEP value that
-  // was in force at its start; the next sweep takes the value written since.
-  task automatic coverage_status(input logic [31:0] value);
+  // A sweep is counted when SEQ moves in search, as STATUS or DET_RESULT
+  // shows it, with the SWEEP value that was in force at its start; the next
+  // sweep takes the value written since.
+  task automatic coverage_sequence_seen(input logic [7:0] sequence_number);
     int completed;
-    if (coverage_sequence >= 0 && value[23:16] != coverage_sequence
+    if (coverage_sequence >= 0 && sequence_number != coverage_sequence
         && (coverage_mode == 1 || coverage_mode == 3)) begin
-      completed = (value[23:16] - coverage_sequence + 256) % 256;
+      completed = (sequence_number - coverage_sequence + 256) % 256;
       coverage_sweeps[coverage_period_bin(coverage_sweep_running[3:0] + 1)]
                      [coverage_position_bin(coverage_sweep_running[13:8])] += completed;
       coverage_sweep_running = coverage_sweep_written;
     end
-    coverage_sequence = value[23:16];
-    coverage_level = value[11:8];
+    coverage_sequence = sequence_number;
+  endtask
+
+  task automatic coverage_status(input logic [31:0] value);
+    coverage_sequence_seen(value[23:16]);
+    coverage_level = value[12:8];
     coverage_level_time = $realtime;
     coverage_mode_change(value[1:0]);
   endtask
@@ -196,6 +202,7 @@
     int outcome;
     if (!value[18] || value[31:24] == coverage_detect_sequence)
       return;
+    coverage_sequence_seen(value[31:24]);
     coverage_detect_sequence = value[31:24];
     if (coverage_range_sequence == value[31:24]) begin
       low = coverage_range_low;
@@ -240,7 +247,7 @@
     if (address == 7'h05)
       coverage_sweep_written = value;
     if (address == 7'h01) begin
-      if (value[0] && coverage_mode == 0)
+      if (value[0] && (coverage_mode <= 0 || coverage_abort_seen))
         coverage_sweep_running = coverage_sweep_written;
       if (value[1]) begin
         coverage_abort_seen = 1'b1;
@@ -362,7 +369,7 @@
       counts.push_back(coverage_resets[row][column]);
     coverage_matrix("FIFO level when a reset was applied",
                     '{"rst_n", "CAPTURE_RESTART", "ABORT", "spi_cs_n"},
-                    '{"0", "1-2", "3", "4", "5", "6-8"}, counts);
+                    '{"0", "1-2", "3", "4", "5", "6-16"}, counts);
     $display("  resets with no STATUS read in the 20 us before: %0d", coverage_resets_unsampled);
 
     counts = {};

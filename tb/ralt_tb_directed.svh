@@ -38,7 +38,7 @@
   localparam logic [31:0] CTRL_CAPTURE_RESTART = 32'h40;
 
   // STATUS fields
-  localparam logic [31:0] STATUS_RUNNING_AND_LEVEL = 32'h0000_0F20;
+  localparam logic [31:0] STATUS_RUNNING_AND_LEVEL = 32'h0000_1F20;
 
   localparam int      FRAME_CYCLES    = 4092;
   localparam realtime RESET_MINIMUM   = 30.0;
@@ -424,7 +424,7 @@
     ctrl_write('0);
   endtask
 
-  // Reset helpers
+  // Reset pulse and reset values
   task automatic reset_pulse(input realtime length);
     rst_n = 1'b0;
     #(length);
@@ -498,11 +498,11 @@
                          ~STATUS_RUNNING_AND_LEVEL);
           if (adc_locked) begin
             directed_check({label, ", CAPTURE_RUNNING after rst_n"}, 32'h20, value, 32'h20);
-            directed_check_range({label, ", FIFO_LEVEL after rst_n"}, 3, 5, value[11:8]);
+            directed_check_range({label, ", FIFO_LEVEL after rst_n"}, 3, 5, value[12:8]);
           end else begin
             directed_check_true($sformatf("%s, FIFO_LEVEL %0d with CAPTURE_RUNNING %0d after rst_n",
-                                          label, value[11:8], value[5]),
-                                value[5] ? (value[11:8] >= 2 && value[11:8] <= 6) : (value[11:8] <= 3));
+                                          label, value[12:8], value[5]),
+                                value[5] ? (value[12:8] >= 2 && value[12:8] <= 6) : (value[12:8] <= 3));
           end
         end
         REGISTER_PROFILE_RANGE:
@@ -549,21 +549,21 @@
 
   // SPI latency in clk cycles, from the start of a frame to the request
   // reaching the core (rising edge 8 of a read, 40 of a write).
-  function automatic int read_lead();
+  function automatic int read_latency();
     return int'(375.0 / clk_period) + 3;
   endfunction
 
-  function automatic int write_lead();
+  function automatic int write_latency();
     return int'(1975.0 / clk_period) + 3;
   endfunction
 
   task automatic read_at(input longint cycle, input logic [6:0] address, output logic [31:0] value);
-    wait_until(cycle - read_lead());
+    wait_until(cycle - read_latency());
     spi_read(address, value);
   endtask
 
   task automatic write_at(input longint cycle, input logic [6:0] address, input logic [31:0] data);
-    wait_until(cycle - write_lead());
+    wait_until(cycle - write_latency());
     spi_write(address, data);
   endtask
 
@@ -571,11 +571,14 @@
   // START is timed to reach the core in frame cycle 2000, so the first
   // boundary at least 16 cycles after is the next frame 0 with no doubt.
   task automatic start_search(output longint first_boundary);
-    longint arrival;
-    arrival = next_cycle_at_frame(directed_cycle + write_lead() + 8, 2000);
-    wait_until(arrival - write_lead());
+    longint      arrival;
+    logic [31:0] value;
+    arrival = next_cycle_at_frame(directed_cycle + write_latency() + 8, 2000);
+    wait_until(arrival - write_latency());
     ctrl_write(CTRL_START);
     first_boundary = arrival + FRAME_CYCLES - 2000;
+    read_at(first_boundary + 100, REGISTER_STATUS, value);
+    directed_check("search running after START", 32'h1, value, 32'h3);
   endtask
 
   task automatic abort_now();
@@ -586,7 +589,7 @@
   task automatic wait_detector(input longint swap_due, input int sequence_number,
                                output logic [31:0] result);
     longint limit;
-    limit = swap_due + 128 + 3000 + 2 * read_lead();
+    limit = swap_due + 128 + 3000 + 2 * read_latency();
     wait_until(swap_due + 128);
     do
       spi_read(REGISTER_DET_RESULT, result);
@@ -603,8 +606,8 @@
     start_cycle = directed_cycle;
     start_edges = directed_adc_edges;
     spi_read(REGISTER_FIFO_SLIPS, value);
-    slots = (start_cycle + read_lead()) / 2;
-    adc_edges = start_edges + (directed_adc_edges - start_edges) * read_lead()
+    slots = (start_cycle + read_latency()) / 2;
+    adc_edges = start_edges + (directed_adc_edges - start_edges) * read_latency()
                 / (directed_cycle - start_cycle);
   endtask
 
@@ -800,7 +803,7 @@
     ctrl_write(CTRL_ABORT | CTRL_CAPTURE_RESTART);
     spi_read(REGISTER_STATUS, value);
     directed_check("idle and capturing after ABORT with CAPTURE_RESTART", 32'h20, value, 32'h23);
-    directed_check_range("FIFO_LEVEL after CAPTURE_RESTART", 3, 5, value[11:8]);
+    directed_check_range("FIFO_LEVEL after CAPTURE_RESTART", 3, 5, value[12:8]);
     expect_register("slip counters after CAPTURE_RESTART", REGISTER_FIFO_SLIPS, 32'h0);
 
     // rst_n as spi_cs_n rises in mid-frame
@@ -890,15 +893,15 @@
     directed_check($sformatf("STATUS in the first frame after rst_n at adc_clk plus %0d quarter cycles", point),
                    reset_value(REGISTER_STATUS), value, ~STATUS_RUNNING_AND_LEVEL);
     directed_check("CAPTURE_RUNNING after rst_n", 32'h20, value, 32'h20);
-    directed_check_range("FIFO_LEVEL after rst_n", 3, 5, value[11:8]);
+    directed_check_range("FIFO_LEVEL after rst_n", 3, 5, value[12:8]);
     expect_register("no FIFO word taken in reset", REGISTER_FIFO_SLIPS, 32'h0);
     expect_register("IRQ_STATUS after rst_n", REGISTER_IRQ_STATUS, 32'h0);
   endtask
 
   // Cut frames
   // A write needs all 40 edges. A PROFILE_DATA read requests its first word
-  // at edge 8 and the next one when the first is loaded, before edge 17, and
-  // each request advances PROFILE_ADDR, even when the frame is then cut.
+  // at edge 8 and the next one at edge 17, and each request advances
+  // PROFILE_ADDR, even when the frame is then cut.
   task automatic cut_frames();
     logic [31:0] words [$];
     logic [31:0] value;
@@ -915,11 +918,11 @@
                       REGISTER_MAG_LOW, written);
     end
 
-    edge_counts = '{0, 4, 7, 8, 12, 15, 18, 24, 33, 47, 48};
+    edge_counts = '{0, 4, 7, 8, 12, 16, 17, 24, 33, 47, 48};
     foreach (edge_counts[index]) begin
       spi_write(REGISTER_PROFILE_ADDR, 32'd100);
       directed_frame({1'b1, REGISTER_PROFILE_DATA}, '0, edge_counts[index], SPI_HALF_PERIOD, words);
-      advance = (edge_counts[index] < 8) ? 0 : (edge_counts[index] < 16) ? 1 : 2;
+      advance = (edge_counts[index] < 8) ? 0 : (edge_counts[index] < 17) ? 1 : 2;
       expect_register($sformatf("PROFILE_ADDR after a PROFILE_DATA frame of %0d edges",
                                 edge_counts[index]),
                       REGISTER_PROFILE_ADDR, 32'(100 + advance));
@@ -1155,20 +1158,14 @@
 
   // Frame ends against clk
   // Every frame here ends with spi_cs_n rising 25 ns after its last rising
-  // edge and the next one starting 25 ns after. The first frame of each step
-  // starts a sixteenth of a clk period after than in the step before.
+  // edge and the next one starting 25 ns later. The first frame of each step
+  // starts a sixteenth of a clk period later than in the step before. A write
+  // that is taken twice leaves no trace, so the request toggle is also checked
+  // with frames that make an odd number of requests: a PROFILE_DATA read cut
+  // after edge 12 (one request) and a two-word burst (three requests).
   task automatic frame_end_phases();
     logic [31:0] words [$];
-    logic [31:0] value;
-    int          advance;
     directed_step = "spi_regs DR-1";
-
-    // Reference advance of a one-word PROFILE_DATA read, with slow frame ends
-    directed_frame({1'b0, REGISTER_PROFILE_ADDR}, 32'd50, 40, 1000.0, words);
-    directed_frame({1'b1, REGISTER_PROFILE_DATA}, '0, 48, 1000.0, words);
-    directed_frame({1'b1, REGISTER_PROFILE_ADDR}, '0, 48, 1000.0, words);
-    advance = int'(words[0]) - 50;
-
     for (int step = 0; step < 16; step++) begin
       @(posedge clk);
       #(step * clk_period / 16);
@@ -1177,14 +1174,19 @@
       directed_check($sformatf("MAG_LOW written at phase %0d/16", step),
                      32'h00C0_0000 | (step * 4099), words[0]);
       directed_frame({1'b0, REGISTER_GAIN_RATIO}, 32'(step * 32'h0011_0101), 40, SPI_HALF_PERIOD, words);
-      directed_frame({1'b0, REGISTER_PROFILE_ADDR}, 32'(200 + step), 40, SPI_HALF_PERIOD, words);
-      directed_frame({1'b1, REGISTER_PROFILE_DATA}, '0, 48, SPI_HALF_PERIOD, words);
-      directed_frame({1'b1, REGISTER_PROFILE_ADDR}, '0, 48, SPI_HALF_PERIOD, words);
-      directed_check($sformatf("one PROFILE_DATA read at phase %0d/16 advances as with a slow end", step),
-                     32'(200 + step + advance), words[0]);
       directed_frame({1'b1, REGISTER_GAIN_RATIO}, '0, 48, SPI_HALF_PERIOD, words);
       directed_check($sformatf("GAIN_RATIO written at phase %0d/16", step),
                      stored_value(REGISTER_GAIN_RATIO, 32'(step * 32'h0011_0101)), words[0]);
+      directed_frame({1'b0, REGISTER_PROFILE_ADDR}, 32'(200 + step), 40, SPI_HALF_PERIOD, words);
+      directed_frame({1'b1, REGISTER_PROFILE_DATA}, '0, 12, SPI_HALF_PERIOD, words);
+      directed_frame({1'b1, REGISTER_PROFILE_ADDR}, '0, 48, SPI_HALF_PERIOD, words);
+      directed_check($sformatf("PROFILE_ADDR after one request at phase %0d/16", step),
+                     32'(201 + step), words[0]);
+      directed_frame({1'b0, REGISTER_PROFILE_ADDR}, 32'(300 + step), 40, SPI_HALF_PERIOD, words);
+      directed_frame({1'b1, REGISTER_PROFILE_DATA}, '0, 80, SPI_HALF_PERIOD, words);
+      directed_frame({1'b1, REGISTER_PROFILE_ADDR}, '0, 48, SPI_HALF_PERIOD, words);
+      directed_check($sformatf("PROFILE_ADDR after a two-word burst at phase %0d/16", step),
+                     32'(303 + step), words[0]);
     end
   endtask
 
@@ -1227,7 +1229,7 @@
     for (int read = 0; read < count; read++) begin
       wait_until(directed_cycle + directed_range(0, 300));
       spi_read(REGISTER_STATUS, value);
-      directed_check_range({what, ", FIFO_LEVEL"}, low, high, value[11:8]);
+      directed_check_range({what, ", FIFO_LEVEL"}, low, high, value[12:8]);
       directed_check({what, ", CAPTURE_RUNNING"}, 32'h20, value, 32'h20);
     end
   endtask
@@ -1280,6 +1282,14 @@
       directed_check({what, ", nothing inserted"}, first_slips, last_slips, 32'h0000_00FF);
       directed_check_true({what, ", dropped counts"}, last_slips[15:8] > first_slips[15:8]);
     end
+  endtask
+
+  // Two extra words at the nominal rate leave the level at 5 in I cycles
+  task automatic words_ahead();
+    adc_take(0.5);
+    #(4 * clk_period);
+    directed_adc_half = clk_period;
+    #(400.0);
   endtask
 
   task automatic resets_at_level(input string what);
@@ -1348,7 +1358,7 @@
     ctrl_write(CTRL_CAPTURE_RESTART);
     spi_read(REGISTER_STATUS, value);
     directed_check("search keeps running after CAPTURE_RESTART", 32'h21, value, 32'h23);
-    directed_check_range("FIFO_LEVEL after CAPTURE_RESTART", 3, 5, value[11:8]);
+    directed_check_range("FIFO_LEVEL after CAPTURE_RESTART", 3, 5, value[12:8]);
     expect_register("slip counters cleared by CAPTURE_RESTART", REGISTER_FIFO_SLIPS, 32'h0);
     read_at(boundary + 300, REGISTER_STATUS, value);
     directed_check("swap on time after CAPTURE_RESTART", 32'((sequence_number + 1) % 256) << 16, value,
@@ -1364,11 +1374,11 @@
     adc_take(0.45);
     #(800.0);
     spi_read(REGISTER_STATUS, value);
-    directed_check_range("FIFO_LEVEL with adc_clk 2.2 times too fast", 3, 8, value[11:8]);
+    directed_check_range("FIFO_LEVEL with adc_clk 2.2 times too fast", 6, 16, value[12:8]);
     adc_give_back();
     spi_read(REGISTER_FIFO_SLIPS, value);
-    directed_check_true($sformatf("overflow counts, FIFO_SLIPS 0x%08h to 0x%08h", result, value),
-                        value[31:24] > result[31:24]);
+    directed_check_true($sformatf("overflow and dropped count, FIFO_SLIPS 0x%08h to 0x%08h", result, value),
+                        value[31:24] > result[31:24] && value[15:8] > result[15:8]);
     directed_check("no underflow with adc_clk fast", 32'h0, value, 32'h00FF_0000);
     check_levels("nominal after overflow", 3, 6, 2);
 
@@ -1377,7 +1387,7 @@
     adc_stop();
     #(6000.0);
     spi_read(REGISTER_STATUS, value);
-    directed_check("FIFO_LEVEL with adc_clk stopped", 32'h0000_0220, value, 32'h0000_0F20);
+    directed_check("FIFO_LEVEL with adc_clk stopped", 32'h0000_0220, value, 32'h0000_1F20);
     spi_read(REGISTER_FIFO_SLIPS, value);
     directed_check("inserted saturates at 255, no underflow", 32'h0000_00FF, value, 32'h00FF_00FF);
     adc_give_back();
@@ -1388,7 +1398,7 @@
     adc_stop();
     ctrl_write(CTRL_CAPTURE_RESTART);
     spi_read(REGISTER_STATUS, value);
-    directed_check("FIFO empty and idle after CAPTURE_RESTART", 32'h0, value, 32'h0F20);
+    directed_check("FIFO empty and idle after CAPTURE_RESTART", 32'h0, value, 32'h1F20);
     #(1000.0);
     expect_register("idle read side counts nothing", REGISTER_FIFO_SLIPS, 32'h0);
     highest_idle_level = 0;
@@ -1400,13 +1410,13 @@
       running = value[5];
       if (!running) begin
         directed_check_true($sformatf("level %0d after %0d edges, one word an edge at most",
-                                      value[11:8], step + 1),
-                            value[11:8] >= highest_idle_level && value[11:8] <= highest_idle_level + 1);
-        highest_idle_level = value[11:8];
+                                      value[12:8], step + 1),
+                            value[12:8] >= highest_idle_level && value[12:8] <= highest_idle_level + 1);
+        highest_idle_level = value[12:8];
       end else begin
         directed_check_true($sformatf("read side starts when 4 words are in, level %0d before",
                                       highest_idle_level), highest_idle_level == 3);
-        directed_check("level after the start with adc_clk stopped", 32'h200, value, 32'hF00);
+        directed_check("level after the start with adc_clk stopped", 32'h200, value, 32'h1F00);
       end
     end
     directed_check_true("read side never started", running);
@@ -1437,6 +1447,13 @@
     resets_at_level("adc_clk fast");
     adc_give_back();
     resets_at_level("adc_clk locked");
+    words_ahead();
+    resets_at_level("adc_clk two words ahead");
+    words_ahead();
+    spi_read(REGISTER_STATUS, value);
+    reset_pulse(RESET_MINIMUM);
+    expect_register("two words ahead, STATUS after rst_n", REGISTER_STATUS, reset_value(REGISTER_STATUS),
+                    ~STATUS_RUNNING_AND_LEVEL);
     adc_stop();
     #(800.0);
     resets_at_level("adc_clk stopped");
@@ -1549,6 +1566,28 @@
     abort_now();
   endtask
 
+  task automatic sweep_shape(input int periods, input int positions, input int start_bin,
+                             inout int sequence_number);
+    longint      first_boundary;
+    longint      sweep_end;
+    logic [31:0] value;
+    int          high;
+    directed_step = $sformatf("freeze_swap sweep of %0d positions at %0d periods", positions, periods);
+    high = start_bin + positions * directed_lags;
+    if (high > 1024)
+      high = 1024;
+    spi_write(REGISTER_SWEEP, sweep_word(periods, positions, start_bin));
+    start_search(first_boundary);
+    sweep_end = first_boundary + positions * periods * FRAME_CYCLES;
+    read_at(sweep_end - 300, REGISTER_STATUS, value);
+    directed_check("no swap before the sweep ends", 32'(sequence_number) << 16, value, 32'h00FF_0000);
+    read_at(sweep_end + 200, REGISTER_STATUS, value);
+    sequence_number = (sequence_number + 1) % 256;
+    directed_check("swap at the sweep end", 32'(sequence_number) << 16, value, 32'h00FF_0000);
+    expect_register("range of the sweep", REGISTER_PROFILE_RANGE, 32'(high) << 16 | 32'(start_bin));
+    abort_now();
+  endtask
+
   task automatic directed_freeze_swap();
     longint      first_boundary;
     longint      sweep_cycles;
@@ -1585,17 +1624,17 @@
     ctrl_set(CTRL_FREEZE, 1'b1);
     expect_register("completed buffer A after the first swap", REGISTER_STATUS, 32'h0001_0001,
                     32'h00FF_000B);
-    directed_check_true($sformatf("echo crossing %0d at least 31 bins into the range", crossing),
-                        crossing >= 31 && crossing + 32 < positions * directed_lags);
-    if (crossing < 31 || crossing + 32 >= positions * directed_lags)
+    directed_check_true($sformatf("echo crossing %0d at least LAGS - 1 bins from the range ends", crossing),
+                        crossing >= directed_lags - 1 && crossing + directed_lags < positions * directed_lags);
+    if (crossing < directed_lags - 1 || crossing + directed_lags >= positions * directed_lags)
       return;
-    read_profile(crossing - 31, 63, words);
+    read_profile(crossing - directed_lags + 1, 2 * directed_lags, words);
     foreach (words[index])
-      directed_profile[crossing - 31 + index] = words[index];
+      directed_profile[crossing - directed_lags + 1 + index] = words[index];
     checks++;
-    if (directed_profile[crossing] == 0 || directed_profile[crossing - 31] >= directed_profile[crossing])
+    if (directed_profile[crossing] == 0 || directed_profile[crossing - 8] >= directed_profile[crossing])
       directed_fail($sformatf("profile has no echo at bin %0d: 0x%08h, bin %0d 0x%08h", crossing,
-                              directed_profile[crossing], crossing - 31, directed_profile[crossing - 31]));
+                              directed_profile[crossing], crossing - 8, directed_profile[crossing - 8]));
     read_profile(positions * directed_lags - 2, 4, words);
     directed_check_true($sformatf("last bins of the range hold power, 0x%08h 0x%08h", words[0], words[1]),
                         words[0] != 0 && words[1] != 0);
@@ -1625,8 +1664,8 @@
     high = low + directed_lags;
     spi_write(REGISTER_SWEEP, sweep_word(1, 1, low));
     spi_write(REGISTER_DETECT, detect_word(low, 3, 8'h40));
-    release_cycle = next_cycle_at_frame(directed_cycle + write_lead() + 8, 1000);
-    wait_until(release_cycle - write_lead());
+    release_cycle = next_cycle_at_frame(directed_cycle + write_latency() + 8, 1000);
+    wait_until(release_cycle - write_latency());
     ctrl_set(CTRL_FREEZE, 1'b0);
     spi_read(REGISTER_STATUS, value);
     directed_check("swap at the release", 32'h0002_0008, value, 32'h00FF_0008);
@@ -1669,7 +1708,7 @@
     for (int read = 0; read < 24; read++) begin
       bin = low - 8 + directed_range(0, directed_lags + 15);
       spi_write(REGISTER_PROFILE_ADDR, 32'(bin));
-      boundary = directed_cycle + read_lead() + directed_range(4, 400);
+      boundary = directed_cycle + read_latency() + directed_range(4, 400);
       offset = frame_cycle_of(boundary);
       read_at(boundary, REGISTER_PROFILE_DATA, value);
       directed_check($sformatf("bin %0d read at frame cycle %0d", bin, offset),
@@ -1694,7 +1733,7 @@
     boundary = next_cycle_at_frame(directed_cycle + 10, 0);
     write_at(boundary + 500, REGISTER_SWEEP, sweep_word(1, 1, low + 16));
     boundary += 2 * FRAME_CYCLES;
-    wait_until(boundary - 2600 - read_lead());
+    wait_until(boundary - 2600 - read_latency());
     spi_read(REGISTER_STATUS, value);
     sequence_number = value[23:16];
     read_profile(low, 24, words);
@@ -1715,9 +1754,15 @@
     abort_now();
     spi_read(REGISTER_STATUS, value);
     sequence_number = value[23:16];
-    detector_case("at the first bin", crossing, crossing + 12, 4, 8'h40, 2, sequence_number);
+    detector_case("at the first bin", crossing, crossing + 8, 3, 8'h40, 2, sequence_number);
     detector_case("at the last bin", crossing - directed_lags + 1, crossing - directed_lags + 1, 3,
                   8'h40, 3, sequence_number);
     detector_case("no crossing", crossing - 16, crossing - 4, 3, 8'hFF, 1, sequence_number);
     detector_case("noise invalid", crossing - 16, crossing + 40, 4, 8'h40, 0, sequence_number);
+
+    // Other sweep shapes: the swap comes N * P periods after the start
+    sweep_shape(2, 1, 100, sequence_number);
+    sweep_shape(3, 3, 500, sequence_number);
+    sweep_shape(9, 1, 1000, sequence_number);
+    sweep_shape(1, 9, 0, sequence_number);
   endtask

@@ -46,6 +46,7 @@ VARIANTS = [
     dict(write_latency=292, swap=128, detect=2999, freeze_swap=24),
 ]
 
+LAGS = 24                    # the lag count that ralt_core is built with, --lags for others
 STATUS_MASK = 0xFFFFE0FF     # FIFO_LEVEL moves every cycle
 DET_RESULT_FOUND_MASK = 0xFF0703FF
 DET_RESULT_MISS_MASK = 0xFF070000
@@ -70,6 +71,15 @@ def loop(kp, ki, lock_blocks):
 def echo_delay(bin_position):
     """Channel delay in cycles that puts an echo's peak on a bin."""
     return 2.0 * (bin_position - 8)
+
+
+def positions_max():
+    return -(-1024 // LAGS)
+
+
+def span(positions):
+    """Bins covered by a sweep of `positions` positions."""
+    return positions * LAGS
 
 
 class Case:
@@ -129,10 +139,11 @@ class Case:
         self.channel.quiet_after = self.adc_until
         self.models = []
         for variant in VARIANTS:
-            rm.SWAP_LATENCY = variant["swap"]
+            # No swap before the last lane's write, which comes later at a larger LAGS
+            rm.SWAP_LATENCY = max(variant["swap"], 2 * LAGS + 2)
             rm.DETECT_LATENCY = variant["detect"]
             rm.FREEZE_SWAP_LATENCY = variant["freeze_swap"]
-            chip = Chip(self.cycles, self.writes(), self.channel, harness=harness,
+            chip = Chip(self.cycles, self.writes(), self.channel, harness=harness, lags=LAGS,
                         write_latency=variant["write_latency"])
             chip.run()
             self.models.append(chip)
@@ -235,15 +246,18 @@ class Case:
 
 def case_profile():
     """P = 2, N = 2 profile checked bin for bin, with the detector."""
+    start = 40
+    end_bin = start + span(2)
     targets = [Target(echo_delay(70), 5.0, phase=0.7)]
     channel = Channel(targets, noise=25.0, dc=(7.0, -4.0), seed=11)
     case = Case("profile_p2n2", 53500, channel, 41200,
-                "P=2 N=2 profile over bins 40..103, echo on bin 70, DC offset on both rails")
+                "P=2 N=2 profile over bins %d..%d, echo on bin 70, DC offset on both rails"
+                % (start, end_bin - 1))
     case.write(REG_CTRL, ctrl())
-    case.write(REG_SWEEP, sweep(2, 2, 40))
-    case.write(REG_DETECT, detect(80, 4, 0x80))
-    case.read(REG_ID, expect=0x52412001)
-    case.read(REG_SWEEP, expect=sweep(2, 2, 40))
+    case.write(REG_SWEEP, sweep(2, 2, start))
+    case.write(REG_DETECT, detect(start, 4, 0x80))
+    case.read(REG_ID, expect=0x52410001 | (LAGS << 8))
+    case.read(REG_SWEEP, expect=sweep(2, 2, start))
     case.write(REG_CTRL, ctrl(start=1), at=5000)
 
     # Sweep from 8184 to 24552, detector by 27680
@@ -254,17 +268,19 @@ def case_profile():
     case.read(REG_DET_FLOOR)
     case.read(REG_DET_THRESHOLD)
     case.read(REG_DET_PEAK)
-    case.read(REG_PROFILE_RANGE, expect=40 | (104 << 16))
+    case.read(REG_PROFILE_RANGE, expect=start | (end_bin << 16))
     case.read(REG_FIFO_SLIPS, expect=0)
-    case.profile(36, 72)
+    case.profile(start - 4, end_bin - start + 8)
 
-    # The next sweep ends at 40920 and waits for FREEZE to clear
-    case.read(REG_STATUS, at=47400, mask=STATUS_MASK)
-    case.write(REG_CTRL, ctrl(), at=47900)
-    case.read(REG_STATUS, at=49500, mask=STATUS_MASK & ~0x10)
-    case.read(REG_DET_RESULT, at=51600, mask=DET_RESULT_FOUND_MASK)
-    case.write(REG_CTRL, ctrl(abort=1), at=52100)
-    case.read(REG_STATUS, at=52500, mask=STATUS_MASK)
+    # The next sweep ends at 40920 and waits for FREEZE to clear. A long
+    # burst at a larger LAGS pushes the release back.
+    release = max(47900, case.cursor + 500)
+    case.read(REG_STATUS, at=release - 500, mask=STATUS_MASK)
+    case.write(REG_CTRL, ctrl(), at=release)
+    case.read(REG_STATUS, at=release + 1600, mask=STATUS_MASK & ~0x10)
+    case.read(REG_DET_RESULT, at=release + 3700, mask=DET_RESULT_FOUND_MASK)
+    case.write(REG_CTRL, ctrl(abort=1), at=release + 4200)
+    case.read(REG_STATUS, at=release + 4600, mask=STATUS_MASK)
     return case
 
 
@@ -277,26 +293,30 @@ def check_profile(case, chip):
 
 def case_stale_echo():
     """A stale echo outside the written range after POSITIONS is reduced."""
-    targets = [Target(echo_delay(150), 7.0, phase=1.9)]
+    # The echo must lie in the four-position range and past the two-position
+    # one for every LAGS from 24 to 40.
+    start = 64
+    echo = 150
+    targets = [Target(echo_delay(echo), 7.0, phase=1.9)]
     channel = Channel(targets, noise=25.0, seed=12)
     case = Case("stale_echo", 56500, channel, 49300,
-                "N=4 then N=2 from bin 64; the echo on bin 150 is stale in buffer A")
+                "N=4 then N=2 from bin %d; the echo on bin %d is stale in buffer A" % (start, echo))
     case.write(REG_CTRL, ctrl())
-    case.write(REG_SWEEP, sweep(1, 4, 64))
+    case.write(REG_SWEEP, sweep(1, 4, start))
     case.write(REG_DETECT, detect(96, 4, 0xC0))
     case.write(REG_CTRL, ctrl(start=1), at=5000)
     case.read(REG_DET_RESULT, at=28500, mask=DET_RESULT_FOUND_MASK)
     case.read(REG_DET_PEAK)
-    case.read(REG_PROFILE_RANGE, expect=64 | (192 << 16))
-    case.write(REG_SWEEP, sweep(1, 2, 64), at=30000)
-    case.read(REG_SWEEP, expect=sweep(1, 2, 64))
+    case.read(REG_PROFILE_RANGE, expect=start | ((start + span(4)) << 16))
+    case.write(REG_SWEEP, sweep(1, 2, start), at=30000)
+    case.read(REG_SWEEP, expect=sweep(1, 2, start))
     case.read(REG_STATUS, at=45000, mask=STATUS_MASK)
     case.read(REG_DET_RESULT, at=52800, mask=DET_RESULT_MISS_MASK)
     case.read(REG_DET_FLOOR)
     case.read(REG_DET_PEAK, expect=0)
-    case.read(REG_PROFILE_RANGE, expect=64 | (128 << 16))
+    case.read(REG_PROFILE_RANGE, expect=start | ((start + span(2)) << 16))
     case.write(REG_CTRL, ctrl(freeze=1))
-    case.profile(120, 40)
+    case.profile(start + span(2) - 4, echo + 6 - (start + span(2) - 4))
     case.read(REG_STATUS, mask=STATUS_MASK)
     return case
 
@@ -304,9 +324,53 @@ def case_stale_echo():
 def check_stale_echo(case, chip):
     assert chip.detections[0]["found"] and chip.detections[0]["bin"] in (149, 150)
     last = chip.detections[2]
-    assert not last["found"] and not last["invalid"] and (last["lo"], last["hi"]) == (64, 128), last
+    assert not last["found"] and not last["invalid"] and (last["lo"], last["hi"]) == (64, 64 + span(2)), last
     bins = chip.profiles[2][1]
     assert bins[150] > 0, "buffer A holds no stale echo"
+
+
+def case_full_sweep():
+    """A full P = 1 sweep whose last position reaches past bin 1,023 (DR-5)."""
+    positions = positions_max()
+    last_start = span(positions - 1)
+    dropped = span(positions) - 1024
+    b0 = 2 * PERIOD
+    end = b0 + positions * PERIOD
+
+    # Bin 4 sits where a wrapped write of bin 1,028 would land. Its echo
+    # arrives a whole code period late, since a delay of -8 cycles is not
+    # physical.
+    targets = [Target(echo_delay(4) + PERIOD, 20.0, phase=0.5),
+               Target(echo_delay(last_start + 10), 8.0, phase=1.1)]
+    channel = Channel(targets, noise=25.0, seed=23)
+    case = Case("full_sweep", end + 7000, channel, end + 300,
+                "P=1 N=%d from bin 0, last position %d..%d with %d bins dropped, echoes on 4 and %d"
+                % (positions, last_start, last_start + LAGS - 1, dropped, last_start + 10))
+    case.write(REG_CTRL, ctrl())
+    case.write(REG_SWEEP, sweep(1, 63, 0))
+    case.read(REG_SWEEP, expect=sweep(1, positions, 0))
+    case.write(REG_DETECT, detect(512, 7, 0xC0))
+    case.write(REG_CTRL, ctrl(start=1), at=5000)
+    case.read(REG_STATUS, at=end - PERIOD + 1000, mask=STATUS_MASK)
+    case.read(REG_PROFILE_RANGE, at=end + 3300, expect=1024 << 16)
+    case.read(REG_DET_RESULT, mask=DET_RESULT_FOUND_MASK)
+    case.read(REG_DET_PEAK)
+
+    # One burst from the last position through bin 1,023 on to the lowest bins
+    case.profile(last_start, 1024 - last_start + max(8, dropped))
+    case.read(REG_STATUS, mask=STATUS_MASK)
+    return case
+
+
+def check_full_sweep(case, chip):
+    cycle, bins, lo, hi = chip.profiles[0]
+    assert (lo, hi) == (0, 1024), (lo, hi)
+    assert int(np.argmax(bins[:8])) in (3, 4, 5), bins[:8]
+    assert bins[4] > 20 * np.median(bins[8:1000]), "no echo on the lowest bins"
+    detection = chip.detections[0]
+    assert detection["found"] and detection["bin"] <= 5, detection
+    top = span(positions_max() - 1) + 10
+    assert int(np.argmax(bins[1000:])) + 1000 == top, "no echo in the last position"
 
 
 def case_workload():
@@ -315,11 +379,12 @@ def case_workload():
     channel = Channel(targets, noise=30.0, dc=(-3.0, 5.0), seed=13)
     b0 = 2 * PERIOD
     end = b0 + 2 * 16 * PERIOD
+    start = 880
     case = Case("workload_p16n2", end + 5200, channel, end + 200,
-                "P=16 N=2 sweep from bin 880, echo on bin 900; measures period_cycles")
+                "P=16 N=2 sweep from bin %d, echo on bin 900; measures period_cycles" % start)
     case.write(REG_CTRL, ctrl())
-    case.write(REG_SWEEP, sweep(16, 2, 880))
-    case.write(REG_DETECT, detect(912, 4, 0x40))
+    case.write(REG_SWEEP, sweep(16, 2, start))
+    case.write(REG_DETECT, detect(start + span(2) - 16, 4, 0x40))
     case.write(REG_IRQ_ENABLE, 1)
     case.write(REG_CTRL, ctrl(start=1), at=5000)
     case.read(REG_STATUS, at=70000, mask=STATUS_MASK)
@@ -360,7 +425,7 @@ def case_track_odd():
                 "entry on an odd bin, target moving 0.25 half chip a period, then KP_SHIFT 0")
     case.write(REG_CTRL, ctrl(track=1))
     case.write(REG_SWEEP, sweep(1, 2, 100))
-    case.write(REG_DETECT, detect(150, 3, 0xC0))
+    case.write(REG_DETECT, detect(100 + span(2) - 8, 3, 0xC0))
     case.write(REG_LOOP, loop(14, 17, 8))
     case.write(REG_IRQ_ENABLE, 0x04)
     case.write(REG_CTRL, ctrl(start=1, track=1), at=5000)
@@ -402,7 +467,7 @@ def case_track_even():
                 "entry on an even bin, a still target between bins")
     case.write(REG_CTRL, ctrl(track=1))
     case.write(REG_SWEEP, sweep(1, 2, 192))
-    case.write(REG_DETECT, detect(240, 3, 0xC0))
+    case.write(REG_DETECT, detect(192 + span(2) - 8, 3, 0xC0))
     case.write(REG_LOOP, loop(11, 14, 8))
     case.write(REG_CTRL, ctrl(start=1, track=1), at=5000)
     case.read(REG_DET_RESULT, at=entry - 800, mask=DET_RESULT_FOUND_MASK)
@@ -426,7 +491,7 @@ def case_hold_p1():
                 "P=1 track held over 8 blocks with LOCK_BLOCKS 1")
     case.write(REG_CTRL, ctrl(track=1))
     case.write(REG_SWEEP, sweep(1, 2, 380))
-    case.write(REG_DETECT, detect(420, 4, 0x90))
+    case.write(REG_DETECT, detect(380, 4, 0x90))
     case.write(REG_LOOP, loop(12, 16, 1))
     case.write(REG_CTRL, ctrl(start=1, track=1), at=5000)
     case.read(REG_DET_RESULT, at=entry - 800, mask=DET_RESULT_FOUND_MASK)
@@ -501,7 +566,7 @@ def lock_loss_case(name, gain_auto, seed):
     case = Case(name, cycles, channel, cycles - PERIOD, note)
     case.write(REG_CTRL, ctrl(track=1, gain_auto=gain_auto))
     case.write(REG_SWEEP, sweep(2, 2, 680))
-    case.write(REG_DETECT, detect(720, 4, 0x80))
+    case.write(REG_DETECT, detect(680 + span(2) - 16, 4, 0x80))
     if gain_auto:
         case.write(REG_LOOP, loop(15, 19, 2))
         case.write(REG_MAG_LOW, 100000)
@@ -548,15 +613,19 @@ def case_loss_rising():
 
 def case_sweep_wrap():
     """Consecutive sweeps: the wrap back to START_BIN (DR-4)."""
-    targets = [Target(echo_delay(520), 6.0, phase=0.2), Target(echo_delay(589), 6.0, phase=2.0)]
+    start = 500
+    end_bin = start + span(3)
+    last_echo = end_bin - 7
+    targets = [Target(echo_delay(520), 6.0, phase=0.2), Target(echo_delay(last_echo), 6.0, phase=2.0)]
     channel = Channel(targets, noise=25.0, seed=20)
     b0 = 2 * PERIOD
     sweep_cycles = 3 * PERIOD
     third_end = b0 + 3 * sweep_cycles
     case = Case("sweep_wrap", third_end + PERIOD * 4, channel, third_end + 300,
-                "three consecutive P=1 N=3 sweeps over bins 500..595")
+                "three consecutive P=1 N=3 sweeps over bins %d..%d, echoes on 520 and %d"
+                % (start, end_bin - 1, last_echo))
     case.write(REG_CTRL, ctrl())
-    case.write(REG_SWEEP, sweep(1, 3, 500))
+    case.write(REG_SWEEP, sweep(1, 3, start))
     case.write(REG_DETECT, detect(540, 4, 0xC0))
     case.write(REG_CTRL, ctrl(start=1), at=5000)
     for index in range(1, 3):
@@ -564,10 +633,10 @@ def case_sweep_wrap():
         case.read(REG_DET_RESULT, at=base, mask=DET_RESULT_FOUND_MASK)
         case.read(REG_DET_FLOOR)
         case.read(REG_STATUS, mask=STATUS_MASK)
-        case.profile(584, 12)
+        case.profile(last_echo - 5, 12)
     case.read(REG_DET_RESULT, at=third_end + 3300, mask=DET_RESULT_FOUND_MASK)
     case.write(REG_CTRL, ctrl(freeze=1))
-    case.profile(496, 104)
+    case.profile(start - 4, span(3) + 8)
     case.read(REG_STATUS, mask=STATUS_MASK)
     return case
 
@@ -576,8 +645,10 @@ def check_sweep_wrap(case, chip):
     assert len(chip.detections) >= 3
     for detection in chip.detections[:3]:
         assert detection["found"] and detection["bin"] in (519, 520), detection
+    last_position = 500 + span(2)
     for cycle, bins, lo, hi in chip.profiles[:3]:
-        assert int(np.argmax(bins[570:596])) + 570 in (589,), "wrap lost the second echo"
+        peak = int(np.argmax(bins[last_position:hi])) + last_position
+        assert peak == hi - 7, "wrap lost the second echo"
 
 
 def case_gain_step():
@@ -591,7 +662,7 @@ def case_gain_step():
                 "GAIN_AUTO: a MAG_HIGH step at the first sweep, an overrange step at the third")
     case.write(REG_CTRL, ctrl())
     case.write(REG_SWEEP, sweep(1, 2, 300))
-    case.write(REG_DETECT, detect(340, 4, 0xC0))
+    case.write(REG_DETECT, detect(300, 4, 0xC0))
     case.write(REG_MAG_HIGH, 185000)
     case.write(REG_MAG_LOW, 0x018000)
     case.write(REG_GAIN_CTRL, 16 | (20 << 16))
@@ -611,7 +682,7 @@ def case_gain_step():
     case.read(REG_DET_RESULT, at=b0 + 3 * sweep_cycles + 3300, mask=DET_RESULT_FOUND_MASK)
     case.read(REG_DET_FLOOR)
     case.read(REG_DET_THRESHOLD)
-    case.profile(300, 64)
+    case.profile(300, span(2) + 16)
     case.read(REG_STATUS, mask=STATUS_MASK)
     return case
 
@@ -635,7 +706,7 @@ def case_search_after_track():
                 "track moves the replica 2.5 half chips, then ABORT and a new search")
     case.write(REG_CTRL, ctrl(track=1))
     case.write(REG_SWEEP, sweep(1, 2, 280))
-    case.write(REG_DETECT, detect(320, 4, 0xC0))
+    case.write(REG_DETECT, detect(280, 4, 0xC0))
     case.write(REG_LOOP, loop(10, 13, 8))
     case.write(REG_CTRL, ctrl(start=1, track=1), at=5000)
     track_reads(case, entry + PERIOD, 13)
@@ -662,6 +733,7 @@ def check_search_after_track(case, chip):
 CASES = {
     "profile_p2n2": (case_profile, check_profile),
     "stale_echo": (case_stale_echo, check_stale_echo),
+    "full_sweep": (case_full_sweep, check_full_sweep),
     "workload_p16n2": (case_workload, check_workload),
     "track_odd": (case_track_odd, check_track_odd),
     "track_even": (case_track_even, check_track_even),
@@ -676,11 +748,18 @@ CASES = {
 
 
 def main():
+    global LAGS
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", help="cases to generate (default: all)")
     parser.add_argument("--out", default=HERE)
+    parser.add_argument("--lags", type=int, default=LAGS, help="LAGS of the ralt_core under test")
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
+
+    # The committed cases belong to the LAGS that ralt_core is built with
+    if arguments.lags != LAGS and os.path.abspath(arguments.out) == HERE:
+        parser.error("cases for LAGS = %d go to a folder of their own (--out)" % arguments.lags)
+    LAGS = arguments.lags
     names = arguments.cases or list(CASES)
     total = 0
     for name in names:
