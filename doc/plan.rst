@@ -412,6 +412,55 @@ periods a position a full sweep takes 43 × 16 × 4,092 = 2,815,296 cycles (20.5
 instead of the 2.1 million of a 32-position sweep, and the last position writes
 bins 1,008 to 1,023 and drops 1,024 to 1,031.
 
+**Die and core.** The pad ring alone needs 16 pads of 80 um between two 180 um
+corner cells on each side, with a 70 um bond pad and a 70 um seal-ring offset
+outside the I/O cells: 16 × 80 + 2 × 180 + 2 × (70 + 70) = 1,920 um. The core
+holds 661,777 um² of standard cells after scan replacement (``LAGS`` = 24) and
+8 × 416.64 × 118.78 = 395,908 um² of SRAM. At the starting utilization of 52%
+that needs 2,034,000 um², or 1,426 um a side. Each side adds 17.5 um for the
+core ring, 180 um of I/O cell, 70 um of bond pad and 70 um of seal-ring offset,
+337.5 um in all, so the die is at least 2,101 um. We use 2,105 um, which snaps
+to a core of 1,429.4 × 1,425.1 um at 51.9%. The outline is frozen with the RTL.
+
+**SRAM column.** Four pairs of 2 × 118.78 um with a 50 um channel each, and 20 um
+between pairs, make a column 1,210.2 um tall and 416.6 um wide. It starts 60 um
+above the core's south edge, which leaves a channel for the clock trunk and the
+west pads' nets, and ends 154.9 um below the north edge, more than the 40 um
+that the plan asks for.
+
+**Clock insertion.** From pin 16 to the farthest lane in the north-east corner is
+about 1.43 + 1.43 = 2.86 mm by Manhattan distance. The budget is 0.3 ns for the
+pad, 1.5 ns for the trunk through the south channel to the centre of the logic,
+and 1.2 ns for the branches and leaves, 3.0 ns against the limit of 3.5 ns.
+
+**SRAM read path.** At the slow corner the SRAM's clock-to-output is 5.19 ns.
+With the 5% derate, a flop setup of about 0.3 ns and 0.22 ns of uncertainty the
+path needs 5.19 × 1.05 + 0.3 + 0.22 = 5.97 ns of the 7.27 ns period, so the
+read data go straight into flops beside the pins and the 1.3 ns left covers the
+wire. The read-modify-write adder therefore starts from those flops, and its
+sum goes into the SRAM's data pins, whose setup is negative.
+
+**Code outputs.** ``code_out``, ``tr_gate``, ``gain`` and ``gain_stb`` change one
+core cycle after ``code_clk`` rises and are sampled on the next rising edge of
+``code_clk``, three core cycles later. Setup therefore has 3 × 7.27 = 21.8 ns
+less the 12 ns output delay, and hold has 7.27 ns against the 1 ns hold
+requirement. The data and ``code_clk`` leave through the same pad cell, so the
+pad delays cancel. A multicycle of 3 on ``clk`` describes this in the
+constraints, and the testbench checks on every edge that the outputs change only
+in the cycle after ``code_clk`` rises.
+
+**Track update.** With ``m`` = 12 the late lane uses tap 13.
+
+====================  ===========================================
+cycle                 event
+====================  ===========================================
+``B + 26``            late window closes and dumps
+``B + 31``            late power leaves the squaring pipelines
+``B + 36``            loop filter and clamp done (5 stages)
+``B + 37``            the NCO, which runs one cycle ahead, takes it
+``B + 38``            new rate in the NCO addition, 12 cycles after the dump
+====================  ===========================================
+
 **Echo latency.** With ``adc_clk`` at exactly half the core clock, the ADC taking
 ``code_out`` in the middle of a core cycle ``n`` gives the sample of cycle
 ``n + 14``: 13.5 cycles from the ``adc_clk`` edge through the capture register,
