@@ -1,4 +1,4 @@
-# freesia_ralt: synthesis, floorplan, placement and global route
+# freesia_ralt: synthesis to GDS, and sign-off
 #
 # Each stage runs through flow/stage.sh, which skips it while the content of
 # its inputs and its command are those of its last good run.
@@ -21,12 +21,17 @@ NETLIST := $(FLOW_BUILD)/1_synth/$(DESIGN).v
 FLOORPLAN_DB := $(FLOW_BUILD)/2_floorplan.odb
 GLOBAL_PLACE_DB := $(FLOW_BUILD)/3_1_global_place.odb
 PLACE_DB := $(FLOW_BUILD)/3_2_place.odb
-GLOBAL_ROUTE_DB := $(FLOW_BUILD)/3_3_global_route.odb
 CLOCK_TREE_DB := $(FLOW_BUILD)/4_clock_tree.odb
+GLOBAL_ROUTE_DB := $(FLOW_BUILD)/5_1_global_route.odb
+ROUTE_DB := $(FLOW_BUILD)/5_2_route.odb
+ECO_DB := $(FLOW_BUILD)/5_3_eco.odb
+FINAL_DB := $(FLOW_BUILD)/6_final.odb
+FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 PICTURE := $(FLOW_BUILD)/$(DESIGN).png
+ROUTING := $(COMMON) flow/settings/placement.tcl flow/settings/routing.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan global_place place global_route clock_tree picture \
-	check-place ci ci-function ci-place check-faults clean
+.PHONY: all synth floorplan global_place place clock_tree global_route route eco final gds \
+	picture picture-final signoff check-place ci ci-function ci-place check-faults clean
 
 all: global_route picture check-place
 
@@ -61,26 +66,66 @@ place: global_place
 	  $(OPENROAD) flow/place.tcl
 	@grep "timing:\|place cells" $(FLOW_BUILD)/logs/place.log
 
-# global route and congestion
-global_route: place
-	@$(STAGE) global_route "$(GLOBAL_ROUTE_DB)" \
-	  "$(PLACE_DB) $(COMMON) flow/global_route.tcl flow/settings/placement.tcl \
-	   flow/settings/routing.tcl constraints/func.sdc" \
-	  $(OPENROAD) flow/global_route.tcl
-	@grep "timing:\|overflow" $(FLOW_BUILD)/logs/global_route.log | tail -3
-
-# clock tree from the scripted trunk
+# clock trees from the scripted trunk, balancing, setup and hold repair
 clock_tree: place
 	@$(STAGE) clock_tree "$(CLOCK_TREE_DB)" \
-	  "$(PLACE_DB) $(COMMON) flow/clock_tree.tcl flow/settings/placement.tcl \
-	   flow/settings/clock_tree.tcl constraints/func.sdc" \
+	  "$(PLACE_DB) $(COMMON) flow/clock_tree.tcl flow/clock_balance.tcl \
+	   flow/settings/placement.tcl flow/settings/clock_tree.tcl constraints/func.sdc" \
 	  $(OPENROAD) flow/clock_tree.tcl
-	@grep "timing:\|clk trunk" $(FLOW_BUILD)/logs/clock_tree.log
+	@grep "timing:\|clk trunk\|clock balance: round" $(FLOW_BUILD)/logs/clock_tree.log | tail -3
+
+# global route, antenna repair and fill cells
+global_route: clock_tree
+	@$(STAGE) global_route "$(GLOBAL_ROUTE_DB)" \
+	  "$(CLOCK_TREE_DB) $(ROUTING) flow/global_route.tcl" \
+	  $(OPENROAD) flow/global_route.tcl
+	@grep "timing:\|^Total" $(FLOW_BUILD)/logs/global_route.log | tail -2
+
+# detailed route
+route: global_route
+	@$(STAGE) route "$(ROUTE_DB)" \
+	  "$(GLOBAL_ROUTE_DB) $(COMMON) flow/settings/routing.tcl flow/detail_route.tcl" \
+	  $(OPENROAD) flow/detail_route.tcl
+	@grep "Total number of violations" $(FLOW_BUILD)/logs/route.log | tail -1
+
+# last setup and hold misses on the routed database
+eco: route
+	@$(STAGE) eco "$(ECO_DB)" \
+	  "$(ROUTE_DB) $(ROUTING) flow/settings/eco.tcl flow/eco.tcl" \
+	  $(OPENROAD) flow/eco.tcl
+	@grep "eco:" $(FLOW_BUILD)/logs/eco.log
+
+# final database and DEF, timing on extracted parasitics
+final: eco
+	@$(STAGE) final "$(FINAL_DB) $(FLOW_BUILD)/6_final.def" \
+	  "$(ECO_DB) $(COMMON) constraints/func.sdc flow/final.tcl" \
+	  $(OPENROAD) flow/final.tcl
+	@grep "timing:" $(FLOW_BUILD)/logs/final.log
+
+# stream, seal ring and fill
+gds: final
+	@$(STAGE) gds "$(FINAL_GDS)" \
+	  "$(FINAL_DB) $(FLOW_BUILD)/6_final.def flow/gds.sh flow/gds.py flow/fill_activ.py" \
+	  flow/gds.sh
+	@grep "stream:\|activ fill:" $(FLOW_BUILD)/logs/gds.log
+
+# every stage from a clean checkout, then the sign-off command and our own checks
+signoff:
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/full
+	$(MAKE) gds picture-final
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/full || status=$$?; \
+	if grep -q "^own-checks:" Makefile; then $(MAKE) own-checks || status=1; fi; \
+	exit $${status:-0}
 
 # layout picture of the latest placement
 picture: place
 	@$(STAGE) picture "$(PICTURE)" "$(PLACE_DB) flow/picture.tcl flow/picture.py" \
 	  env PICTURE_DB=$(PLACE_DB) PICTURE=$(PICTURE) flow/picture.sh
+
+# layout picture of the final database
+picture-final: final
+	@$(STAGE) picture_final "$(FLOW_BUILD)/$(DESIGN)_final.png" "$(FINAL_DB) flow/picture.tcl flow/picture.py" \
+	  env PICTURE_DB=$(FINAL_DB) PICTURE=$(FLOW_BUILD)/$(DESIGN)_final.png flow/picture.sh
 
 # the flow's gates and the floorplan targets on the placed design
 check-place: place
@@ -97,7 +142,7 @@ ci-place: place
 ci: ci-function ci-place
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
 # each of our own checks, once on a planted fault
 check-faults: place
@@ -108,3 +153,20 @@ check_flow = for sdc in constraints/func.sdc constraints/shift.sdc; do \
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# our own checks on the final layout, and each of them once on a planted fault
+OWN_BUILD := build/own_checks
+
+# The parasitics of the last whole signoff run, if there is one. Left empty,
+# own-checks extracts the final layout itself.
+OWN_SPEF_DIR ?= $(wildcard $(SIGNOFF_OUT)/full/parasitics)
+OWN_SLOW_SPEF = $(if $(OWN_SPEF_DIR),$(OWN_SPEF_DIR)/slow_1p08V_125C.spef,$(OWN_BUILD)/parasitics/slow.spef)
+
+.PHONY: own-checks own-checks-faults
+
+own-checks:
+	scripts/own_checks.sh $(FINAL_DB) $(FINAL_GDS) $(OWN_BUILD) $(OWN_SPEF_DIR)
+
+# The clock and timing faults start from the slow parasitics of own-checks.
+own-checks-faults:
+	scripts/own_checks_faults.sh $(FINAL_DB) $(FINAL_GDS) $(OWN_SLOW_SPEF) $(OWN_BUILD)/faults

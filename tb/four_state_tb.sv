@@ -76,7 +76,7 @@ module four_state_tb;
     if (checking && $isunknown(controls)) begin
       unknowns++;
       if (unknowns <= 10)
-        $display("%0t ns: unknown control output: alt_irq %b spi_miso %b code_clk %b code_out %b tr_gate %b gain %b gain_stb %b scan_out %b",
+        $display("%0.3f ns: unknown control output: alt_irq %b spi_miso %b code_clk %b code_out %b tr_gate %b gain %b gain_stb %b scan_out %b",
                  $realtime, alt_irq, spi_miso, code_clk, code_out, tr_gate, gain, gain_stb, scan_out);
     end
 
@@ -124,7 +124,7 @@ module four_state_tb;
     spi_frame(8'h9e, 32'h0, 48);
     $display("PROFILE_RANGE %h", read_word);
     spi_frame(8'h9d, 32'h0, 80);
-    $display("PROFILE_DATA of bins 0 and 1 %h", read_word);
+    $display("PROFILE_DATA, second word %h", read_word);
     spi_frame(8'h90, 32'h0, 48);
     $display("DET_RESULT %h", read_word);
     repeat (100) @(posedge clk);

@@ -61,6 +61,7 @@ module freesia_ralt_tb;
   // exactly half a clk period after a clk rising edge and stay locked to it.
   // Clock edge k of clk is at (k + 0.5) periods, adc_clk edges at odd periods.
   logic   clocks_on;
+  logic   clk_stopped;
   longint clk_edges;
 
   // Directed runs may take adc_clk over to run it off frequency or stop it
@@ -70,12 +71,16 @@ module freesia_ralt_tb;
 
   assign adc_clk = adc_clk_taken ? adc_clk_directed : adc_clk_locked;
 
+  // A directed run may hold clk low after a falling edge, which stops the
+  // locked adc_clk as well.
   initial begin
     clk = 1'b0;
     adc_clk_locked = 1'b0;
+    clk_stopped = 1'b0;
     clk_edges = 0;
     wait (clocks_on);
     forever begin
+      wait (!clk_stopped);
       #(clk_half);
       clk = 1'b1;
       #(clk_half);

@@ -276,6 +276,14 @@
     pin_outputs_1 = outputs;
   end
 
+  // A reset with clk stopped has no falling edge of clk inside it
+  always @(negedge rst_n) begin
+    pin_reset_high = 0;
+    pin_ones = 0;
+    directed_frame_locked = 1'b0;
+    pin_strobe_known = 1'b0;
+  end
+
   task automatic wait_lock();
     longint limit;
     limit = directed_cycle + 400;
@@ -425,9 +433,20 @@
   endtask
 
   // Reset pulse and reset values
+  // rst_n resets the outputs without a clock edge. The pins are checked
+  // 1 ns after it falls, before any edge of clk can have done it.
+  task automatic check_pins_in_reset(input string what);
+    checks++;
+    if (gain !== 5'd16 || tr_gate !== 1'b0 || gain_stb !== 1'b0 || alt_irq !== 1'b0 || spi_miso !== 1'b0)
+      directed_fail($sformatf("%s: gain %0d tr_gate %b gain_stb %b alt_irq %b spi_miso %b, expected 16 0 0 0 0",
+                              what, gain, tr_gate, gain_stb, alt_irq, spi_miso));
+  endtask
+
   task automatic reset_pulse(input realtime length);
     rst_n = 1'b0;
-    #(length);
+    #(1.0);
+    check_pins_in_reset("pins 1 ns into rst_n");
+    #(length - 1.0);
     rst_n = 1'b1;
     release_edge = clk_edges - 1;
     directed_ctrl = '0;
@@ -818,6 +837,118 @@
     check_reset_quick("rst_n with a cut frame");
   endtask
 
+  // rst_n with clk stopped
+  // Every flop has an asynchronous reset, so rst_n must act with no clock
+  // running. The SPI side is released at once, and a write sent before clk
+  // starts again must wait for the core and then land whole.
+  task automatic reset_clock_stopped();
+    logic [31:0] value;
+    directed_step = "reset_traffic rst_n with clk stopped";
+    spi_write(REGISTER_GAIN_CTRL, 32'h0014_0005);
+    spi_write(REGISTER_IRQ_STATUS, 32'h3F);
+    spi_write(REGISTER_IRQ_ENABLE, 32'h2A);
+    ctrl_set(CTRL_TX_EN, 1'b1);
+    adc_stop();
+    #(300.0);
+    adc_give_back();
+    wait_until(directed_cycle + FRAME_CYCLES + 10);
+    checks++;
+    if (gain !== 5'd5 || tr_gate !== 1'b1 || alt_irq !== 1'b1)
+      directed_fail($sformatf("set-up before rst_n: gain %0d tr_gate %b alt_irq %b, expected 5 1 1",
+                              gain, tr_gate, alt_irq));
+
+    clk_stopped = 1'b1;
+    @(negedge clk);
+    #(clk_period);
+    rst_n = 1'b0;
+    #(1.0);
+    check_pins_in_reset("pins 1 ns into rst_n with clk stopped");
+    #(RESET_MINIMUM);
+    rst_n = 1'b1;
+    directed_ctrl = '0;
+    spi_write(REGISTER_MAG_LOW, 32'h00AB_CD3F);
+    #(100.0);
+    check_pins_in_reset("pins after rst_n with clk still stopped");
+    release_edge = clk_edges - 1;
+    clk_stopped = 1'b0;
+    wait_lock();
+
+    expect_register("write sent while clk was stopped after rst_n", REGISTER_MAG_LOW, 32'h00AB_CD3F);
+    spi_write(REGISTER_MAG_LOW, reset_value(REGISTER_MAG_LOW));
+    check_reset_values("rst_n with clk stopped", 1'b1);
+  endtask
+
+  // ABORT in each cycle of the track update
+  // Each try enters track on the echo and aborts in one cycle from the late
+  // dump to the new rate in the NCO of the first tracked period. Whatever
+  // step of the update the ABORT meets, the rate must be nominal after it.
+  // The tries go from the latest cycle back, so that every early ABORT
+  // follows a loop that has already computed a rate off nominal.
+  task automatic abort_in_track_update();
+    longint      first_boundary;
+    longint      entry_boundary;
+    longint      update_boundary;
+    logic [31:0] value;
+    logic [31:0] result;
+    int          positions;
+    int          middle;
+    int          crossing;
+    int          low;
+    int          late_dump;
+
+    directed_step = "reset_traffic ABORT in the track update";
+    positions = (96 + directed_lags - 1) / directed_lags;
+    middle = directed_lags / 2;
+    late_dump = 2 * (middle + 1);
+    spi_write(REGISTER_PROCESS, 32'h0000_0008);
+    spi_write(REGISTER_SWEEP, sweep_word(1, positions, 0));
+    spi_write(REGISTER_DETECT, detect_word(0, 4, 8'h40));
+    spi_write(REGISTER_LOOP, reset_value(REGISTER_LOOP));
+    directed_ctrl = '0;
+    spi_read(REGISTER_STATUS, value);
+    start_search(first_boundary);
+    wait_detector(first_boundary + positions * FRAME_CYCLES, (value[23:16] + 1) % 256, result);
+    abort_now();
+    directed_check("echo found for the track tries", 32'h0001_0000, result, 32'h0003_0000);
+    crossing = result[9:0];
+    low = (crossing >= middle) ? crossing - middle : 0;
+
+    // One position around the echo, so that track starts two periods after START
+    spi_write(REGISTER_SWEEP, sweep_word(1, 1, low));
+    spi_write(REGISTER_DETECT, detect_word(low, 3, 8'h40));
+    directed_ctrl = CTRL_TRACK_EN;
+    for (int offset = late_dump + 12; offset >= late_dump; offset--) begin
+      start_search(first_boundary);
+      update_boundary = first_boundary + 3 * FRAME_CYCLES;
+      read_at(update_boundary - 1500, REGISTER_STATUS, value);
+      directed_check("in track before the first update", 32'h6, value, 32'h7);
+      write_at(update_boundary + offset, REGISTER_CTRL, directed_ctrl | CTRL_ABORT);
+      spi_read(REGISTER_STATUS, value);
+      directed_check($sformatf("idle after ABORT at boundary plus %0d", offset), 32'h0, value, 32'h7);
+      expect_register($sformatf("NCO_RATE after ABORT at boundary plus %0d", offset), REGISTER_NCO_RATE,
+                      32'h0080_0000);
+    end
+
+    // ABORT keeps the low block count. The echo stops at the entry, so
+    // every block from then on is low and the count passes 8.
+    directed_step = "reset_traffic ABORT with low blocks counted";
+    spi_write(REGISTER_LOOP, 32'h00C8_120C);
+    start_search(first_boundary);
+    entry_boundary = first_boundary + 2 * FRAME_CYCLES;
+    wait_until(entry_boundary + 100);
+    directed_echo_on = 1'b0;
+    adc_i = '0;
+    adc_q = '0;
+    read_at(entry_boundary + 11 * FRAME_CYCLES + 600, REGISTER_LOCK_STATUS, value);
+    directed_check_range("low blocks counted after 11 blocks without echo", 8, 12, value[15:8]);
+    expect_register("still in track with LOCK_BLOCKS 200", REGISTER_STATUS, 32'h6, 32'h7);
+    abort_now();
+    expect_register("LOCK_STATUS kept by ABORT", REGISTER_LOCK_STATUS, value);
+    directed_echo_on = 1'b1;
+    directed_ctrl = '0;
+    spi_write(REGISTER_LOOP, reset_value(REGISTER_LOOP));
+  endtask
+
   task automatic directed_reset_traffic();
     directed_begin("reset_traffic", 1'b1);
     check_reset_values("power-up", 1'b1);
@@ -831,6 +962,8 @@
     long_reset();
     abort_checks();
     resets_together();
+    reset_clock_stopped();
+    abort_in_track_update();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1401,6 +1534,9 @@
     directed_check("FIFO empty and idle after CAPTURE_RESTART", 32'h0, value, 32'h1F20);
     #(1000.0);
     expect_register("idle read side counts nothing", REGISTER_FIFO_SLIPS, 32'h0);
+    // The first two edges release the capture reset from its synchronizer,
+    // the third captures a word and the fourth writes it. A word that the
+    // FIFO took at the third edge would be one the pins never presented.
     highest_idle_level = 0;
     running = 1'b0;
     for (int step = 0; step < 16 && !running; step++) begin
@@ -1412,10 +1548,14 @@
         directed_check_true($sformatf("level %0d after %0d edges, one word an edge at most",
                                       value[12:8], step + 1),
                             value[12:8] >= highest_idle_level && value[12:8] <= highest_idle_level + 1);
+        directed_check($sformatf("level after %0d edges, the first word written at the fourth", step + 1),
+                       32'((step + 1 > 3) ? step + 1 - 3 : 0) << 8, value, 32'h1F00);
         highest_idle_level = value[12:8];
       end else begin
         directed_check_true($sformatf("read side starts when 4 words are in, level %0d before",
                                       highest_idle_level), highest_idle_level == 3);
+        directed_check_true($sformatf("read side starts at the seventh edge, started at edge %0d", step + 1),
+                            step + 1 == 7);
         directed_check("level after the start with adc_clk stopped", 32'h200, value, 32'h1F00);
       end
     end

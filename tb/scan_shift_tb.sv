@@ -55,9 +55,9 @@ module scan_shift_tb;
   bit seen [CHAINS][MAX_LENGTH + EXTRA];
   logic [31:0] lfsr [CHAINS];
 
-  // First lag at or after from at which every bit seen matches the bit sent.
-  function automatic int matching_lag(int chain, int from);
-    for (int lag = from; lag < cycles - EXTRA / 2; lag++) begin
+  // The first lag at which every bit seen matches the bit sent
+  function automatic int matching_lag(int chain);
+    for (int lag = 0; lag < cycles - EXTRA / 2; lag++) begin
       bit equal = 1'b1;
       for (int n = lag; n < cycles && equal; n++)
         equal = seen[chain][n] == (sent[chain][n - lag] ^ inverting[chain]);
@@ -105,7 +105,7 @@ module scan_shift_tb;
     // A bit sent before rising edge n shows at scan_out after edge n + L - 1.
     for (int chain = 0; chain < CHAINS; chain++) begin
       int lag;
-      lag = matching_lag(chain, 0);
+      lag = matching_lag(chain);
       if (lag < 0) begin
         $display("chain %0d: the pattern never came out, expected after %0d flops", chain, length[chain]);
         failures++;

@@ -540,6 +540,8 @@ def case_hold_p16():
     case.read(REG_LOCK_STATUS)
     case.read(REG_LOCK_THRESHOLD)
     case.read(REG_ALTITUDE)
+    # The completed buffer now holds the track block, bins D to D + LAGS - 1
+    case.profile(590, 40)
     case.write(REG_CTRL, ctrl(abort=1, track=1))
     return case
 
