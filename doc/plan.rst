@@ -292,7 +292,10 @@ floor is the sum of the window's bins shifted right by ``NOISE_LOG2``, the
 threshold is ``(floor * THRESH_FACTOR) >> 4`` saturated to 32 bits, and the
 crossing is the smallest bin ``b`` in ``[lo, hi)`` whose power exceeds the
 threshold. The detector reads its parameters when it starts and finishes within
-3,000 cycles of the swap.
+3,000 cycles of the swap. Each run clears the results of the last one when it
+starts, so after a run without a crossing ``DET_RESULT.BIN`` and ``DET_PEAK``
+read 0, and after a noise-invalid run ``DET_FLOOR`` and ``DET_THRESHOLD`` read 0
+as well.
 
 Track loop and altitude
 -----------------------
@@ -380,7 +383,9 @@ reset                       effect
 
 No interface accepts a transfer while the logic behind it is in reset: the FIFO
 takes no word while the capture domain is in reset, and the SPI request is held
-until the core can take it.
+until the core can take it. A write frame that ends while the core is still in
+reset, or while ``clk`` is stopped, therefore takes effect whole in the first
+cycles after ``clk`` runs out of reset.
 
 Test
 ----

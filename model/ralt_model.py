@@ -913,6 +913,9 @@ class Chip:
         bins, lo, hi = self.profile_at(cycle)
         self.state["det_busy"].set(cycle, 1)
         self.state["det_done"].set(cycle, 0)
+        # each run clears the results of the last one
+        for name in ("det_found", "det_invalid", "det_bin", "det_floor", "det_threshold", "det_peak"):
+            self.state[name].set(cycle, 0)
         result = {"cycle": cycle + DETECT_LATENCY, "swap": cycle, "lo": lo, "hi": hi,
                   "seq": self.seq, "invalid": True, "found": False}
         if lo <= start and start + (1 << log2) <= hi:
@@ -934,11 +937,10 @@ class Chip:
         state["det_invalid"].set(cycle, int(result["invalid"]))
         state["det_found"].set(cycle, int(result["found"]))
         state["det_peak"].set(cycle, result.get("peak", 0))
-        if not result["invalid"]:
-            state["det_floor"].set(cycle, result["floor"])
-            state["det_threshold"].set(cycle, result["threshold"])
+        state["det_floor"].set(cycle, result.get("floor", 0))
+        state["det_threshold"].set(cycle, result.get("threshold", 0))
+        state["det_bin"].set(cycle, result.get("bin", 0))
         if result["found"]:
-            state["det_bin"].set(cycle, result["bin"])
             self._detected(cycle, result["bin"], result["threshold"], result["swap"])
         self._irq(cycle, IRQ_DETECT_DONE)
 
