@@ -406,6 +406,48 @@ the detector and the register groups. The readout port and the completed
 buffer's interface have a gate of their own, open whenever an SPI or detector
 request is pending.
 
+Floorplan and clocking
+----------------------
+
+The die is 2,105 um square and the pad ring follows the package, 16 pads a side
+between corner cells, with fillers closing equal gaps and a 70 um bond pad
+outside each pad (``flow/pads.tcl``). The core sits 337.5 um inside each die
+edge.
+
+The eight SRAMs form one column along the west edge of the core, four pairs from
+south to north starting 60 um above the core's south edge (``flow/macros.tcl``).
+In pair ``i`` the lower SRAM is SRAM ``i`` of buffer A, mirrored so its pins face
+up, and the upper one is SRAM ``4 + i`` of buffer B with its pins facing down,
+around a 50 um channel that holds the pair's read-modify-write logic. Pairs are
+20 um apart, and hard placement blockages keep cells out of those gaps. The
+profile's sequencing and the rest of the logic are placed east of the column by
+the timing-driven placer.
+
+The power grid (``flow/grid.tcl``) is a core ring on TopMetal1 and TopMetal2
+joined to the pads' supply rails, straps 4 um wide at a 75.6 um pitch on both top
+metals over the whole core, Metal1 rails on the rows, and Metal5 straps every
+20 um across each SRAM that meet its Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and rise to TopMetal1. No TopMetal2 line is wider than
+5 um, so the kit's wide-line spacing rule (TM2.bR) does not apply to the grid.
+Signals route on Metal2 to Metal5.
+
+The ``clk`` tree starts at pin 16 with a trunk of ``sg13g2_buf_16`` buffers
+placed by script every 500 um east along a channel 30 um above the core's south
+edge, below the SRAM column, and then north to the centre of the logic region
+(``flow/clock_tree.tcl``). The tree builder works from the trunk's end with
+clusters of at most eight sinks, and a balancing step then adds delay where a
+group of sinks is early. The ``adc_clk`` and ``spi_sclk`` trees are small and
+local. Every capture and SPI flop is clocked through a test mux at a leaf
+cluster of at most eight flops, whose ``clk`` input is a leaf of the ``clk``
+tree.
+
+Two scan chains of about 3,240 flops each are stitched by location after global
+placement, along a serpentine of horizontal bands (``flow/scan_stitch.tcl``).
+Chain ``c`` starts at ``scan_in[c]`` and ends on the free input of the AND gate
+that drives ``scan_out[c]``. The flops of the ``scan_en`` and ``test_mode``
+synchronizers stay off the chains, and no chain ends on a synchronizer's first
+stage.
+
 Sizes and margins
 -----------------
 

@@ -1,0 +1,95 @@
+#!/bin/bash
+# Runs the project's own checks on a final layout and prints their verdicts
+# usage: scripts/own_checks.sh DATABASE GDS OUT_DIR [SPEF_DIR | estimate]
+# "estimate" times an unrouted database with placement estimates instead.
+set -uo pipefail
+
+if [[ $# -lt 3 ]]; then
+  echo "usage: scripts/own_checks.sh DATABASE GDS OUT_DIR [SPEF_DIR | estimate]"
+  exit 2
+fi
+database=$1
+gds=$2
+out=$3
+spef_dir=${4:-}
+export FLOW_BUILD=${FLOW_BUILD:-build/flow}
+export TMPDIR=/tmp
+openroad="openroad -no_init -no_splash -threads 1 -exit"
+mkdir -p "$out/logs" "$out/timing"
+rm -f "$out"/timing/*.rpt "$out/timing/excerpt.txt"
+failed=0
+
+# check NAME COMMAND...: runs one check and prints its verdict line
+check() {
+  local name=$1
+  shift
+  "$@" > "$out/logs/$name.log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(grep -E ': (PASS|FAIL)|^check_floorplan: ' "$out/logs/$name.log" | tail -1)
+  if [[ $status -eq 0 && -n $verdict && $verdict != *FAIL* ]]; then
+    printf '%-24s %s\n' "$name" "$verdict"
+  else
+    printf '%-24s %s\n' "$name" "${verdict:-FAIL (exit status $status, no verdict)}"
+    echo "  see $out/logs/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Parasitics are signoff's where a whole run has written them, and otherwise
+# extracted here with the kit's corner rules.
+declare -A spef
+extracted=()
+for corner in slow fast; do
+  if [[ $spef_dir == estimate ]]; then
+    export CHECK_PARASITICS=estimate
+    spef[$corner]=""
+  elif [[ -n $spef_dir ]]; then
+    case $corner in
+      slow) spef[$corner]=$spef_dir/slow_1p08V_125C.spef ;;
+      fast) spef[$corner]=$spef_dir/fast_1p32V_m40C.spef ;;
+    esac
+  else
+    spef[$corner]=$out/parasitics/$corner.spef
+    if [[ ! -s ${spef[$corner]} || $database -nt ${spef[$corner]} ]]; then
+      rm -f "${spef[$corner]}"
+      extracted+=("$corner")
+      env CHECK_DB="$database" CHECK_CORNER=$corner CHECK_SPEF="${spef[$corner]}" \
+        $openroad scripts/extract_parasitics.tcl > "$out/logs/extract_$corner.log" 2>&1 &
+    fi
+  fi
+done
+wait
+for corner in "${extracted[@]}"; do
+  printf '%-24s %s\n' "extract_$corner" "$(grep -E '^extraction' "$out/logs/extract_$corner.log" | tail -1)"
+done
+
+# clock insertion, skew and flat timing
+for mode in func shift; do
+  for corner in slow fast; do
+    view=(env CHECK_DB="$database" CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_SPEF="${spef[$corner]}")
+    check "clock_tree_${mode}_$corner" "${view[@]}" $openroad scripts/clock_tree.tcl
+    check "timing_${mode}_$corner" "${view[@]}" CHECK_REPORT="$out/timing/${mode}_$corner.rpt" \
+      $openroad scripts/timing_report.tcl
+  done
+done
+if scripts/timing_excerpt.py "$out"/timing/{func,shift}_{slow,fast}.rpt > "$out/timing/excerpt.txt" 2> "$out/logs/excerpt.log"; then
+  printf '%-24s %s\n' timing_excerpt "$out/timing/excerpt.txt"
+else
+  printf '%-24s %s\n' timing_excerpt "$(tail -1 "$out/logs/excerpt.log")"
+  failed=$((failed + 1))
+fi
+
+# utilization with the rest of the floorplan targets
+check floorplan env CHECK_DB="$database" $openroad scripts/check_floorplan.tcl
+grep "^utilization" "$out/logs/floorplan.log" | sed 's/^/  /'
+
+check topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$gds"
+check scan_shift scripts/scan_shift.sh "$database" "$out/scan"
+check four_state scripts/four_state.sh "$out/four_state"
+
+if [[ $failed -gt 0 ]]; then
+  echo "own checks: FAIL ($failed checks failed on $database)"
+  exit 1
+fi
+echo "own checks: PASS on $database"
