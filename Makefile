@@ -74,7 +74,7 @@ clock_tree: place
 	  $(OPENROAD) flow/clock_tree.tcl
 	@grep "timing:\|clk trunk\|clock balance: round" $(FLOW_BUILD)/logs/clock_tree.log | tail -3
 
-# global route, antenna repair and fill cells
+# global route and fill cells
 global_route: clock_tree
 	@$(STAGE) global_route "$(GLOBAL_ROUTE_DB)" \
 	  "$(CLOCK_TREE_DB) $(ROUTING) flow/global_route.tcl" \
@@ -86,12 +86,12 @@ route: global_route
 	@$(STAGE) route "$(ROUTE_DB)" \
 	  "$(GLOBAL_ROUTE_DB) $(COMMON) flow/settings/routing.tcl flow/detail_route.tcl" \
 	  $(OPENROAD) flow/detail_route.tcl
-	@grep "Total number of violations" $(FLOW_BUILD)/logs/route.log | tail -1
+	@grep "Number of violations" $(FLOW_BUILD)/logs/route.log | tail -1
 
-# last setup and hold misses on the routed database
+# last setup and hold misses and antenna repair on the routed database
 eco: route
 	@$(STAGE) eco "$(ECO_DB)" \
-	  "$(ROUTE_DB) $(ROUTING) flow/settings/eco.tcl flow/eco.tcl" \
+	  "$(ROUTE_DB) $(ROUTING) constraints/shift.sdc flow/settings/eco.tcl flow/eco.tcl" \
 	  $(OPENROAD) flow/eco.tcl
 	@grep "eco:" $(FLOW_BUILD)/logs/eco.log
 

@@ -1,4 +1,5 @@
-# Clock tree: a scripted clk trunk from pin 16, then the tree builder from its tap
+# Clock trees: a scripted clk trunk from pin 16, the tree builder from its tap,
+# leaf balancing, then setup and hold repair
 source flow/setup.tcl
 source flow/settings/placement.tcl
 source flow/settings/clock_tree.tcl
@@ -8,11 +9,12 @@ set_wire_layers
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-# The trunk runs east through the channel below the SRAM column, then north
-# to the centre of the logic region east of the column. Its buffers are
-# placed here, one every trunk_spacing along that path.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+
+# trunk path
+# The trunk runs east through the channel below the SRAM column, then north
+# to the centre of the logic region east of the column.
 set column_right 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -35,6 +37,7 @@ for {set y $trunk_y} {$y < $centre_y} {incr y $spacing} {
 }
 lappend points [list $centre_x $centre_y]
 
+# trunk buffers
 set master [[ord::get_db] findMaster $trunk_buffer]
 set source $pad_net
 set index 0
@@ -43,7 +46,8 @@ foreach point $points {
   $buffer setLocation {*}$point
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $source
-  set source [odb::dbNet_create $block clk_trunk_$index]
+  set source [odb::dbNet_create $block clk_trunk_net_$index]
+  $source setSigType CLOCK
   [$buffer findITerm X] connect $source
   incr index
 }
@@ -51,22 +55,28 @@ foreach iterm $loads {
   $iterm disconnect
   $iterm connect $source
 }
+set tap_net $source
+set tap_net_name [$tap_net getName]
+puts "clk trunk: $index buffers to ([ord::dbu_to_microns $centre_x], [ord::dbu_to_microns $centre_y]), tap net [$tap_net getName]"
+
 global_connect
 detailed_placement
-puts "clk trunk: $index buffers to ([ord::dbu_to_microns $centre_x], [ord::dbu_to_microns $centre_y]), tap net [$source getName]"
 
-# Behind every gate and test mux the clock continues on a net of its own,
-# which the builder only buffers if it is listed.
-set clock_roots [list $source]
+# tree roots
+# Behind every clock gate the clock continues on a net of its own, which the
+# builder only buffers if it is listed. The test muxes drive at most eight
+# flops each and stay unbuffered, so they add only their own delay in shift.
+set clock_roots [list $tap_net]
 foreach port {adc_clk spi_sclk} {
   lappend clock_roots [[[$block findInst u_pad_$port] findITerm p2c] getNet]
 }
+set spi_inverter_net [$block findNet u_core.u_spi.sclk_inverted]
+if {$spi_inverter_net ne "NULL"} {
+  lappend clock_roots $spi_inverter_net
+}
 foreach inst [$block getInsts] {
-  set cell [[$inst getMaster] getName]
-  if {$cell eq "sg13g2_slgcp_1"} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     lappend clock_roots [[$inst findITerm GCLK] getNet]
-  } elseif {[string match *clock_mux* [$inst getName]]} {
-    lappend clock_roots [[$inst findITerm X] getNet]
   }
 }
 # The tree builder splits its list at spaces and looks the names up in the
@@ -77,21 +87,37 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -clk_nets $clock_nets -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
+save_stage 4_1_tree
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
-
-# Hold is repaired at the fast corner once the tree is real.
 estimate_parasitics -placement
+
+source flow/clock_balance.tcl
+
+# Port budgets follow the built tree, so the constraints are read again now
+# that its latencies are real.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew > $build/reports/4_clock_tree.skew.rpt
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+  -sequence $setup_repair_moves
+detailed_placement
+estimate_parasitics -placement
+
+# Hold is repaired at the fast corner with a margin, the SRAM inputs included.
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 detailed_placement
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-report_clock_skew
-report_clock_latency
+report_clock_latency > $build/reports/4_clock_tree.latency.rpt
 report_cell_count clock_tree
 report_stage_timing 4_clock_tree
 save_stage 4_clock_tree

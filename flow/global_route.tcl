@@ -1,30 +1,37 @@
-# Global route, its congestion map and timing on its parasitics
+# Global route on the built tree, antenna repair, timing on its parasitics
 source flow/setup.tcl
 source flow/settings/placement.tcl
 source flow/settings/routing.tcl
-load_stage $build/3_2_place.odb
+load_stage $build/4_clock_tree.odb
+set ::clock_tree_built 1
 read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 set_wire_layers
+set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Over the SRAMs, Metal5 carries the supply straps and little else.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} continue
-  set box [$inst getBBox]
-  set_global_routing_region_adjustment \
-    [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] \
-    -layer Metal5 -adjustment $macro_metal5_adjustment
-}
+# Metal5 over the SRAMs keeps its stock capacity. The SRAMs block Metal1 to
+# Metal4, so the west pads' nets and the channel clocks can only cross the
+# column there, and a region adjustment on it left pair 1 overflowing.
 
 file mkdir $build/reports
 global_route -congestion_iterations 50 -allow_congestion -verbose \
-  -congestion_report_file $build/reports/congestion.rpt
+  -congestion_report_file $build/reports/5_1_congestion.rpt
+
+# Antenna repair is left to the routed database. Here, with the channel
+# mouths still slightly over capacity, each of its incremental reroutes ran
+# the overflow iterations again and one round took over ten minutes.
+
+# Plain fill cells only: decap cells break the Metal1 spacing rule.
+detailed_placement
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 
 estimate_parasitics -global_routing
-report_stage_timing 3_3_global_route
-save_stage 3_3_global_route
+report_stage_timing 5_1_global_route
+save_stage 5_1_global_route

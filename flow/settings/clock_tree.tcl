@@ -5,9 +5,25 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 300
 
 # trunk from the clk pad, through the channel below the SRAM column
 set trunk_buffer sg13g2_buf_16
 set trunk_channel_height 30.0
-set trunk_spacing 200.0
+set trunk_spacing 500.0
+
+# group balancing after the builder; a delay cell goes in where more than
+# its threshold is missing
+set clock_balance_window 0.2
+set clock_balance_rounds 8
+set clock_balance_buffer sg13g2_buf_4
+set clock_balance_small sg13g2_buf_2
+set clock_balance_delays {
+  sg13g2_dlygate4sd3_1 0.75
+  sg13g2_dlygate4sd2_1 0.45
+  sg13g2_dlygate4sd1_1 0.35
+}
+
+# repair once the tree is built
+set setup_margin 0.1
+set hold_margin 0.1

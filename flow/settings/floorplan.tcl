@@ -49,7 +49,9 @@ set sram_halo 2.0
 # power grid
 set ring_width 5.0
 set ring_spacing 2.0
-set ring_offset 4.5
+# With 4.5 um from the core the outer ring came within 1.1 um of the east
+# pads, and the generator cut its corners there.
+set ring_offset 2.5
 set strap_width 4.0
 set strap_pitch 75.6
 set strap_offset 13.6
