@@ -59,8 +59,9 @@ module freesia_ralt_tb;
   // Clocks
   // adc_clk toggles on every falling edge of clk, so its rising edges come
   // exactly half a clk period after a clk rising edge and stay locked to it.
-  // Clock edge k of clk is at (k + 0.5) periods, adc_clk edges at odd periods.
-  logic   clocks_on;
+  // Clock edge k of clk is at (k + 0.5) periods after the clocks start,
+  // adc_clk edges at odd periods.
+  logic   clocks_on = 1'b0;
   logic   clk_stopped;
   longint clk_edges;
 
@@ -421,6 +422,24 @@ module freesia_ralt_tb;
       play_case(names[i]);
   endtask
 
+  // Power-up
+  // Flops start from random values in gate-level runs, and the simulator
+  // applies an asynchronous reset only on its falling edge. rst_n is low at
+  // time zero, where clocks leaving their random start values make edges,
+  // and is then raised and dropped again before any clock runs. spi_cs_n is
+  // low meanwhile so that the SPI frame reset, which spi_cs_n also holds,
+  // falls too.
+  task automatic power_up();
+    rst_n = 1'b0;
+    spi_cs_n = 1'b0;
+    #1ns;
+    rst_n = 1'b1;
+    #1ns;
+    rst_n = 1'b0;
+    #1ns;
+    spi_cs_n = 1'b1;
+  endtask
+
   // Idle pins
   task automatic pins_idle();
     scan_en = 1'b0;
@@ -452,13 +471,14 @@ module freesia_ralt_tb;
       seed = 1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
-    clocks_on = 1'b1;
-
-    build_code();
     code_check_on = 1'b0;
     adc_player_on = 1'b0;
     adc_word_count = 0;
     adc_index = 0;
+    build_code();
+
+    power_up();
+    clocks_on = 1'b1;
 
     case (test_name)
       "profile":   play_cases('{"profile_p2n2", "stale_echo", "full_sweep"});

@@ -309,7 +309,7 @@
   end
 
   always @(negedge rst_n) begin
-    if ($realtime > 0)
+    if (clocks_on)
       coverage_reset_event(KIND_RST_N);
     coverage_frame_reset = coverage_in_frame;
     coverage_reset_seen = 1'b1;

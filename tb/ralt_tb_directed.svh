@@ -1347,6 +1347,11 @@
 
   task automatic directed_spi_regs();
     directed_begin("spi_regs", 1'b0);
+    check_reset_values("power-up", 1'b1);
+
+    // The PROFILE_DATA read above moved PROFILE_ADDR on
+    chip_reset(4);
+    wait_lock();
     register_access();
     frame_kinds();
     gain_and_gate_pins();
