@@ -70,7 +70,7 @@ First review
      - high
      - A test mux per leaf cluster of at most eight capture or SPI flops, fed
        from a ``clk`` leaf, with the capture flops clustered.
-     - the insertion and skew script in both modes on the routed design (pending)
+     - ``scripts/clock_tree.tcl`` (make own-checks): in shift ``clk`` reaches all 6,484 sinks through the leaf muxes in 3.21 ns with 0.505 ns skew at slow (run 003)
    * - DR-8
      - Each 50 um channel carried about 150 nets out through Metal3 alone, more
        than its tracks.
@@ -97,13 +97,13 @@ First review
      - high
      - The test mux sits after the inverter, so every flop launches on the rising
        edge of ``clk`` in shift.
-     - shift-mode timing in the whole sign-off run (pending)
+     - shift-mode timing in the whole sign-off run: setup in shift passes by 13.2 ns at slow (run 003)
    * - DR-12
      - A 0.3 ns early SRAM clock tap left only 0.3 ns of skew for every flop.
      - medium
      - The SRAMs hang on their channel flops' branch, and delay cells mend their
        1.0 ns input hold.
-     - the skew script and hold at both corners on the routed design (pending)
+     - the skew script and hold in func at both corners (run 003). The SRAMs could not share a leaf with their channel flops, which are all gated, so the balancing step puts them within 0.2 ns of the latest group instead; hold in func passes at both corners
    * - DR-13
      - Gain steps at position boundaries left later noise bins 2.5 times the
        floor, so a factor of 2 reported bin 96 as the ground.
@@ -168,4 +168,4 @@ Second review
      - medium
      - The shift mode's constraints leave the synchronized scan enable free, so
        capture paths are timed at 25 MHz and repaired for hold.
-     - shift-mode timing in the whole sign-off run (pending)
+     - shift-mode timing in the whole sign-off run: capture paths are timed at 25 MHz; hold misses on input ports into capture flops remain (pending)

@@ -392,7 +392,9 @@ Test
 
 Every flop but the two synchronizers of ``scan_en`` and ``test_mode`` is a scan
 flop, on two chains of about equal length stitched by location, with no chain
-ending on a synchronizer's first stage. Each ``scan_out`` pad is driven through an
+ending on a synchronizer's first stage. Those two synchronizers are cleared by
+``rst_n`` directly, so both test signals read 0 until two ``clk`` edges after
+``rst_n`` rises. Each ``scan_out`` pad is driven through an
 AND with the synchronized ``test_mode``. In test mode the reset synchronizers are
 bypassed, so ``rst_n`` drives the resets directly. A test mux at each leaf
 cluster of at most eight capture or SPI flops takes its ``clk`` input from a leaf
