@@ -170,3 +170,14 @@ own-checks:
 # The clock and timing faults start from the slow parasitics of own-checks.
 own-checks-faults:
 	scripts/own_checks_faults.sh $(FINAL_DB) $(FINAL_GDS) $(OWN_SLOW_SPEF) $(OWN_BUILD)/faults
+
+# hand-off views: netlist, LEF abstract, Liberty and SPEF at each corner, GDS and SDC
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: gds
+	mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	  env HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl; \
+	done
+	cp $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
