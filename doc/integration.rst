@@ -17,9 +17,11 @@ view                contents
 ==================  ==============================================================
 GDS                 the die with seal ring and metal and active fill
 LEF                 an abstract of the die, pins on the bond pads
-Liberty             timing views at the slow, typical and fast corners
+Liberty             timing models at the slow, typical and fast corners, written
+                    from the functional constraints without the board's driver
 netlist             the final Verilog netlist, scan included
-SPEF                parasitics of the final layout at each corner
+SPEF                parasitics of the final layout, extracted by OpenROAD with the
+                    platform's rules, one file per corner name
 SDC                 ``constraints/func.sdc`` and ``constraints/shift.sdc``
 ==================  ==============================================================
 
