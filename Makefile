@@ -30,7 +30,7 @@ FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 PICTURE := $(FLOW_BUILD)/$(DESIGN).png
 ROUTING := $(COMMON) flow/settings/placement.tcl flow/settings/routing.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan global_place place clock_tree global_route route eco final gds \
+.PHONY: all synth floorplan global_place place clock_tree global_route route eco eco2 final gds \
 	picture picture-final signoff check-place ci ci-function ci-place check-faults clean
 
 all: global_route picture check-place
@@ -95,6 +95,36 @@ eco: route
 	  $(OPENROAD) flow/eco.tcl
 	@grep "eco:" $(FLOW_BUILD)/logs/eco.log
 
+# second ECO round against the parasitics of the last whole signoff run, in
+# build/flow/eco2: electrical limits and setup, hold in func, hold in shift
+# alone, a new route, antenna repair, and its final database and GDS
+ECO2_BUILD := $(FLOW_BUILD)/eco2
+ECO2_SOURCE ?= $(ECO_DB)
+ECO2_SPEF_DIR ?= $(SIGNOFF_OUT)/full_eco/parasitics
+ECO2_SPEF := $(ECO2_SPEF_DIR)/slow_1p08V_125C.spef $(ECO2_SPEF_DIR)/fast_1p32V_m40C.spef
+ECO2_STAGE := env FLOW_BUILD=$(ECO2_BUILD) ECO2_SPEF_DIR=$(ECO2_SPEF_DIR) ECO2_SOURCE=$(ECO2_SOURCE) $(STAGE)
+
+eco2: eco
+	@$(ECO2_STAGE) eco2_func "$(ECO2_BUILD)/5_4_func.odb" \
+	  "$(ECO2_SOURCE) $(ECO2_SPEF) $(ROUTING) flow/settings/eco.tcl flow/eco2.tcl" \
+	  env ECO2_STEP=func $(OPENROAD) flow/eco2.tcl
+	@$(ECO2_STAGE) eco2_shift "$(ECO2_BUILD)/5_4_shift.odb" \
+	  "$(ECO2_BUILD)/5_4_func.odb $(ECO2_SPEF) $(ROUTING) constraints/shift.sdc flow/settings/eco.tcl flow/eco2.tcl" \
+	  env ECO2_STEP=shift $(OPENROAD) flow/eco2.tcl
+	@$(ECO2_STAGE) eco2_route "$(ECO2_BUILD)/5_4_route.odb" \
+	  "$(ECO2_BUILD)/5_4_shift.odb $(ROUTING) flow/settings/eco.tcl flow/eco2.tcl" \
+	  env ECO2_STEP=route $(OPENROAD) flow/eco2.tcl
+	@$(ECO2_STAGE) eco2_antenna "$(ECO2_BUILD)/5_4_eco2.odb" \
+	  "$(ECO2_BUILD)/5_4_route.odb $(ROUTING) flow/settings/eco.tcl flow/eco2.tcl" \
+	  env ECO2_STEP=antenna $(OPENROAD) flow/eco2.tcl
+	@$(ECO2_STAGE) final "$(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.def" \
+	  "$(ECO2_BUILD)/5_4_eco2.odb $(COMMON) constraints/func.sdc flow/final.tcl" \
+	  env FINAL_SOURCE=5_4_eco2 $(OPENROAD) flow/final.tcl
+	@$(ECO2_STAGE) gds "$(ECO2_BUILD)/6_final.gds" \
+	  "$(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.def flow/gds.sh flow/gds.py flow/fill.py" \
+	  flow/gds.sh
+	@grep "eco2:" $(ECO2_BUILD)/logs/eco2_*.log
+
 # final database and DEF, timing on extracted parasitics
 final: eco
 	@$(STAGE) final "$(FINAL_DB) $(FLOW_BUILD)/6_final.def" \
@@ -105,9 +135,9 @@ final: eco
 # stream, seal ring and fill
 gds: final
 	@$(STAGE) gds "$(FINAL_GDS)" \
-	  "$(FINAL_DB) $(FLOW_BUILD)/6_final.def flow/gds.sh flow/gds.py flow/fill_activ.py" \
+	  "$(FINAL_DB) $(FLOW_BUILD)/6_final.def flow/gds.sh flow/gds.py flow/fill.py" \
 	  flow/gds.sh
-	@grep "stream:\|activ fill:" $(FLOW_BUILD)/logs/gds.log
+	@grep "stream:\|fill:" $(FLOW_BUILD)/logs/gds.log
 
 # every stage from a clean checkout, then the sign-off command and our own checks
 signoff:

@@ -22,7 +22,9 @@ klayout -n sg13g2 -zz -r "$scripts/sealring.py" \
   -rd width="$die" -rd height="$die" -rd input="$work/stream.gds" -rd output="$work/sealed.gds"
 
 # The kit's Activ and GatPoly fill is left out because it runs for most of an
-# hour on this die, and flow/fill_activ.py fills Activ in tiles instead.
+# hour on this die. flow/fill.py fills Activ and GatPoly in tiles instead, and
+# tops up Metal2 to Metal4 in the routed core, where the kit's metal fill
+# finds no room for its own tiles.
 klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$work/metal_fill.gds" -rd no_activ \
   "$work/sealed.gds"
-klayout -zz -r flow/fill_activ.py -rd input="$work/metal_fill.gds" -rd output="$FLOW_BUILD/6_final.gds"
+klayout -zz -r flow/fill.py -rd input="$work/metal_fill.gds" -rd output="$FLOW_BUILD/6_final.gds"
