@@ -27,6 +27,9 @@ ROUTE_DB := $(FLOW_BUILD)/5_2_route.odb
 ECO_DB := $(FLOW_BUILD)/5_3_eco.odb
 FINAL_DB := $(FLOW_BUILD)/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
+# the layout that is signed off and handed over: the second ECO round's
+SIGNED_DB := $(FLOW_BUILD)/eco2/6_final.odb
+SIGNED_GDS := $(FLOW_BUILD)/eco2/6_final.gds
 PICTURE := $(FLOW_BUILD)/$(DESIGN).png
 ROUTING := $(COMMON) flow/settings/placement.tcl flow/settings/routing.tcl constraints/func.sdc
 
@@ -100,7 +103,7 @@ eco: route
 # alone, a new route, antenna repair, and its final database and GDS
 ECO2_BUILD := $(FLOW_BUILD)/eco2
 ECO2_SOURCE ?= $(ECO_DB)
-ECO2_SPEF_DIR ?= $(SIGNOFF_OUT)/full_eco/parasitics
+ECO2_SPEF_DIR ?= $(SIGNOFF_OUT)/round1/parasitics
 ECO2_SPEF := $(ECO2_SPEF_DIR)/slow_1p08V_125C.spef $(ECO2_SPEF_DIR)/fast_1p32V_m40C.spef
 ECO2_STAGE := env FLOW_BUILD=$(ECO2_BUILD) ECO2_SPEF_DIR=$(ECO2_SPEF_DIR) ECO2_SOURCE=$(ECO2_SOURCE) $(STAGE)
 
@@ -139,13 +142,23 @@ gds: final
 	  flow/gds.sh
 	@grep "stream:\|fill:" $(FLOW_BUILD)/logs/gds.log
 
-# every stage from a clean checkout, then the sign-off command and our own checks
+# every stage from a clean checkout, then the sign-off command and our own checks.
+# The second ECO round repairs against the parasitics that the sign-off
+# extracts from the first round's layout, so the command runs twice.
 signoff:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/full
-	$(MAKE) gds picture-final
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full
+	$(MAKE) gds picture-final build/round1/$(DESIGN).toml
+	signoff run build/round1/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/round1 || true
+	test -s $(SIGNOFF_OUT)/round1/parasitics/slow_1p08V_125C.spef
+	$(MAKE) eco2
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/full || status=$$?; \
-	if grep -q "^own-checks:" Makefile; then $(MAKE) own-checks || status=1; fi; \
+	$(MAKE) own-checks || status=1; \
 	exit $${status:-0}
+
+# the first round's layout in the sign-off's configuration, for its parasitics
+build/round1/$(DESIGN).toml: signoff/$(DESIGN).toml
+	mkdir -p build/round1
+	sed -e 's|$(SIGNED_DB)|$(FINAL_DB)|; s|$(SIGNED_GDS)|$(FINAL_GDS)|' $< > $@
 
 # layout picture of the latest placement
 picture: place
@@ -195,19 +208,19 @@ OWN_SLOW_SPEF = $(if $(OWN_SPEF_DIR),$(OWN_SPEF_DIR)/slow_1p08V_125C.spef,$(OWN_
 .PHONY: own-checks own-checks-faults
 
 own-checks:
-	scripts/own_checks.sh $(FINAL_DB) $(FINAL_GDS) $(OWN_BUILD) $(OWN_SPEF_DIR)
+	scripts/own_checks.sh $(SIGNED_DB) $(SIGNED_GDS) $(OWN_BUILD) $(OWN_SPEF_DIR)
 
 # The clock and timing faults start from the slow parasitics of own-checks.
 own-checks-faults:
-	scripts/own_checks_faults.sh $(FINAL_DB) $(FINAL_GDS) $(OWN_SLOW_SPEF) $(OWN_BUILD)/faults
+	scripts/own_checks_faults.sh $(SIGNED_DB) $(SIGNED_GDS) $(OWN_SLOW_SPEF) $(OWN_BUILD)/faults
 
 # hand-off views: netlist, LEF abstract, Liberty and SPEF at each corner, GDS and SDC
 HANDOFF := build/handoff
 
 .PHONY: handoff
-handoff: gds
+handoff: eco2
 	mkdir -p $(HANDOFF)
 	for corner in slow typ fast; do \
-	  env HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl; \
+	  env FLOW_BUILD=$(FLOW_BUILD)/eco2 HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl; \
 	done
-	cp $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	cp $(SIGNED_GDS) constraints/func.sdc constraints/shift.sdc $(HANDOFF)/

@@ -70,7 +70,7 @@ First review
      - high
      - A test mux per leaf cluster of at most eight capture or SPI flops, fed
        from a ``clk`` leaf, with the capture flops clustered.
-     - ``scripts/clock_tree.tcl`` (make own-checks): in shift ``clk`` reaches all 6,484 sinks through the leaf muxes in 3.21 ns with 0.505 ns skew at slow (run 003)
+     - ``scripts/clock_tree.tcl`` (make own-checks): in shift ``clk`` reaches all 6,484 sinks through the leaf muxes within 3.5 ns (3.43 ns at slow, run 004); the skew was 0.505 ns at slow in run 003 and 0.730 ns after the ECO rounds of run 004 (pending)
    * - DR-8
      - Each 50 um channel carried about 150 nets out through Metal3 alone, more
        than its tracks.
@@ -97,7 +97,7 @@ First review
      - high
      - The test mux sits after the inverter, so every flop launches on the rising
        edge of ``clk`` in shift.
-     - shift-mode timing in the whole sign-off run: setup in shift passes by 13.2 ns at slow (run 003)
+     - shift-mode timing in the whole sign-off run: setup in shift passes by 12.4 ns at slow (run 004)
    * - DR-12
      - A 0.3 ns early SRAM clock tap left only 0.3 ns of skew for every flop.
      - medium
@@ -168,4 +168,4 @@ Second review
      - medium
      - The shift mode's constraints leave the synchronized scan enable free, so
        capture paths are timed at 25 MHz and repaired for hold.
-     - shift-mode timing in the whole sign-off run: capture paths are timed at 25 MHz; hold misses on input ports into capture flops remain (pending)
+     - shift-mode timing in the whole sign-off run: capture paths are timed at 25 MHz and repaired for hold in a session with the shift constraints alone; 10 endpoints still miss hold by up to 0.121 ns (run 004, pending)

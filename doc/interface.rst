@@ -12,9 +12,9 @@ Pins are numbered as on the 64-lead QFN, counterclockwise from pin 1 at the nort
 end of the west side. Inputs use ``sg13g2_IOPadIn`` and outputs
 ``sg13g2_IOPadOut16mA``. Every output drives up to 10 pF.
 
-====  ===============  ======  =====================  ==================================
+===== ===============  ======  =====================  ==================================
 pin   name             dir     pad cell               function
-====  ===============  ======  =====================  ==================================
+===== ===============  ======  =====================  ==================================
 1     IOVSS                    sg13g2_IOPadIOVss      I/O ground
 2     IOVDD                    sg13g2_IOPadIOVdd      I/O supply
 3     ``scan_out[1]``  out     sg13g2_IOPadOut16mA    scan chain 1 out, 0 in func
@@ -59,21 +59,21 @@ pin   name             dir     pad cell               function
 58-62 ``adc_i[4:0]``   in      sg13g2_IOPadIn         I sample, pin 62 is bit 0
 63    VSS                      sg13g2_IOPadVss        core ground
 64    VDD                      sg13g2_IOPadVdd        core supply
-====  ===============  ======  =====================  ==================================
+===== ===============  ======  =====================  ==================================
 
 Port timing
 -----------
 
-=================================================  =====  ===================================================
-ports                                              mode   budget at the pins
-=================================================  =====  ===================================================
-``adc_i``, ``adc_q``, ``adc_ovr``                  func   input delay 1.0 ns min, 5.8 ns max to ``adc_clk``
-``code_out``, ``tr_gate``, ``gain``, ``gain_stb``  func   output delay 12 ns max, hold 1 ns, to ``code_clk``
-``spi_mosi``, ``spi_cs_n``                         func   input delay 10 ns max to the rising ``spi_sclk``
-``spi_miso``                                       func   output delay 10 ns, launched on the falling edge
-``scan_in``, ``scan_out`` and every other port     shift  16 ns input and output delay to ``clk``
+==================================================  =====  ==================================================
+ports                                               mode   budget at the pins
+==================================================  =====  ==================================================
+``adc_i``, ``adc_q``, ``adc_ovr``                   func   input delay 1.0 ns min, 5.8 ns max to ``adc_clk``
+``code_out``, ``tr_gate``, ``gain``, ``gain_stb``   func   output delay 12 ns max, hold 1 ns, to ``code_clk``
+``spi_mosi``, ``spi_cs_n``                          func   input delay 10 ns max to the falling ``spi_sclk``
+``spi_miso``                                        func   output delay 10 ns, launched on the falling edge
+``scan_in``, ``scan_out`` and every other port      shift  16 ns input and output delay to ``clk``
 ``rst_n``, ``scan_en``, ``test_mode``, ``alt_irq``  both   asynchronous, synchronized on chip
-=================================================  =====  ===================================================
+==================================================  =====  ==================================================
 
 The ADC presents a new word on each rising edge of ``adc_clk`` and the chip takes
 it on that edge. The transmitter samples ``code_out``, ``tr_gate``, ``gain`` and
@@ -116,49 +116,49 @@ All registers are 32 bits. Unlisted addresses read as 0 and ignore writes. Bits
 not listed read as 0, and so do the pulse bits of ``CTRL``. An empty range in
 ``PROFILE_RANGE`` has hi no greater than lo.
 
-=====  ================  ====  ===========================================================
-addr   name              acc   fields (reset value)
-=====  ================  ====  ===========================================================
-0x00   ``ID``            RO    [31:16] 0x5241, [15:8] ``LAGS``, [7:0] 0x01
-0x01   ``CTRL``          RW    [0] START (pulse), [1] ABORT (pulse), [2] TRACK_EN (0),
-                               [3] FREEZE (0), [4] TX_EN (0), [5] GAIN_AUTO (0),
-                               [6] CAPTURE_RESTART (pulse)
-0x02   ``STATUS``        RO    [1:0] MODE (0 idle, 1 search, 2 track, 3 waiting on FREEZE),
-                               [2] ALT_VALID, [3] COMPLETED (0 = buffer A, 1 = B),
-                               [4] DETECTOR_BUSY, [5] CAPTURE_RUNNING,
-                               [12:8] FIFO_LEVEL, [23:16] SEQ
-0x03   ``IRQ_STATUS``    W1C   [0] SWEEP_DONE, [1] DETECT_DONE, [2] TRACK_ENTERED,
-                               [3] ALT_UPDATE, [4] LOCK_LOST, [5] FIFO_SLIP
-0x04   ``IRQ_ENABLE``    RW    [5:0] (0)
-0x05   ``SWEEP``         RW    [3:0] PERIODS_MINUS_1 (15), [13:8] POSITIONS (ceil(1024/LAGS)),
-                               [25:16] START_BIN (0)
-0x06   ``PROCESS``       RW    [3:0] POWER_SHIFT (8), [11:8] DC_LEAK (8)
-0x07   ``DETECT``        RW    [9:0] NOISE_START (896), [19:16] NOISE_LOG2 (7),
-                               [31:24] THRESH_FACTOR (0x40, 4.4 fixed point)
-0x08   ``LOOP``          RW    [4:0] KP_SHIFT (12), [12:8] KI_SHIFT (18),
-                               [23:16] LOCK_BLOCKS (4)
-0x09   ``GAIN_CTRL``     RW    [4:0] GAIN_MANUAL (16), [27:16] OVR_LIMIT (20)
-0x0A   ``MAG_LOW``       RW    [23:0] (0x040000)
-0x0B   ``MAG_HIGH``      RW    [23:0] (0x0C0000)
-0x0C   ``GAIN_RATIO``    RW    [11:0] GAIN_UP_RATIO (0x195), [27:16] GAIN_DOWN_RATIO (0x0A1),
-                               8 fraction bits each
-0x10   ``DET_RESULT``    RO    [9:0] BIN, [16] FOUND, [17] NOISE_INVALID, [18] DONE,
-                               [31:24] SEQ of the buffer scanned
-0x11   ``DET_FLOOR``     RO    noise floor
-0x12   ``DET_THRESHOLD`` RO    threshold
-0x13   ``DET_PEAK``      RO    power of the crossing bin, 0 without a crossing
-0x14   ``ALTITUDE``      RO    [24:0] prompt delay, 11 integer and 14 fraction bits of half chips
-0x15   ``NCO_RATE``      RO    [23:0] (0x800000)
-0x16   ``LOCK_SUM``      RO    prompt sum of the last block
-0x17   ``LOCK_STATUS``   RO    [4:0] current gain, [15:8] low block count
-0x18   ``FIFO_SLIPS``    RO    [7:0] inserted, [15:8] dropped, [31:24] overflow,
-                               each saturating at 255
-0x19   ``LOCK_THRESHOLD`` RO   lock threshold in force
-0x1C   ``PROFILE_ADDR``  RW    [9:0] bin (0)
-0x1D   ``PROFILE_DATA``  RO    bin ``PROFILE_ADDR`` of the completed buffer, 0 outside its
-                               range; each read advances ``PROFILE_ADDR`` by one, modulo 1,024
-0x1E   ``PROFILE_RANGE`` RO    [10:0] lo, [26:16] hi of the completed buffer
-=====  ================  ====  ===========================================================
+=====  ==================  ====  ===========================================================
+addr   name                acc   fields (reset value)
+=====  ==================  ====  ===========================================================
+0x00   ``ID``              RO    [31:16] 0x5241, [15:8] ``LAGS``, [7:0] 0x01
+0x01   ``CTRL``            RW    [0] START (pulse), [1] ABORT (pulse), [2] TRACK_EN (0),
+                                 [3] FREEZE (0), [4] TX_EN (0), [5] GAIN_AUTO (0),
+                                 [6] CAPTURE_RESTART (pulse)
+0x02   ``STATUS``          RO    [1:0] MODE (0 idle, 1 search, 2 track, 3 waiting on FREEZE),
+                                 [2] ALT_VALID, [3] COMPLETED (0 = buffer A, 1 = B),
+                                 [4] DETECTOR_BUSY, [5] CAPTURE_RUNNING,
+                                 [12:8] FIFO_LEVEL, [23:16] SEQ
+0x03   ``IRQ_STATUS``      W1C   [0] SWEEP_DONE, [1] DETECT_DONE, [2] TRACK_ENTERED,
+                                 [3] ALT_UPDATE, [4] LOCK_LOST, [5] FIFO_SLIP
+0x04   ``IRQ_ENABLE``      RW    [5:0] (0)
+0x05   ``SWEEP``           RW    [3:0] PERIODS_MINUS_1 (15), [13:8] POSITIONS (ceil(1024/LAGS)),
+                                 [25:16] START_BIN (0)
+0x06   ``PROCESS``         RW    [3:0] POWER_SHIFT (8), [11:8] DC_LEAK (8)
+0x07   ``DETECT``          RW    [9:0] NOISE_START (896), [19:16] NOISE_LOG2 (7),
+                                 [31:24] THRESH_FACTOR (0x40, 4.4 fixed point)
+0x08   ``LOOP``            RW    [4:0] KP_SHIFT (12), [12:8] KI_SHIFT (18),
+                                 [23:16] LOCK_BLOCKS (4)
+0x09   ``GAIN_CTRL``       RW    [4:0] GAIN_MANUAL (16), [27:16] OVR_LIMIT (20)
+0x0A   ``MAG_LOW``         RW    [23:0] (0x040000)
+0x0B   ``MAG_HIGH``        RW    [23:0] (0x0C0000)
+0x0C   ``GAIN_RATIO``      RW    [11:0] GAIN_UP_RATIO (0x195), [27:16] GAIN_DOWN_RATIO (0x0A1),
+                                 8 fraction bits each
+0x10   ``DET_RESULT``      RO    [9:0] BIN, [16] FOUND, [17] NOISE_INVALID, [18] DONE,
+                                 [31:24] SEQ of the buffer scanned
+0x11   ``DET_FLOOR``       RO    noise floor
+0x12   ``DET_THRESHOLD``   RO    threshold
+0x13   ``DET_PEAK``        RO    power of the crossing bin, 0 without a crossing
+0x14   ``ALTITUDE``        RO    [24:0] prompt delay, 11 integer and 14 fraction bits of half chips
+0x15   ``NCO_RATE``        RO    [23:0] (0x800000)
+0x16   ``LOCK_SUM``        RO    prompt sum of the last block
+0x17   ``LOCK_STATUS``     RO    [4:0] current gain, [15:8] low block count
+0x18   ``FIFO_SLIPS``      RO    [7:0] inserted, [15:8] dropped, [31:24] overflow,
+                                 each saturating at 255
+0x19   ``LOCK_THRESHOLD``  RO    lock threshold in force
+0x1C   ``PROFILE_ADDR``    RW    [9:0] bin (0)
+0x1D   ``PROFILE_DATA``    RO    bin ``PROFILE_ADDR`` of the completed buffer, 0 outside its
+                                 range; each read advances ``PROFILE_ADDR`` by one, modulo 1,024
+0x1E   ``PROFILE_RANGE``   RO    [10:0] lo, [26:16] hi of the completed buffer
+=====  ==================  ====  ===========================================================
 
 Writes of ``POSITIONS`` are clamped to 1 to ceil(1024/``LAGS``), of
 ``NOISE_LOG2`` to at most 10, and of ``LOCK_BLOCKS`` to at least 1, and read back

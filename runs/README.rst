@@ -6,12 +6,17 @@ One row for each run that decided something. Timing is at the slow corner in
 Clocks are ideal until the clock tree is built. Area is standard cells without
 SRAMs and pads.
 
-=====  ============================  ==============  ========  ========  ========  =========  =====  ===========
-run    what                          stage reached   WNS (ns)  TNS (ns)  hold (ns) overflow   DRC    area (um²)
-=====  ============================  ==============  ========  ========  ========  =========  =====  ===========
-001    first synthesis, lag count    synthesis       n/a       n/a       n/a       n/a        n/a    n/a
-002    first placement, ``LAGS`` 24  global route    +0.133    0.000     -0.007    188        n/a    696,655
-=====  ============================  ==============  ========  ========  ========  =========  =====  ===========
+===  ============================  =============  ========  ========  =========  ========  ===  ==========
+run  what                          stage reached  WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (um²)
+===  ============================  =============  ========  ========  =========  ========  ===  ==========
+001  first synthesis, lag count    synthesis      n/a       n/a       n/a        n/a       n/a  n/a
+002  first placement, ``LAGS`` 24  global route   +0.133    0.000     -0.007     188       n/a  696,655
+003  first route and sign-off      sign-off       -2.615    -145.6    -2.463     18        14   776,587
+004  second ECO round              sign-off       -0.302    -9.174    -0.121     n/a       0    781,712
+===  ============================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002's WNS and hold are of the detailed placement; at its global route the
-WNS was -1.528 ns (see its record).
+WNS was -1.528 ns (see its record). Runs 003 and 004 are the sign-off's figures
+on extracted parasitics, with propagated clocks; their hold column is the worst
+of both modes (shift in both), and run 003's overflow is that of its last global
+route. ``signoff.csv`` holds run 004's main figures, written by ``--record``.

@@ -80,8 +80,12 @@ else
   failed=$((failed + 1))
 fi
 
-# utilization with the rest of the floorplan targets
-check floorplan env CHECK_DB="$database" $openroad scripts/check_floorplan.tcl
+# Utilization and the other floorplan targets are set at the start, so they
+# are read from the placed database: repair and ECO cells on the final one are
+# neither the starting area nor on the chains' direct path.
+placed_database=$(dirname "$database")/3_2_place.odb
+[ -f "$placed_database" ] || placed_database=build/flow/3_2_place.odb
+check floorplan env CHECK_DB="$placed_database" $openroad scripts/check_floorplan.tcl
 grep "^utilization" "$out/logs/floorplan.log" | sed 's/^/  /'
 
 check topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$gds"

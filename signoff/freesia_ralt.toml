@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth/freesia_ralt.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/eco2/6_final.odb"
+gds = "build/flow/eco2/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 
