@@ -15,8 +15,10 @@ shift constraints alone, so that the functional false path on the scan data
 pins no longer hides shift paths. ``flow/fill.py`` replaced the first active
 fill, adding GatPoly and topping up Metal2 to Metal4.
 
-The whole sign-off run on this layout is ``build/signoff/final`` (commit of this
-record; run with ``--record``).
+The layout is of the RTL at commit 2b46878 and the flow at commit 0758379. The
+whole sign-off run on it (``signoff run signoff/freesia_ralt.toml --record``)
+gave SIGNOFF FAIL with 24 checks passed, four failed (routing, antenna, slack,
+electrical) and mutants open; ``runs/signoff.csv`` holds its figures.
 
 .. image:: 004-final.png
    :width: 400

@@ -2,7 +2,7 @@
 
 freesia-ralt is the baseband processor of a pseudo-noise radar altimeter in IHP SG13G2 at 137.5 MHz. It drives the transmitter with a 1,023-chip code at 34.375 Mchip/s, reads a dual 10-bit ADC at two complex samples per chip, correlates the echo in a bank of lag lanes at half-chip spacing, accumulates a 1,024-bin delay profile in eight 256x32 SRAMs, finds the earliest ground return and tracks it with a second-order code-delay loop. The chip is one flat level, `freesia_ralt`, with a 64-pad ring for a 64-lead QFN.
 
-Status: **not signed off**. The RTL, the reference model and the testbench agree bit for bit, the chip is routed to a GDS with seal ring and fill, and the whole sign-off has run on it (run 004, commit given in its record). The verdict is SIGNOFF FAIL on four checks: slow-corner setup by 0.30 ns with small shift-mode hold misses, 19 antenna nets, a few slew and capacitance limits, and a top-layer item that counts the bond pads. DRC, LVS, IR drop, equivalence and gate-level simulation pass. Every open item is listed in `signoff/pending` and below.
+Status: **not signed off**. The RTL, the reference model and the testbench agree bit for bit, the chip is routed to a GDS with seal ring and fill, and the whole sign-off has run on it (run 004: RTL of commit 2b46878, flow of commit 0758379). The verdict is SIGNOFF FAIL on four checks: slow-corner setup by 0.30 ns with small shift-mode hold misses, 19 antenna nets, a few slew and capacitance limits, and a top-layer item that counts the bond pads. DRC, LVS, IR drop, equivalence and gate-level simulation pass. Every open item is listed in `signoff/pending` and below.
 
 ![final layout](runs/004-final.png)
 
