@@ -471,6 +471,12 @@ core ring, 180 um of I/O cell, 70 um of bond pad and 70 um of seal-ring offset,
 337.5 um in all, so the die is at least 2,101 um. We use 2,105 um, which snaps
 to a core of 1,429.4 × 1,425.1 um at 51.9%. The outline is frozen with the RTL.
 
+**RTL freeze.** The RTL is frozen at commit 2b46878 with ``LAGS`` = 24 and 33,997
+logic cells in the synthesized netlist (the sign-off's count, buffers and ties
+aside). The outline is frozen with it: a die of 2,105 × 2,105 um and a core of
+1,429.44 × 1,425.06 um, derived above. Later changes to the RTL need a reason
+from a report, a review or a failing test, and are listed in the run records.
+
 **SRAM column.** Four pairs of 2 × 118.78 um with a 50 um channel each, and 20 um
 between pairs, make a column 1,210.2 um tall and 416.6 um wide. It starts 60 um
 above the core's south edge, which leaves a channel for the clock trunk and the

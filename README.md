@@ -35,7 +35,7 @@ Figures are from the whole sign-off run of run 004 (`signoff run signoff/freesia
 - Mutants: 25 of 30 caught; the five survivors change nothing seen at the pins (reasons in `signoff/pending`).
 - The routing check's `top_layer` counts the 44 chip ports, which the kit's pad cells put on TopMetal2 bond pads; no signal wire is drawn above Metal5. Listed as a `tool:` item.
 - `make signoff` now runs both ECO rounds with the sign-off's extraction in between, but has not yet been run end to end from a clean checkout; run 004's layout was made stage by stage.
-- The RTL is not frozen; the outline is a setting until it is.
+- RTL freeze: commit 2b46878, `LAGS` = 24, 33,997 logic cells, die 2,105 x 2,105 um, core 1,429.44 x 1,425.06 um (the specification, section Sizes and margins). A register after the SRAM read data on the readout path, if the next placement needs it, would be the first change under the freeze, with run 004 as its reason.
 
 ## Using the repository
 
