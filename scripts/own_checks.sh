@@ -89,6 +89,7 @@ check floorplan env CHECK_DB="$placed_database" $openroad scripts/check_floorpla
 grep "^utilization" "$out/logs/floorplan.log" | sed 's/^/  /'
 
 check topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$gds"
+check signal_layers python3 scripts/check_signal_layers.py "${database%.odb}.def"
 check scan_shift scripts/scan_shift.sh "$database" "$out/scan"
 check four_state scripts/four_state.sh "$out/four_state"
 

@@ -137,6 +137,11 @@ grep "tied low" "$work/stuck_flop.damage.log"
 expect scan_shift "the pattern never came out" \
   scripts/scan_shift.sh "$work/stuck_flop.odb" "$work/scan"
 
+# one signal wire moved to TopMetal2
+awk '/^NETS /{nets=1} nets && !moved && /ROUTED Metal3/ {sub(/ROUTED Metal3/, "ROUTED TopMetal2"); moved=1} {print}' \
+  "${database%.odb}.def" > "$work/top_layer.def"
+expect signal_layers "above Metal5" python3 scripts/check_signal_layers.py "$work/top_layer.def"
+
 # gain_stb left undriven at its pad
 mkdir -p "$work/rtl"
 read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"

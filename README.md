@@ -33,7 +33,7 @@ Figures are from the whole sign-off run of run 004 (`signoff run signoff/freesia
 - Shift-mode hold on a few scan-data paths, 19 antenna nets, 5 slew and 13 capacitance pins over their limits: the second ECO round re-routed every wire, which moved nets; the next round must keep the routing.
 - Clock skew at slow: `clk` 0.730 ns after the two ECO rounds (0.505 ns before them), and `spi_sclk` 0.919 ns between its rising-edge flops and the MISO flops behind the clock inverter.
 - Mutants: 25 of 30 caught; the five survivors change nothing seen at the pins (reasons in `signoff/pending`).
-- The routing check's `top_layer` counts the 44 chip ports, which the kit's pad cells put on TopMetal2 bond pads; no signal wire is drawn above Metal5. Listed as a `tool:` item.
+- The routing check's `top_layer` counts the 44 chip ports, which the kit's pad cells put on TopMetal2 bond pads; no signal wire is drawn above Metal5. Listed as a `tool:` item; our own `scripts/check_signal_layers.py` (run by `make own-checks`) stands in and finds every signal and clock wire of run 004 on Metal1 to Metal5.
 - `make signoff` now runs both ECO rounds with the sign-off's extraction in between, but has not yet been run end to end from a clean checkout; run 004's layout was made stage by stage.
 - RTL freeze: commit 2b46878, `LAGS` = 24, 33,997 logic cells, die 2,105 x 2,105 um, core 1,429.44 x 1,425.06 um (the specification, section Sizes and margins). A register after the SRAM read data on the readout path, if the next placement needs it, would be the first change under the freeze, with run 004 as its reason.
 
