@@ -28,7 +28,10 @@ set_case_analysis 0 $scan_enable_loads
 
 # The scan data pins only matter while the scan enable is high, which this mode
 # excludes, but the timer still checks them, across clock domains too. A
-# bound keeps them constrained without a relation between the domains.
+# bound keeps them constrained without a relation between the domains. The
+# proof is the mode itself: the case analysis above holds the synchronized scan
+# enable at 0 on every scan flop's SE pin, so no SCD path is ever selected, and
+# shift.sdc times these paths at 25 MHz.
 set_max_delay 7.0 -ignore_clock_latency -through [get_pins */SCD]
 # Scan data pins in functional mode: no hold relation.
 set_false_path -hold -through [get_pins */SCD]
@@ -70,7 +73,9 @@ set_output_delay -clock code_clk -min -1.0 $code_ports
 
 # The code and gain outputs change one clk cycle after code_clk rises and are
 # sampled on the next rising edge of code_clk, three clk cycles later. Their
-# hold is against the code_clk edge one clk cycle before they change.
+# hold is against the code_clk edge one clk cycle before they change. The
+# assertion in ralt_code_tx and the testbench's pin checker show that they
+# never change in any other cycle.
 set_multicycle_path -setup -start 3 -from [get_clocks clk] -to $code_ports
 set_multicycle_path -hold -start 3 -from [get_clocks clk] -to $code_ports
 
