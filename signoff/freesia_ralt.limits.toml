@@ -128,3 +128,8 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_period_cycles"
 max = 4101
+
+# outline fixed at RTL freeze: 2,105 x 2,105 um, from 52% starting utilization of the core
+[[goal]]
+figure = "die_area_um2"
+max = 4431025
