@@ -135,7 +135,7 @@ addr   name                acc   fields (reset value)
 0x06   ``PROCESS``         RW    [3:0] POWER_SHIFT (8), [11:8] DC_LEAK (8)
 0x07   ``DETECT``          RW    [9:0] NOISE_START (896), [19:16] NOISE_LOG2 (7),
                                  [31:24] THRESH_FACTOR (0x40, 4.4 fixed point)
-0x08   ``LOOP``            RW    [4:0] KP_SHIFT (12), [12:8] KI_SHIFT (18),
+0x08   ``LOOP``            RW    [4:0] KP_SHIFT (19), [12:8] KI_SHIFT (21),
                                  [23:16] LOCK_BLOCKS (4)
 0x09   ``GAIN_CTRL``       RW    [4:0] GAIN_MANUAL (16), [27:16] OVR_LIMIT (20)
 0x0A   ``MAG_LOW``         RW    [23:0] (0x040000)

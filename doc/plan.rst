@@ -315,6 +315,47 @@ the model alike. The RTL computes it in at most 10 cycles and holds it until tha
 cycle. A rate that applied on a chip edge instead would move by a cycle with the
 rate, because the dump is counted in cycles and the chips in strobes.
 
+**Loop gains.** Near lock the early and late lanes sit one half chip either side
+of the echo on a correlation triangle one chip wide, so ``e`` changes by about
+``P0`` for each half chip of error, where ``P0`` is the prompt power on the peak.
+A rate offset ``r`` moves the replica by ``r * 4092 / 2^24``, or 2.44e-4 half chips
+a period. Per period the loop therefore has a proportional gain
+``a = 2.44e-4 * P0 / 2^KP_SHIFT`` and an integral gain
+``b = 2.44e-4 * P0 / 2^KI_SHIFT``. Each window sees the rate of the period before
+it, averaged over the period, so the loop starts to ring near a = 1.4 and is
+unstable above 2.
+
+An echo of amplitude ``A`` per rail at the ADC gives ``P0 = (2046 * A)^2 / 2^POWER_SHIFT``,
+or 16,352 A² at the reset ``POWER_SHIFT`` of 8. The automatic gain keeps the mean
+``|I| + |Q|`` of a sample between 128 and 384 (the reset ``MAG_LOW`` and ``MAG_HIGH``
+over 2,046 samples), so an echo that fills the ADC on its own reaches at most
+about A = 400, or P0 = 2.7e9. We design for a
+nominal echo as strong as the noise at the ADC (0 dB a sample, 30 dB in one
+period's prompt) with the gain in the middle of its window, A = 160 over a noise
+of 113 per rail, which gives P0 = 4.2e8. The weakest echo that the lock monitor
+holds at 16 periods, 9 N a period, gives P0 = 4.4e6 with N = 16 σ² and σ = 160 in
+the middle of the window.
+
+The weakest echo bounds ``KI_SHIFT`` from above. Both shifts round toward minus
+infinity, so the integrator rests only where ``e`` averages 2^(KI_SHIFT-1), and the
+prompt then sits about 2^(KI_SHIFT-1) / P0 half chips beyond the echo's delay. With the reset
+values (``KP_SHIFT`` 19, ``KI_SHIFT`` 21) the loop behaves as follows:
+
+===================  =======  =====  ======  =====================================================
+echo                 P0       a      b       behaviour
+===================  =======  =====  ======  =====================================================
+weakest, 9 N         4.4e6    0.002  0.0005  slow, prompt 0.24 half chip beyond the echo
+nominal, 0 dB        4.2e8    0.20   0.049   damping 0.42, settles in about 10 periods
+strongest            2.7e9    1.26   0.31    rings with a period of 5 periods, decays 10% a period
+===================  =======  =====  ======  =====================================================
+
+19 is the smallest ``KP_SHIFT`` that keeps the strongest echo below the ringing
+point, and 21 the largest ``KI_SHIFT`` that keeps the weakest echo's offset under
+a quarter half chip. The earlier values 12 and 18 gave a = 25 on the nominal echo,
+and its first update threw the replica 35 half chips off. A host that knows its
+echo can set ``LOOP`` for it, for example 12 and 18 for an echo near the weakest
+at a fixed gain.
+
 In each boundary cycle ``B`` in track, ``ALTITUDE`` takes the prompt delay,
 ``((m - H) * 2^24 - phase) mod (2046 * 2^24)``, shifted right by 10, so it has 11
 integer and 14 fraction bits of half chips.
@@ -475,7 +516,10 @@ to a core of 1,429.4 × 1,425.1 um at 51.9%. The outline is frozen with the RTL.
 logic cells in the synthesized netlist (the sign-off's count, buffers and ties
 aside). The outline is frozen with it: a die of 2,105 × 2,105 um and a core of
 1,429.44 × 1,425.06 um, derived above. Later changes to the RTL need a reason
-from a report, a review or a failing test, and are listed in the run records.
+from a report, a review or a failing test, and are listed in the run records. The
+reset values of ``KP_SHIFT`` and ``KI_SHIFT`` changed after the freeze from 12 and 18
+to 19 and 21, because with the old values the loop lost lock on the nominal echo
+(bench case ``defaults_nominal``, see Track loop and altitude).
 
 **SRAM column.** Four pairs of 2 × 118.78 um with a 50 um channel each, and 20 um
 between pairs, make a column 1,210.2 um tall and 416.6 um wide. It starts 60 um

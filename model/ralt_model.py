@@ -16,6 +16,10 @@ NOMINAL_RATE = 1 << 23
 RATE_CLAMP = (1 << 23) // 11
 POWER_MAX = (1 << 32) - 1
 
+# LOOP gains after reset
+RESET_KP_SHIFT = 19
+RESET_KI_SHIFT = 21
+
 # Latencies the specification bounds but does not fix. The model picks one
 # value inside each bound, and the case generator keeps every check away from
 # the cycles where the choice shows.
@@ -455,7 +459,7 @@ class Chip:
             "periods_m1": Trace(15), "positions": Trace(self.positions_max), "start_bin": Trace(0),
             "power_shift": Trace(8), "dc_leak": Trace(8),
             "noise_start": Trace(896), "noise_log2": Trace(7), "thresh_factor": Trace(0x40),
-            "kp_shift": Trace(12), "ki_shift": Trace(18), "lock_blocks": Trace(4),
+            "kp_shift": Trace(RESET_KP_SHIFT), "ki_shift": Trace(RESET_KI_SHIFT), "lock_blocks": Trace(4),
             "gain_manual": Trace(16), "ovr_limit": Trace(20),
             "mag_low": Trace(0x040000), "mag_high": Trace(0x0C0000),
             "gain_up": Trace(0x195), "gain_down": Trace(0x0A1),

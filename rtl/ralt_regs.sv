@@ -298,8 +298,8 @@ module ralt_regs #(
 
   always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
-      kp_shift <= 5'd12;
-      ki_shift <= 5'd18;
+      kp_shift <= 5'd19;
+      ki_shift <= 5'd21;
       lock_blocks <= 8'd4;
     end else begin
       kp_shift <= request_data[4:0];

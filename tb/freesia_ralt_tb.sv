@@ -484,7 +484,7 @@ module freesia_ralt_tb;
       "profile":   play_cases('{"profile_p2n2", "stale_echo", "full_sweep"});
       "workload":  play_cases('{"workload_p16n2"});
       "track":     play_cases('{"track_odd", "track_even"});
-      "lock":      play_cases('{"hold_p1", "hold_p16"});
+      "lock":      play_cases('{"hold_p1", "hold_p16", "defaults_nominal"});
       "lock_loss": play_cases('{"loss_fixed_gain", "loss_gain_rising"});
       "sweeps":    play_cases('{"sweep_wrap", "gain_step"});
       "research":  play_cases('{"search_after_track"});

@@ -469,7 +469,7 @@
       REGISTER_SWEEP:       return sweep_word(16, directed_positions_max, 0);
       REGISTER_PROCESS:     return 32'h0000_0808;
       REGISTER_DETECT:      return 32'h4007_0380;
-      REGISTER_LOOP:        return 32'h0004_120C;
+      REGISTER_LOOP:        return 32'h0004_1513;
       REGISTER_GAIN_CTRL:   return 32'h0014_0010;
       REGISTER_MAG_LOW:     return 32'h0004_0000;
       REGISTER_MAG_HIGH:    return 32'h000C_0000;

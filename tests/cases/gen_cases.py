@@ -732,6 +732,53 @@ def check_search_after_track(case, chip):
     assert last["found"] and last["bin"] in (300, 301, 302), last
 
 
+def case_defaults_nominal():
+    """Track with the LOOP reset values on the nominal echo."""
+    # Echo power equals the noise power at the ADC, and together they sit in
+    # the middle of the default MAG window at gain 16, so the automatic gain
+    # holds still. LOOP is never written.
+    entry = 4 * PERIOD
+    periods = 24
+    targets = [Target(echo_delay(517.4), 160.0, phase=0.8)]
+    channel = Channel(targets, noise=113.0, seed=24)
+    case = Case("defaults_nominal", entry + (periods + 2) * PERIOD, channel, entry + (periods + 1) * PERIOD,
+                "nominal echo, 0 dB a sample under automatic gain, LOOP at its reset values")
+    case.read(REG_LOOP, expect=loop(rm.RESET_KP_SHIFT, rm.RESET_KI_SHIFT, 4))
+    case.write(REG_CTRL, ctrl(track=1, gain_auto=1))
+    case.write(REG_SWEEP, sweep(1, 2, 500))
+    case.write(REG_DETECT, detect(500 + span(2) - 8, 3, 0xC0))
+    case.write(REG_IRQ_ENABLE, 0x14)
+    case.write(REG_CTRL, ctrl(start=1, track=1, gain_auto=1), at=5000)
+    case.read(REG_DET_RESULT, at=entry - 800, mask=DET_RESULT_FOUND_MASK)
+    case.read(REG_DET_THRESHOLD)
+    track_reads(case, entry + PERIOD, periods)
+    case.read(REG_LOCK_SUM)
+    case.read(REG_LOCK_THRESHOLD)
+    case.read(REG_IRQ_STATUS)
+    case.read(REG_LOOP, expect=loop(rm.RESET_KP_SHIFT, rm.RESET_KI_SHIFT, 4))
+    case.write(REG_CTRL, ctrl(abort=1, track=1, gain_auto=1))
+    case.read(REG_STATUS, mask=STATUS_MASK)
+    return case
+
+
+def check_defaults_nominal(case, chip):
+    assert len(chip.entries) == 1, "entries %s: lock lost and searched again" % chip.entries
+    status = [value for _, name, value in case.checks if name == "STATUS"]
+    assert all(value & 7 == 6 for value in status[:-1]), "not held in track: %s" % status
+    irq = [value for _, name, value in case.checks if name == "IRQ_STATUS"][-1]
+    assert irq & 0x10 == 0, "LOCK_LOST raised"
+    # The entry bin lies about one half chip short of the echo. The loop must
+    # pull the prompt onto it and then keep it within a quarter half chip of
+    # its mean, where the prompt keeps over three quarters of its peak power.
+    altitudes = [value / float(1 << 14) for _, name, value in case.checks if name == "ALTITUDE"]
+    held = altitudes[8:]
+    mean = sum(held) / len(held)
+    assert mean - altitudes[0] > 0.5, "the loop moved the prompt only %.3f half chips" % (mean - altitudes[0])
+    assert all(abs(value - mean) < 0.25 for value in held), "prompt wanders: %s" % held
+    rates = [value for _, name, value in case.checks if name == "NCO_RATE"]
+    assert all(abs(rate - NOMINAL_RATE) < 2000 for rate in rates[1:]), "rate off nominal: %s" % rates
+
+
 CASES = {
     "profile_p2n2": (case_profile, check_profile),
     "stale_echo": (case_stale_echo, check_stale_echo),
@@ -746,6 +793,7 @@ CASES = {
     "sweep_wrap": (case_sweep_wrap, check_sweep_wrap),
     "gain_step": (case_gain_step, check_gain_step),
     "search_after_track": (case_search_after_track, check_search_after_track),
+    "defaults_nominal": (case_defaults_nominal, check_defaults_nominal),
 }
 
 
