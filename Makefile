@@ -91,42 +91,45 @@ route: global_route
 	  $(OPENROAD) flow/detail_route.tcl
 	@grep "Number of violations" $(FLOW_BUILD)/logs/route.log | tail -1
 
-# last setup and hold misses and antenna repair on the routed database
-eco: route
-	@$(STAGE) eco "$(ECO_DB)" \
-	  "$(ROUTE_DB) $(ROUTING) constraints/shift.sdc flow/settings/eco.tcl flow/eco.tcl" \
-	  $(OPENROAD) flow/eco.tcl
-	@grep "eco:" $(FLOW_BUILD)/logs/eco.log
+# ECO rounds on the routed database (flow/eco.tcl): func repair and shift hold
+# on a copy without wires, each writing a change list, then the routed source
+# takes both lists and only the changed nets are routed again, then antenna
+# repair. $(1) is the round's build folder, $(2) its prefix, $(3) its routed
+# source, $(4) the sign-off parasitics of that source (empty: the round
+# extracts its own).
+ECO_INPUTS := $(ROUTING) constraints/shift.sdc flow/settings/eco.tcl flow/eco.tcl
+eco_spef = $(if $(1),ECO_SPEF_DIR=$(dir $(firstword $(1))))
+eco_round = \
+	env FLOW_BUILD=$(1) $(STAGE) $(2)_func "$(1)/$(2)_func.odb" "$(3) $(4) $(ECO_INPUTS)" \
+	  env ECO_STEP=func ECO_PREFIX=$(2) ECO_SOURCE=$(3) $(call eco_spef,$(4)) $(OPENROAD) flow/eco.tcl && \
+	env FLOW_BUILD=$(1) $(STAGE) $(2)_shift "$(1)/$(2)_shift.odb" "$(1)/$(2)_func.odb $(4) $(ECO_INPUTS)" \
+	  env ECO_STEP=shift ECO_PREFIX=$(2) ECO_SOURCE=$(1)/$(2)_func.odb $(call eco_spef,$(4)) $(OPENROAD) flow/eco.tcl && \
+	env FLOW_BUILD=$(1) $(STAGE) $(2)_route "$(1)/$(2)_route.odb" \
+	  "$(3) $(1)/$(2)_func.odb $(1)/$(2)_shift.odb $(ECO_INPUTS)" \
+	  env ECO_STEP=route ECO_PREFIX=$(2) ECO_SOURCE=$(3) $(OPENROAD) flow/eco.tcl && \
+	env FLOW_BUILD=$(1) $(STAGE) $(2)_antenna "$(1)/$(2)_eco.odb" "$(1)/$(2)_route.odb $(ECO_INPUTS)" \
+	  env ECO_STEP=antenna ECO_PREFIX=$(2) ECO_SOURCE=$(1)/$(2)_route.odb $(OPENROAD) flow/eco.tcl && \
+	grep -h "eco:" $(1)/logs/$(2)_*.log
 
-# second ECO round against the parasitics of the last whole signoff run, in
-# build/flow/eco2: electrical limits and setup, hold in func, hold in shift
-# alone, a new route, antenna repair, and its final database and GDS
+# first round, against the flow's own extraction
+eco: route
+	@$(call eco_round,$(FLOW_BUILD),5_3,$(ROUTE_DB),)
+
+# second round, against the parasitics that the sign-off extracted from the
+# first round's layout, then its final database and GDS
 ECO2_BUILD := $(FLOW_BUILD)/eco2
-ECO2_SOURCE ?= $(ECO_DB)
 ECO2_SPEF_DIR ?= $(SIGNOFF_OUT)/round1/parasitics
 ECO2_SPEF := $(ECO2_SPEF_DIR)/slow_1p08V_125C.spef $(ECO2_SPEF_DIR)/fast_1p32V_m40C.spef
-ECO2_STAGE := env FLOW_BUILD=$(ECO2_BUILD) ECO2_SPEF_DIR=$(ECO2_SPEF_DIR) ECO2_SOURCE=$(ECO2_SOURCE) $(STAGE)
 
 eco2: eco
-	@$(ECO2_STAGE) eco2_func "$(ECO2_BUILD)/5_4_func.odb" \
-	  "$(ECO2_SOURCE) $(ECO2_SPEF) $(ROUTING) flow/settings/eco.tcl flow/eco2.tcl" \
-	  env ECO2_STEP=func $(OPENROAD) flow/eco2.tcl
-	@$(ECO2_STAGE) eco2_shift "$(ECO2_BUILD)/5_4_shift.odb" \
-	  "$(ECO2_BUILD)/5_4_func.odb $(ECO2_SPEF) $(ROUTING) constraints/shift.sdc flow/settings/eco.tcl flow/eco2.tcl" \
-	  env ECO2_STEP=shift $(OPENROAD) flow/eco2.tcl
-	@$(ECO2_STAGE) eco2_route "$(ECO2_BUILD)/5_4_route.odb" \
-	  "$(ECO2_BUILD)/5_4_shift.odb $(ROUTING) flow/settings/eco.tcl flow/eco2.tcl" \
-	  env ECO2_STEP=route $(OPENROAD) flow/eco2.tcl
-	@$(ECO2_STAGE) eco2_antenna "$(ECO2_BUILD)/5_4_eco2.odb" \
-	  "$(ECO2_BUILD)/5_4_route.odb $(ROUTING) flow/settings/eco.tcl flow/eco2.tcl" \
-	  env ECO2_STEP=antenna $(OPENROAD) flow/eco2.tcl
-	@$(ECO2_STAGE) final "$(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.def" \
-	  "$(ECO2_BUILD)/5_4_eco2.odb $(COMMON) constraints/func.sdc flow/final.tcl" \
-	  env FINAL_SOURCE=5_4_eco2 $(OPENROAD) flow/final.tcl
-	@$(ECO2_STAGE) gds "$(ECO2_BUILD)/6_final.gds" \
+	@mkdir -p $(ECO2_BUILD)
+	@$(call eco_round,$(ECO2_BUILD),5_4,$(ECO_DB),$(ECO2_SPEF))
+	@env FLOW_BUILD=$(ECO2_BUILD) $(STAGE) final "$(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.def" \
+	  "$(ECO2_BUILD)/5_4_eco.odb $(COMMON) constraints/func.sdc flow/final.tcl" \
+	  env FINAL_SOURCE=5_4_eco $(OPENROAD) flow/final.tcl
+	@env FLOW_BUILD=$(ECO2_BUILD) $(STAGE) gds "$(ECO2_BUILD)/6_final.gds" \
 	  "$(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.def flow/gds.sh flow/gds.py flow/fill.py" \
 	  flow/gds.sh
-	@grep "eco2:" $(ECO2_BUILD)/logs/eco2_*.log
 
 # final database and DEF, timing on extracted parasitics
 final: eco
@@ -214,13 +217,4 @@ own-checks:
 own-checks-faults:
 	scripts/own_checks_faults.sh $(SIGNED_DB) $(SIGNED_GDS) $(OWN_SLOW_SPEF) $(OWN_BUILD)/faults
 
-# hand-off views: netlist, LEF abstract, Liberty and SPEF at each corner, GDS and SDC
-HANDOFF := build/handoff
-
-.PHONY: handoff
-handoff: eco2
-	mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	  env FLOW_BUILD=$(FLOW_BUILD)/eco2 HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl; \
-	done
-	cp $(SIGNED_GDS) constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+include flow/handoff.mk

@@ -480,9 +480,19 @@ edge, below the SRAM column, and then north to the centre of the logic region
 (``flow/clock_tree.tcl``). The tree builder works from the trunk's end with
 clusters of at most eight sinks, and a balancing step then adds delay where a
 group of sinks is early. The ``adc_clk`` and ``spi_sclk`` trees are small and
-local. Every capture and SPI flop is clocked through a test mux at a leaf
+local. The ``spi_sclk`` tree is balanced as one tree, because its MISO flops sit
+behind the clock inverter and their latency counts against the rising-edge flops
+(``flow/clock_balance.tcl``). Each test mux gets a clock buffer behind it when the
+tree is built, and no later step touches a clock net or clock cell. Every capture and SPI flop is clocked through a test mux at a leaf
 cluster of at most eight flops, whose ``clk`` input is a leaf of the ``clk``
 tree.
+
+The read-modify-write adder of each pair channel sits between the SRAM read
+data and the SRAM write data. Synthesis maps it with ABC's delay script and the
+rest of the design with the area script, which had turned its prefix tree into
+a ripple chain of 30 gates. Setup and hold are repaired again on the global
+routes, and after routing an ECO round keeps every wire except those of the nets
+it changes (``flow/eco.tcl``).
 
 Two scan chains of about 3,240 flops each are stitched by location after global
 placement, along a serpentine of horizontal bands (``flow/scan_stitch.tcl``).

@@ -62,12 +62,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set group_sinks [dict create]
-foreach entry $entries {
-  lassign $entry kind pin
-  dict set group_sinks [get_full_name $pin] [sinks_behind $pin]
-}
-
 proc group_latency {kind pin sinks} {
   if {$kind eq "mux"} {
     set inst [get_cells -of_objects $pin]
@@ -80,64 +74,102 @@ proc group_latency {kind pin sinks} {
   return [latest_sink $sinks]
 }
 
-set added 0
-for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-  set latencies [dict create]
-  set target 0.0
+# Delay stages in front of every group that arrives more than the window
+# before the latest group, in rounds.
+proc balance_entries {entries} {
+  global clock_balance_rounds clock_balance_window clock_balance_buffer \
+    clock_balance_small clock_balance_delays
+  set group_sinks [dict create]
   foreach entry $entries {
     lassign $entry kind pin
-    set latency [group_latency $kind $pin [dict get $group_sinks [get_full_name $pin]]]
-    dict set latencies [get_full_name $pin] $latency
-    set target [expr {max($target, $latency)}]
+    dict set group_sinks [get_full_name $pin] [sinks_behind $pin]
   }
-  if {$round == 0} {
+  for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    set latencies [dict create]
+    set target 0.0
     foreach entry $entries {
       lassign $entry kind pin
-      puts [format "clock balance: %s %s at %.3f ns" $kind [get_full_name $pin] \
-        [dict get $latencies [get_full_name $pin]]]
+      set latency [group_latency $kind $pin [dict get $group_sinks [get_full_name $pin]]]
+      dict set latencies [get_full_name $pin] $latency
+      set target [expr {max($target, $latency)}]
     }
+    if {$round == 0} {
+      foreach entry $entries {
+        lassign $entry kind pin
+        puts [format "clock balance: %s %s at %.3f ns" $kind [get_full_name $pin] \
+          [dict get $latencies [get_full_name $pin]]]
+      }
+    }
+
+    set changed 0
+    foreach entry $entries {
+      lassign $entry kind pin
+      set name [get_full_name $pin]
+      set missing [expr {$target - [dict get $latencies $name]}]
+      if {$missing <= $clock_balance_window} continue
+
+      # The first stage is a buffer at the entry pin. Later stages go in front
+      # of the chain, so they drive one buffer input.
+      set chain_head $pin
+      while {1} {
+        set driver [get_pins -of_objects [get_nets -of_objects $chain_head] -filter "direction == output"]
+        if {![string match clk_balance_* [get_full_name $driver]]} break
+        set chain_head [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+      }
+      set cell $clock_balance_buffer
+      if {$chain_head ne $pin} {
+        set cell $clock_balance_small
+        foreach {delay_cell delay} $clock_balance_delays {
+          if {$missing > $delay} {
+            set cell $delay_cell
+            break
+          }
+        }
+      }
+      insert_buffer -buffer_cell $cell -load_pins $chain_head \
+        -buffer_name clk_balance_$::clock_balance_added -net_name clk_balance_net_$::clock_balance_added
+      incr ::clock_balance_added
+      incr changed
+    }
+    puts [format "clock balance: round %d, target %.3f ns, %d groups delayed" $round $target $changed]
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
   }
 
-  set changed 0
   foreach entry $entries {
     lassign $entry kind pin
     set name [get_full_name $pin]
-    set missing [expr {$target - [dict get $latencies $name]}]
-    if {$missing <= $clock_balance_window} continue
-
-    # The first stage is a buffer at the entry pin. Later stages go in front
-    # of the chain, so they drive one buffer input.
-    set chain_head $pin
-    while {1} {
-      set driver [get_pins -of_objects [get_nets -of_objects $chain_head] -filter "direction == output"]
-      if {![string match clk_balance_* [get_full_name $driver]]} break
-      set chain_head [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
-    }
-    set cell $clock_balance_buffer
-    if {$chain_head ne $pin} {
-      set cell $clock_balance_small
-      foreach {delay_cell delay} $clock_balance_delays {
-        if {$missing > $delay} {
-          set cell $delay_cell
-          break
-        }
-      }
-    }
-    insert_buffer -buffer_cell $cell -load_pins $chain_head \
-      -buffer_name clk_balance_$added -net_name clk_balance_net_$added
-    incr added
-    incr changed
+    puts [format "clock balance: %s %s ends at %.3f ns" $kind $name \
+      [group_latency $kind $pin [dict get $group_sinks $name]]]
   }
-  puts [format "clock balance: round %d, target %.3f ns, %d groups delayed" $round $target $changed]
-  if {!$changed} break
-  detailed_placement
-  estimate_parasitics -placement
 }
 
-foreach entry $entries {
-  lassign $entry kind pin
-  set name [get_full_name $pin]
-  puts [format "clock balance: %s %s ends at %.3f ns" $kind $name \
-    [group_latency $kind $pin [dict get $group_sinks $name]]]
+set clock_balance_added 0
+balance_entries $entries
+
+# spi_sclk: the rising-edge registers and the MISO registers behind the clock
+# inverter are one tree. Its branches are balanced at the net where the
+# inverter's path leaves the rest of the tree, inverter included.
+set inverted [get_nets -quiet -of_objects [get_pins -quiet {u_core.u_spi.g_miso[0].u_clock_mux.u_cell/A0}]]
+if {$inverted eq ""} {
+  error "clock balance: no spi_sclk inverter net at the MISO clock muxes"
 }
-puts "clock balance: $added stages added"
+set branch_pin [get_pins -of_objects [get_cells -of_objects \
+  [get_pins -of_objects $inverted -filter "direction == output"]] -filter "direction == input"]
+while {1} {
+  set net [get_nets -of_objects $branch_pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] > 1} break
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    error "clock balance: spi_sclk inverter has no branching point"
+  }
+  set branch_pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+}
+set spi_entries {}
+foreach load $loads {
+  lappend spi_entries [list branch $load]
+}
+balance_entries $spi_entries
+puts "clock balance: $clock_balance_added stages added"

@@ -70,10 +70,6 @@ set clock_roots [list $tap_net]
 foreach port {adc_clk spi_sclk} {
   lappend clock_roots [[[$block findInst u_pad_$port] findITerm p2c] getNet]
 }
-set spi_inverter_net [$block findNet u_core.u_spi.sclk_inverted]
-if {$spi_inverter_net ne "NULL"} {
-  lappend clock_roots $spi_inverter_net
-}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     lappend clock_roots [[$inst findITerm GCLK] getNet]
@@ -92,6 +88,20 @@ save_stage 4_1_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# Each test mux drives its leaf cluster directly, and the longer leaves broke
+# the clock pin slew limit, so every mux gets a clock buffer behind it.
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match *clock_mux* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  insert_buffer -buffer_cell $clock_mux_buffer -net [$net getName] \
+    -buffer_name clk_mux_buffer_$index -net_name clk_mux_net_$index
+  incr index
+}
+puts "clock tree: $index test mux outputs buffered"
 detailed_placement
 estimate_parasitics -placement
 

@@ -22,6 +22,20 @@ file mkdir $build/reports
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $build/reports/5_1_congestion.rpt
 
+# Setup and hold on the global routes. Weak drivers of long nets in the SRAM
+# pair channels read 1.3 ns worse here than at the tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_stage_timing 5_1_global_route_before
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+  -sequence $setup_repair_moves
+repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
 # Antenna repair is left to the routed database. Here, with the channel
 # mouths still slightly over capacity, each of its incremental reroutes ran
 # the overflow iterations again and one round took over ten minutes.

@@ -23,10 +23,15 @@ hierarchy -check -top $design
 # Every pad stays, read or not: the scan inputs only get their loads when the
 # chains are stitched.
 setattr -set keep 1 t:sg13g2_IOPad*
-# The adder map takes effect in the fine step, so it goes with that call.
+# The adder map takes effect in the fine step, so it goes with that call. The
+# fine step's own ABC call then runs on all but the pair channel logic, which
+# keeps its source attributes for the mapping below.
 synth -top $design -flatten -run :fine
-synth -top $design -flatten -run fine: \
+synth -top $design -flatten -noabc -run fine: \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+select -set other_logic a:src=*ralt_profile_pair.sv* %n
+abc @other_logic
+opt -fast
 chformal -remove
 delete t:\$print
 
@@ -57,6 +62,13 @@ puts $constraints "set_load $abc_load_ff"
 close $constraints
 
 setundef -zero
+# The pair channels' read-modify-write adder lies between the SRAM read data
+# and the SRAM write data. The area script turned its prefix tree into a
+# 30-gate ripple chain that missed setup by 0.3 ns, so it is mapped first, by
+# the speed script.
+select -set pair_logic a:src=*ralt_profile_pair.sv*
+tee -o $out/pair_logic.txt select -count @pair_logic
+abc -script $abc_pair_script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr -D $abc_period_ps @pair_logic
 abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr -D $abc_period_ps
 splitnets
 opt_clean -purge

@@ -73,6 +73,16 @@ for mode in func shift; do
       $openroad scripts/timing_report.tcl
   done
 done
+# ten worst paths of each clock group, with their cells' places, after
+# placement (ideal clocks) and on the final layout
+placed_database=$(dirname "$database")/3_2_place.odb
+[ -f "$placed_database" ] || placed_database=build/flow/3_2_place.odb
+check worst_paths_place env CHECK_DB="$placed_database" CHECK_MODE=func \
+  CHECK_CORNER=slow CHECK_PARASITICS=estimate CHECK_IDEAL_CLOCKS=1 \
+  CHECK_REPORT="$out/timing/worst_paths_place.rpt" $openroad scripts/worst_paths.tcl
+check worst_paths_final env CHECK_DB="$database" CHECK_MODE=func CHECK_CORNER=slow \
+  CHECK_SPEF="${spef[slow]}" CHECK_REPORT="$out/timing/worst_paths_final.rpt" $openroad scripts/worst_paths.tcl
+
 if scripts/timing_excerpt.py "$out"/timing/{func,shift}_{slow,fast}.rpt > "$out/timing/excerpt.txt" 2> "$out/logs/excerpt.log"; then
   printf '%-24s %s\n' timing_excerpt "$out/timing/excerpt.txt"
 else
@@ -83,8 +93,6 @@ fi
 # Utilization and the other floorplan targets are set at the start, so they
 # are read from the placed database: repair and ECO cells on the final one are
 # neither the starting area nor on the chains' direct path.
-placed_database=$(dirname "$database")/3_2_place.odb
-[ -f "$placed_database" ] || placed_database=build/flow/3_2_place.odb
 check floorplan env CHECK_DB="$placed_database" $openroad scripts/check_floorplan.tcl
 grep "^utilization" "$out/logs/floorplan.log" | sed 's/^/  /'
 

@@ -27,3 +27,4 @@ set clock_balance_delays {
 # repair once the tree is built
 set setup_margin 0.1
 set hold_margin 0.1
+set clock_mux_buffer sg13g2_buf_4

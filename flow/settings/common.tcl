@@ -1,7 +1,8 @@
 # Design, kit views and corners, used by every stage
 
 set design freesia_ralt
-set threads 8
+# pinned, so that a stage repeats exactly; FLOW_THREADS sets another count for trials
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
