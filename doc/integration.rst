@@ -2,74 +2,215 @@ Integration notes
 =================
 
 freesia-ralt is delivered as a complete die with its pad ring, seal ring and
-fill, for a 64-lead QFN. These notes are for the board and package owners and
-for whoever drives the chip from a host processor. Pins, frames and registers
-are in the interface specification, behaviour in the specification.
+fill, for a 64-lead QFN. These notes are for the board and package owners, for
+test, and for whoever drives the chip from a host processor. Pins, frames and
+registers are in the interface specification, behaviour in the specification.
+
+The figures below come from the layout of run 004, the second ECO round. That
+layout is not signed off: the sign-off run on it failed four checks, and
+``signoff/pending`` lists each miss with its figure. Tables that carry figures
+are generated include files, so they follow the layout when ``make handoff``
+runs on a new one.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the committed sources into
-``build/handoff/``. None of them is committed.
+``make handoff`` builds every view into ``build/handoff/`` from the final
+database (``SIGNED_DB``), its GDS (``SIGNED_GDS``) and the parasitics that the
+sign-off extracted from it (``HANDOFF_SPEF_DIR``, by default
+``build/signoff/final/parasitics``). ``HANDOFF_RUN`` names the run record that
+the generated tables cite. None of the views is committed.
 
-==================  ==============================================================
-view                contents
-==================  ==============================================================
-GDS                 the die with seal ring and metal and active fill
-LEF                 an abstract of the die, pins on the bond pads
-Liberty             timing models at the slow, typical and fast corners, written
-                    from the functional constraints without the board's driver
-netlist             the final Verilog netlist, scan included
-SPEF                parasitics of the final layout, extracted by OpenROAD with the
-                    platform's rules, one file per corner name
-SDC                 ``constraints/func.sdc`` and ``constraints/shift.sdc``
-==================  ==============================================================
+=====================  ==========================================  ===============================================
+view                   file                                        contents
+=====================  ==========================================  ===============================================
+GDS                    ``freesia_ralt.gds``                        the die with seal ring, metal and active fill
+LEF                    ``freesia_ralt.lef``                        an abstract of the die, pins on the bond pads
+Liberty                ``freesia_ralt.{slow,typ,fast}.lib``        timing models of the functional mode, with the
+                                                                   sign-off's parasitics and without the board's
+                                                                   driver
+netlist                ``freesia_ralt.v``                          the final netlist with the scan chains and the
+                                                                   antenna diodes, without fill, decap, pad fillers,
+                                                                   corners and bond pads
+SPEF                   ``freesia_ralt.{slow,typ,fast}.spef``       the sign-off's parasitics of the final layout
+SDC                    ``func.sdc``, ``shift.sdc``                 the constraints of both modes
+pad table              ``pads.csv``                                every pad in package order, see below
+flat timing            ``timing/{func,shift}_{slow,fast}.rpt``     pad-to-pad timing of both modes at both corners
+clock tree             ``clock_tree.csv``                          insertion delay and skew, see below
+=====================  ==========================================  ===============================================
 
-Supplies and board
-------------------
+``make handoff-check`` reads the views back as a user would. It reads the LEF
+and each corner's Liberty into OpenROAD and links the die as a block in an
+empty top, whose ADC inputs must then time against ``adc_clk``. It links the
+netlist on its own against the kit's views, compares its ports and their
+directions with the LEF, reads the SDC and each corner's SPEF onto it, and
+requires the slow functional setup WNS of the flat report from the netlist
+alone. It reads the GDS in KLayout and checks its single top cell, its outline,
+the seal ring and the fill layers. ``make handoff-check-faults`` runs the same
+check on four damaged copies (a truncated LEF, a slow Liberty without its cell,
+a GDS with a second top cell and a netlist that lost a port declaration) and
+fails unless each is caught.
+
+Layout
+------
+
+.. include:: handoff_gds.rst
+
+Pinout and supplies
+-------------------
+
+Pins are numbered counterclockwise from pin 1 at the north end of the west
+side. The pad order is set in ``flow/settings/floorplan.tcl``, and the pad table
+is generated from the final layout, which must place every pad on its side in
+that order. The budgets are those of ``constraints/func.sdc`` and
+``constraints/shift.sdc`` in ns, written as max / min input or output delay
+against the clock named beside them (``fall`` marks the falling edge), or as
+the bound of a ``set_max_delay`` for the asynchronous pins. Each slack cell
+gives the worst path from or to the pin at the slow and the fast corner, in ns.
+A pin is untimed in a mode where no timed path starts or ends on it. The scan
+outputs are held low in ``func``, and in ``shift`` the test clock muxes block
+``adc_clk`` and ``spi_sclk`` while ``spi_cs_n`` clears nothing.
+
+.. include:: handoff_pads.rst
 
 The core runs from VDD at 1.2 V (1.08 V to 1.32 V) and the I/O from IOVDD at
 3.3 V. Every one of the six VDD and six VSS pads must be bonded, because the
-static IR-drop budget of 3% assumes current enters at all of them. Each output
-can drive 10 pF. The outputs use the kit's 16 mA output cell, whose Liberty
-limits lie below that load although its tables cover it.
+static IR-drop budget of 3% assumes current enters at all of them. The I/O
+supply comes in on four IOVDD and four IOVSS pads. Each output can drive 10 pF. The outputs use
+the kit's 16 mA output cell, whose Liberty limits lie below that load although
+its tables cover it.
 
-Clocks and reset
-----------------
+Clocks
+------
 
-``clk`` (137.5 MHz) and ``adc_clk`` (68.75 MHz) may come from unrelated
-oscillators. A difference in frequency costs an occasional FIFO slip, counted
-in ``FIFO_SLIPS``, and does not move the measured delay. ``spi_sclk`` runs only
-during frames, at up to 20 MHz. Hold ``rst_n`` low for at least 30 ns with
-``clk`` and ``adc_clk`` running. An SPI frame may start as soon as ``rst_n`` is
-high.
+=============  ===  ======================  ===================================================
+clock          pin  frequency               notes
+=============  ===  ======================  ===================================================
+``clk``        16   137.5 MHz, 25 MHz scan  core clock, and the only clock in test mode
+``adc_clk``    49   68.75 MHz               ADC data clock, asynchronous to ``clk``
+``spi_sclk``   21   up to 20 MHz            runs only during frames
+``code_clk``   24   34.375 MHz              output, ``clk`` divided by 4, forwarded with the code
+=============  ===  ======================  ===================================================
 
-Bringing up a search
---------------------
+``clk`` and ``adc_clk`` may come from unrelated oscillators. A difference in
+frequency costs an occasional FIFO slip, counted in ``FIFO_SLIPS``, and does not
+move the measured delay.
 
-After reset the chip is idle and transmits nothing. A host starts it in a few
-writes, for example:
+The clock tree figures run from the clock pad to the clock pin of every flop
+and every SRAM, with propagated clocks on the sign-off's parasitics and without
+the SDC's 5% derates, because they describe the tree itself
+(``scripts/clock_tree.tcl``). Sinks of ``spi_sclk`` behind its clock inverter
+count from the falling edge. The limits are 3.5 ns of insertion delay and
+0.6 ns of skew. The ``met`` column shows where both hold.
 
-1. ``SWEEP`` = 0x0000_2B0F (16 periods, 43 positions, start at bin 0).
-2. ``DETECT`` = 0x4007_0380 (noise window of 128 bins from bin 896, factor 4.0).
-3. ``IRQ_ENABLE`` = 0x0F (sweep done, detection, track entered, altitude).
-4. ``CTRL`` = 0x35 (start, transmitter on, automatic gain, track enabled).
+.. include:: handoff_clock_tree.rst
 
-The first sweep then starts at the next code-period boundary, within 30 us,
-and the first profile is complete after 20.5 ms. ``alt_irq`` rises on each event
-that is enabled, and the host clears it by writing the bits back to
-``IRQ_STATUS``. To read a profile without a swap in the middle, set ``FREEZE``,
-read ``PROFILE_RANGE``, write ``PROFILE_ADDR`` and read ``PROFILE_DATA`` in one
-burst, then clear ``FREEZE``.
+Timing at the pads
+------------------
 
-An echo of zero delay at the pins lands in bin 8 (see the specification,
-section Sizes and margins), so a bin ``b`` stands for a round-trip delay of
-``b - 8`` half chips at 14.545 ns each, or about 2.18 m of altitude per bin.
+Each flat report holds, for one mode at one corner, the worst slack, total
+negative slack and failing endpoints of every path group, a table of every port
+with its budget and worst setup and hold slack, a table of every
+``set_max_delay`` and multicycle exception with the worst path under it, and
+then the full paths. The totals are these:
 
-Test
-----
+.. include:: handoff_timing.rst
 
-With ``test_mode`` high every flop runs on ``clk``, the reset synchronizers are
-bypassed, and the two scan chains run from ``scan_in[0]`` to ``scan_out[0]`` and
-from ``scan_in[1]`` to ``scan_out[1]`` while ``scan_en`` is high. Shift runs at
-25 MHz. ``scan_out`` pins are held low when ``test_mode`` is low.
+``runs/excerpts/004-handoff-timing.txt`` holds a short excerpt of the four
+reports.
+
+Reset
+-----
+
+Hold ``rst_n`` low for at least 30 ns with ``clk`` and ``adc_clk`` running.
+Reset is asserted asynchronously everywhere, and its release passes a
+two-stage synchronizer on ``clk`` and another on ``adc_clk``, so the core leaves
+reset two ``clk`` edges after ``rst_n`` rises. Keep ``test_mode`` and
+``scan_en`` low through reset and afterwards. An SPI frame may start as soon as
+``rst_n`` is high. If ``spi_sclk`` keeps running through a reset, end that frame
+with ``spi_cs_n`` before using the chip.
+
+Programming
+-----------
+
+After reset the chip is idle and transmits nothing. The settings below are
+those of the testbench's cases (``tests/cases/gen_cases.py``). They use one or
+two periods a position to keep the simulations short, and ``full_sweep`` writes
+63 positions, which the chip clamps to the 43 shown. In flight the reset value of ``SWEEP`` (16 periods, 43
+positions from bin 0) gives the full noncoherent gain.
+
+=================  ================  ================  ======================
+register           search only       search, track     search, track, gain
+=================  ================  ================  ======================
+``SWEEP``          0x0000_2B00       0x00C0_0200       0x02A8_0201
+``DETECT``         0xC007_0200       0xC003_00E8       0x8004_02C8
+``LOOP``           reset value       0x0008_0E0B       0x0002_130F
+``MAG_LOW``        reset value       reset value       0x0001_86A0
+``MAG_HIGH``       reset value       reset value       0x0010_0000
+``CTRL`` to start  0x11              0x15              0x35
+bench case         ``full_sweep``    ``track_even``    ``loss_gain_rising``
+=================  ================  ================  ======================
+
+In words, the track setup sweeps 2 positions of one period from bin 192,
+takes the noise floor over 8 bins from bin 232 with a threshold factor of
+12.0, and tracks with ``KP_SHIFT`` 11, ``KI_SHIFT`` 14 and ``LOCK_BLOCKS`` 8. The
+automatic-gain setup uses two periods a position, ``KP_SHIFT`` 15, ``KI_SHIFT``
+19 and ``LOCK_BLOCKS`` 2. Write the settings first and ``CTRL`` last, since
+``START`` is a pulse. Set ``IRQ_ENABLE`` for the events that should raise
+``alt_irq`` (0x04 for track entry, 0x10 for lock loss), and clear them by
+writing the bits back to ``IRQ_STATUS``.
+
+The first sweep starts at the next code-period boundary, within 30 us. To read
+a profile without a swap in the middle, set ``FREEZE``, read ``PROFILE_RANGE``,
+write ``PROFILE_ADDR`` and read ``PROFILE_DATA`` in one burst, then clear
+``FREEZE``. An echo of zero delay at the pins lands in bin 8 (see the
+specification, section Sizes and margins), so a bin ``b`` stands for a
+round-trip delay of ``b - 8`` half chips at 14.545 ns each, or about 2.18 m of
+altitude per bin.
+
+Scan test
+---------
+
+Every flop but the two synchronizers of ``scan_en`` and ``test_mode`` is on
+one of two chains of 3,236 flops each, chain 0 from ``scan_in[0]`` (pin 8) to
+``scan_out[0]`` (pin 7) and chain 1 from ``scan_in[1]`` (pin 4) to
+``scan_out[1]`` (pin 3). Neither chain inverts. The procedure is:
+
+1. Drive ``test_mode`` and ``scan_en`` high and run ``clk`` at 25 MHz.
+2. Pulse ``rst_n`` low. In test mode it resets every flop directly, and the two
+   test-signal synchronizers read 1 two ``clk`` edges after it rises.
+3. Apply each scan bit after a falling edge of ``clk``. The flops shift on the
+   rising edge, and ``scan_out`` is valid after the next falling edge.
+4. For a capture, drop ``scan_en``, then raise it again to unload. The flops
+   see each change of ``scan_en`` two rising edges late, because it passes its
+   synchronizer, so the tester must allow for those edges.
+
+The bit shifted in first leaves ``scan_out`` first, after 3,236 rising edges,
+so loading both chains takes 3,236 cycles, or 129.4 us at 25 MHz. The
+chains are stitched by location along horizontal bands, and
+``scripts/scan_netlist.tcl`` traces the flop order from the netlist. The shift
+budgets are 16 ns of input and output delay against ``clk`` (see the pad
+table), and ``scan_out`` is held low whenever ``test_mode`` is low.
+
+Open items and known weaknesses
+-------------------------------
+
+Further items are added here as they are found.
+
+- The layout is not signed off. The slow functional setup, shift-mode hold at
+  the fast and typical corners, slew and capacitance, antenna and the ``clk`` and
+  ``spi_sclk`` skew at the slow corner miss, as ``signoff/pending`` records.
+- The Liberty models cover the functional mode only. ``write_timing_model``
+  gives ``code_clk`` arcs related to itself, which the reader warns about
+  (STA-1212), so a user should time ``code_clk`` and the code outputs from the
+  netlist rather than from the model.
+- The flat reports and the pad table cover the slow and fast corners. Hold in
+  ``shift`` at the typical corner, which the sign-off also reports, is not in
+  them.
+- The flop order of each chain is not delivered as a file of its own.
+- The scan shift simulation (``scripts/scan_shift.sh``) covers shift only. No
+  capture cycle has been simulated, although ``shift.sdc`` times the capture
+  paths at the shift clock.
+- The timing sessions find 706 drivers without parasitics. These are the floating
+  outputs of the clock tree's dummy loads and the short nets between the
+  chip ports and their pad cells, which the router does not draw.
