@@ -73,6 +73,10 @@ for mode in func shift; do
       $openroad scripts/timing_report.tcl
   done
 done
+for corner in slow fast; do
+  check "sram_clock_$corner" env CHECK_DB="$database" CHECK_MODE=func CHECK_CORNER=$corner \
+    CHECK_SPEF="${spef[$corner]}" $openroad scripts/sram_clock.tcl
+done
 # ten worst paths of each clock group, with their cells' places, after
 # placement (ideal clocks) and on the final layout
 placed_database=$(dirname "$database")/3_2_place.odb

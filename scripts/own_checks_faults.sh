@@ -82,6 +82,29 @@ expect clock_tree "clock_tree func slow: FAIL.*adc_clk" "${view[@]}" $openroad s
 expect timing "timing func slow: FAIL.*adc_clk" "${view[@]}" CHECK_REPORT="$work/timing.rpt" \
   $openroad scripts/timing_report.tcl
 
+# three delay cells in front of one SRAM's clock pin
+damage sram_late '
+  set sram ""
+  foreach inst [$block getInsts] {
+    if {[regexp {g_pair\\?\[2\\?\]\.u_sram_a\.} [$inst getName]]} { set sram $inst }
+  }
+  set pin [$sram findITerm A_CLK]
+  set source [$pin getNet]
+  $pin disconnect
+  lassign [$sram getLocation] x y
+  for {set index 0} {$index < 3} {incr index} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] sram_late_delay_$index]
+    $delay setLocation [expr {$x + $index * 10000}] [expr {$y - 10000}]
+    $delay setPlacementStatus PLACED
+    set late [odb::dbNet_create $block sram_late_net_$index]
+    [$delay findITerm A] connect $source
+    [$delay findITerm X] connect $late
+    set source $late
+  }
+  $pin connect $source'
+expect sram_clock "pair 2 SRAM a clock" env CHECK_DB="$work/sram_late.odb" CHECK_MODE=func CHECK_CORNER=slow \
+  CHECK_SPEF="$spef" $openroad scripts/sram_clock.tcl
+
 # a missing report section
 sed '/^summary hold/d' "$work/timing.rpt" > "$work/no_hold.rpt"
 expect timing_excerpt "no hold summary" scripts/timing_excerpt.py "$work/no_hold.rpt"

@@ -455,6 +455,7 @@ module freesia_ralt_tb;
 
   `include "tb/ralt_tb_directed.svh"
   `include "tb/ralt_tb_coverage.svh"
+  `include "tb/ralt_tb_mutants.svh"
 
   // Run dispatch
   initial begin
@@ -489,7 +490,10 @@ module freesia_ralt_tb;
       "sweeps":    play_cases('{"sweep_wrap", "gain_step"});
       "research":  play_cases('{"search_after_track"});
       "reset_traffic": directed_reset_traffic();
-      "reset_sweep":   directed_reset_sweep();
+      "reset_sweep": begin
+        directed_reset_sweep();
+        held_request_checks();
+      end
       "spi_regs":      directed_spi_regs();
       "fifo_slip":     directed_fifo_slip();
       "freeze_swap":   directed_freeze_swap();
