@@ -62,7 +62,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# latency of the active (rising) edge at a sink, counted from the clock edge
+# that launches it: a sink behind an inversion takes the falling edge
+proc sink_latency {pin half_period} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival >= $half_period} {
+    set arrival [expr {$arrival - $half_period}]
+  }
+  return $arrival
+}
+
 proc group_latency {kind pin sinks} {
+  if {$kind eq "branch"} {
+    set latest 0.0
+    foreach sink $sinks {
+      set latest [expr {max($latest, [sink_latency $sink $::spi_half_period])}]
+    }
+    return $latest
+  }
   if {$kind eq "mux"} {
     set inst [get_cells -of_objects $pin]
     set func_input [get_pins [get_full_name $inst]/A0]
@@ -150,7 +167,10 @@ balance_entries $entries
 
 # spi_sclk: the rising-edge registers and the MISO registers behind the clock
 # inverter are one tree. Its branches are balanced at the net where the
-# inverter's path leaves the rest of the tree, inverter included.
+# inverter's path leaves the rest of the tree, inverter included, each sink
+# measured from the edge that clocks it. The input pad passes the falling edge
+# about 0.55 ns slower than the rising one (run 005), so the rising branch
+# takes the delay.
 set inverted [get_nets -quiet -of_objects [get_pins -quiet {u_core.u_spi.g_miso[0].u_clock_mux.u_cell/A0}]]
 if {$inverted eq ""} {
   error "clock balance: no spi_sclk inverter net at the MISO clock muxes"
@@ -167,6 +187,7 @@ while {1} {
   }
   set branch_pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
 }
+set spi_half_period [expr {[lindex [[lindex [get_clocks spi_sclk] 0] waveform] 1] * 1e9}]
 set spi_entries {}
 foreach load $loads {
   lappend spi_entries [list branch $load]
