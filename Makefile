@@ -154,7 +154,7 @@ signoff:
 	signoff run build/round1/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/round1 || true
 	test -s $(SIGNOFF_OUT)/round1/parasitics/slow_1p08V_125C.spef
 	$(MAKE) eco2
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/full || status=$$?; \
+	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/full || status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $${status:-0}
 

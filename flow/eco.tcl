@@ -48,6 +48,43 @@ proc report_eco_timing {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
+# The resizer leaves the SRAM outputs alone, and their Liberty limit of 64 fF
+# sits on the bus, which the flow's timer did not apply, so an SRAM output
+# whose net comes within the margin of that limit gets a buffer at its pin.
+proc repair_sram_outputs {} {
+  global sram_master eco_sram_output_limit eco_sram_output_buffer
+  set count 0
+  foreach cell [get_cells -filter "ref_name == $sram_master" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      utl::redirectStringBegin
+      report_net -scene slow -digits 4 [get_full_name $net]
+      set text [utl::redirectStringEnd]
+      if {![regexp {Total capacitance:\s+[\d.]+-([\d.]+)} $text -> load]} {
+        error "eco: no capacitance for [get_full_name $net]: [string range $text 0 300]"
+      }
+      if {$load <= $eco_sram_output_limit} continue
+      set db_pin [sta::sta_to_db_pin $pin]
+      lassign [$db_pin getAvgXY] found x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      insert_buffer -buffer_cell $eco_sram_output_buffer -net [get_full_name $net] \
+        -location $location -buffer_name sram_output_buffer_$count -net_name sram_output_net_$count
+      # later setup moves must not take the buffer out again
+      set pin_net [$db_pin getNet]
+      $pin_net setDoNotTouch 1
+      foreach iterm [$pin_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          [$iterm getInst] setDoNotTouch 1
+        }
+      }
+      puts [format "eco: %s loaded with %.1f fF, buffered at the pin" [get_full_name $pin] [expr {$load * 1000}]]
+      incr count
+    }
+  }
+  puts "eco: $count SRAM outputs buffered"
+}
+
 # nets and the pins on them, and cells with their master and place
 proc snapshot {} {
   set nets [dict create]
@@ -286,6 +323,8 @@ if {$step eq "func"} {
 
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   report_eco_timing "func after repair_design"
+  repair_sram_outputs
+  report_eco_timing "func after SRAM outputs"
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp \
     -sequence $eco_setup_moves
   report_eco_timing "func after setup"
@@ -337,7 +376,14 @@ if {$step eq "route"} {
       incr released
     }
   }
-  puts "eco: [llength [lsort -unique $touched]] nets changed, $released wires removed"
+  set unrouted 0
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "eco: [llength [lsort -unique $touched]] nets changed, $unrouted of them without wires for the router"
   check_placement -verbose
 
   detailed_route -droute_end_iter $route_iterations -output_drc $build/reports/${prefix}_drc.rpt -verbose 1
