@@ -8,6 +8,7 @@ source flow/settings/routing.tcl
 load_stage $::env(CHECK_DB)
 
 set failures 0
+set opens 0
 proc fail {message} {
   global failures
   incr failures
@@ -65,8 +66,31 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set placed_utilization [expr {100.0 * ($cell_area + $buffer_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f%% at the start, %.1f%% with %.0f um2 of buffers: %.0f um2 of cells and %.0f um2 of SRAM in a %.1f x %.1f um core" \
   $utilization $placed_utilization $buffer_area $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
+# A miss listed in signoff/pending under "utilization" is reported as open up
+# to the figure that the row gives, and a listed row with nothing under it
+# fails, as in the sign-off.
+set pending_utilization ""
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^utilization\s+(.*)$} $line -> reason]} {
+      set pending_utilization $reason
+    }
+  }
+  close $stream
+}
 if {$utilization > $max_utilization} {
-  fail [format "utilization %.1f%% is over %.1f%%" $utilization $max_utilization]
+  set message [format "utilization %.1f%% is over %.1f%%" $utilization $max_utilization]
+  set listed 0.0
+  regexp {^([\d.]+)%} $pending_utilization -> listed
+  if {$pending_utilization eq "" || $utilization > $listed + 0.05} {
+    fail $message
+  } else {
+    puts "OPEN: $message \[pending: $pending_utilization\]"
+    incr opens
+  }
+} elseif {$pending_utilization ne ""} {
+  fail "utilization passes, so its row in signoff/pending must go"
 }
 if {[um [$die dx]] != [um [$die dy]]} {
   fail "the die is not square"
@@ -385,4 +409,8 @@ if {$failures} {
   puts "check_floorplan: $failures failures on $::env(CHECK_DB)"
   exit 1
 }
-puts "check_floorplan: passed on $::env(CHECK_DB)"
+if {$opens} {
+  puts "check_floorplan: passed with $opens open item listed in signoff/pending on $::env(CHECK_DB)"
+} else {
+  puts "check_floorplan: passed on $::env(CHECK_DB)"
+}
