@@ -5,21 +5,22 @@ The plan was reviewed twice against the requirements alone, before design work,
 by working concrete cases through it. Each fault below has its failing case, its
 severity, the fix now in the specification, and the test or run that covers it.
 Tests are runs of the top-level testbench (``+test=NAME``) or the project's own
-scripts. A cover marked *pending* has no passing test yet and stands in the
-pending list.
+scripts. The last column gives the result of that test or run on the final layout,
+run 008.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 28 7 24 18 17
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result on the final layout
    * - DR-1
      - A write frame toggles the request at edge 40 and ``spi_cs_n`` rises 25 ns
        later. Clearing the whole SPI block on it dropped the toggle, so the core
@@ -30,6 +31,7 @@ First review
      - ``spi_cs_n`` clears only the bit counter and shift register, the toggle
        and held words clear on ``rst_n`` alone, and nothing in test mode.
      - ``spi_regs`` (writes with ``spi_cs_n`` rising 25 ns after edge 40 at 16 ``clk`` phases), ``reset_sweep``; the shift through the SPI flops is the scan shift script
+     - passes: ``spi_regs`` and ``reset_sweep`` on the RTL and on the synthesized and final netlists (run 008 sign-off, bench and gatesim); the scan shift script shifts both chains
    * - DR-2
      - At rate 2^23 + 2^10 the strobes sit on odd cycles for 8,192 cycles at a
        time, so Q met the chip of tap k-1 and the loop settled half a chip off.
@@ -38,18 +40,21 @@ First review
      - Each lane latches its chip in the I cycle, and windows close on a cycle
        count from the boundary.
      - ``track`` (moving target, rate at the clamp, bit for bit against the model); the bank's assertion that no chain stage is loaded while occupied
+     - passes: ``track`` on the RTL and both netlists (run 008)
    * - DR-3
      - The accumulator's gate was open about 70 cycles a period, so an SPI
        profile read could wait 4,020 cycles and return a stale word.
      - high
      - The readout port has its own gate, opened by any pending request.
      - ``freeze_swap`` (profile reads at random times in a period)
+     - passes: ``freeze_swap`` (run 008)
    * - DR-4
      - A fixed +16-chip jump cannot wrap a sweep (-496 chips) or reach a detected
        bin (260.5 chips).
      - medium
      - Moves load an absolute delay from ten stored matrices.
      - ``sweeps`` (consecutive sweeps), ``track`` (entries on an odd and an even bin)
+     - passes: ``sweeps`` and ``track`` (run 008)
    * - DR-5
      - At ``LAGS`` = 24 the 43rd position covers bins 1,008 to 1,031, and the
        writes above 1,023 wrapped onto bins 0 to 7.
@@ -57,6 +62,7 @@ First review
      - The bin index travels with the value, writes at 1,024 and above are
        dropped, and the position count is capped at ceil(1024/``LAGS``).
      - ``profile`` (a sweep ending past bin 1,023 at ``LAGS`` = 24), ``tests/run_lags.sh`` at 32 and 40
+     - passes: ``profile`` (run 008); ``tests/run_lags.sh`` at 32 and 40, 6 of 6 cases, at commit 0cf88e4
    * - DR-6
      - With 16 periods, factor 4, noise N and echo 9N a period, the sweep crosses
        (160N against 64N), but one period's prompt of about 10N is always under
@@ -64,26 +70,30 @@ First review
      - high
      - The lock monitor sums the prompt over the same P periods.
      - ``lock`` (lock held at P = 1 and P = 16)
+     - passes: ``lock`` (run 008)
    * - DR-7
      - In shift the capture flops were clocked through one mux beside pin 49,
        about 3.9 ns of insertion and 1 ns of skew against the bank.
      - high
      - A test mux per leaf cluster of at most eight capture or SPI flops, fed
        from a ``clk`` leaf, with the capture flops clustered.
-     - ``scripts/clock_tree.tcl`` (make own-checks): in shift ``clk`` reaches all 6,484 sinks through the leaf muxes within 3.5 ns (3.43 ns at slow, run 004); the skew was 0.505 ns at slow in run 003 and 0.730 ns after the ECO rounds of run 004 (pending)
+     - ``scripts/clock_tree.tcl`` (make own-checks): insertion and skew of ``clk`` in shift through the leaf muxes, and shift-mode timing in the whole sign-off run
+     - passes: in shift ``clk`` reaches all 6,484 sinks in at most 2.922 ns with 0.389 ns of skew at slow, 1.316 and 0.234 ns at fast; shift setup +11.858 ns and hold +0.042 ns (run 008)
    * - DR-8
      - Each 50 um channel carried about 150 nets out through Metal3 alone, more
        than its tracks.
      - high
      - The read-modify-write adder sits in the channel, so about 86 nets cross,
        and Metal5 carries signals over the channels.
-     - the global-route congestion map of each placement run (runs/)
+     - the global-route congestion of each run (runs/)
+     - passes: the global route of run 008 has no overflow, and Metal5 carries signals over the SRAMs
    * - DR-9
      - Bond pads and the seal-ring offset need a 1.92 mm pad-limited die, and a
        1.95 mm die left no room for the core ring.
      - high
      - The outline is derived from these figures (about 2.0 mm).
      - ``scripts/check_floorplan.tcl`` on every placed design (utilization and outline)
+     - passes: die 2,105 x 2,105 um, 4,431,025 um², the sign-off's die area goal (run 008); starting utilization 52.2% against 52% is open (pending list)
    * - DR-10
      - At rate 2^23 + 1 the third chip after the late dump starts 11 cycles after
        it, so a 12-cycle RTL path missed the model's chip.
@@ -91,19 +101,22 @@ First review
      - Superseded by second review case 5: the rate is applied exactly 12 cycles
        after the late dump, and the RTL path takes at most 10.
      - ``track``: the model and the RTL apply the rate at the same cycle; a copy of the RTL one cycle late fails at the first update
+     - passes: ``track`` (run 008)
    * - DR-11
      - The MISO flop behind its clock inverter moved to ``clk`` in shift and
        launched at 20 ns of 40, 4 ns late.
      - high
      - The test mux sits after the inverter, so every flop launches on the rising
        edge of ``clk`` in shift.
-     - shift-mode timing in the whole sign-off run: setup in shift passes by 12.4 ns at slow (run 004)
+     - the ``spi_miso`` path in ``func`` and ``shift`` in the flat timing and the pad table of the hand-off
+     - passes: ``spi_miso`` setup +6.033 ns and hold +31.9 ns at slow in ``func`` (``spi_sclk``), setup +14.661 ns at slow and hold +2.796 ns at fast in ``shift`` (``clk``), from the hand-off pad table of run 008
    * - DR-12
      - A 0.3 ns early SRAM clock tap left only 0.3 ns of skew for every flop.
      - medium
      - The SRAMs hang on their channel flops' branch, and delay cells mend their
        1.0 ns input hold.
-     - the skew script and hold in func at both corners (run 003). The SRAMs could not share a leaf with their channel flops, which are all gated, so the balancing step puts them within 0.2 ns of the latest group instead; hold in func passes at both corners
+     - ``scripts/sram_clock.tcl`` and hold in ``func`` at both corners. The SRAMs could not share a leaf with their channel flops, which are all gated, so the balancing step puts them within 0.2 ns of the latest group instead
+     - passes: ``scripts/sram_clock.tcl`` puts every SRAM clock pin inside the latency range of its pair's channel registers at slow and fast; hold in ``func`` +0.042 ns at fast (run 008)
    * - DR-13
      - Gain steps at position boundaries left later noise bins 2.5 times the
        floor, so a factor of 2 reported bin 96 as the ground.
@@ -111,19 +124,21 @@ First review
      - In search the gain changes only between sweeps, in track at block
        boundaries, and the model follows the staggered windows.
      - ``sweeps`` (gain steps at sweep starts, against the model with the staggered windows)
+     - passes: ``sweeps`` (run 008)
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 28 7 24 18 17
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result on the final layout
    * - SR-1
      - In track the gain rises on noise alone after the echo goes, and the prompt
        noise power grows 16 times while the lock threshold stays, so altitude
@@ -132,6 +147,7 @@ Second review
      - In track the gain steps only at block boundaries, and the lock threshold
        is scaled by a register-set ratio at each step.
      - ``lock_loss`` (echo removed with the gain rising, lock lost as the model says)
+     - passes: ``lock_loss`` (run 008)
    * - SR-2
      - A 20 ppm slow ADC clock empties the FIFO within a sweep, and the echo then
        arrives four half chips early, about 8.7 m low.
@@ -139,6 +155,7 @@ Second review
      - The read side inserts a zero sample below three words and drops one above
        five, counting each, so latency stays within one sample.
      - ``fifo_slip`` (``adc_clk`` 400 ppm slow and fast, slip counts, echo bin within one)
+     - passes: ``fifo_slip`` (run 008)
    * - SR-3
      - After track has delayed the replica by 60 half chips, a new search measured
        from the shifted origin and reported ground at bin 300 in bin 240.
@@ -146,6 +163,7 @@ Second review
      - Moves are absolute against the transmit code and clear the NCO phase and
        parity.
      - ``research`` (a search after track has moved the replica)
+     - passes: ``research`` (run 008)
    * - SR-4
      - With the position count cut to 8, the detector still found an old echo at
        bin 500, or the SRAMs' power-up contents.
@@ -153,6 +171,7 @@ Second review
      - Each buffer keeps the range its sweep wrote, and the detector and the
        readout use only that range.
      - ``profile`` (a stale echo outside the written range after ``POSITIONS`` is cut)
+     - passes: ``profile`` (run 008)
    * - SR-5
      - With the late lane on tap 17, the third chip comes 10 cycles after the
        late dump at nominal rate and about 8 at the upper clamp, so the new rate
@@ -161,6 +180,7 @@ Second review
      - The rate is applied exactly 12 cycles after the late dump in the RTL and
        the model.
      - ``track`` (rate applied exactly 12 cycles after the late dump, as in DR-10)
+     - passes: ``track`` (run 008)
    * - SR-6
      - In scan capture, paths between the capture, SPI and core flops run on
        ``clk`` but were timed in neither mode, so a capture could take the new
@@ -168,4 +188,5 @@ Second review
      - medium
      - The shift mode's constraints leave the synchronized scan enable free, so
        capture paths are timed at 25 MHz and repaired for hold.
-     - shift-mode timing in the whole sign-off run: capture paths are timed at 25 MHz and repaired for hold in a session with the shift constraints alone; 10 endpoints still miss hold by up to 0.121 ns (run 004, pending)
+     - shift-mode timing in the whole sign-off run: capture paths are timed at 25 MHz and repaired for hold in an ECO session with the shift constraints alone
+     - passes: capture paths timed at 25 MHz in ``shift``, hold +0.042 ns at fast and +0.116 ns at typical, setup +11.858 ns at slow (run 008 sign-off)

@@ -6,11 +6,13 @@ fill, for a 64-lead QFN. These notes are for the board and package owners, for
 test, and for whoever drives the chip from a host processor. Pins, frames and
 registers are in the interface specification, behaviour in the specification.
 
-The figures below come from the layout of run 004, the second ECO round. That
-layout is not signed off: the sign-off run on it failed four checks, and
-``signoff/pending`` lists each miss with its figure. Tables that carry figures
-are generated include files, so they follow the layout when ``make handoff``
-runs on a new one.
+The figures below come from the layout of run 008, built by ``make signoff``
+from a clean checkout at commit 62def9d. The sign-off run on it gave SIGNOFF
+OPEN: every check passes but the routing check's top-layer item, which counts
+the chip's ports on the kit's TopMetal2 bond pads. ``signoff/pending`` lists it
+and the one target that our own checks find missed, the starting utilization.
+Tables that carry figures are generated include files, so they follow the
+layout when ``make handoff`` runs on a new one.
 
 Hand-off views
 --------------
@@ -18,7 +20,7 @@ Hand-off views
 ``make handoff`` builds every view into ``build/handoff/`` from the final
 database (``SIGNED_DB``), its GDS (``SIGNED_GDS``) and the parasitics that the
 sign-off extracted from it (``HANDOFF_SPEF_DIR``, by default
-``build/signoff/final/parasitics``). ``HANDOFF_RUN`` names the run record that
+``build/signoff/full/parasitics``). ``HANDOFF_RUN`` names the run record that
 the generated tables cite. None of the views is committed.
 
 =====================  ==========================================  ===============================================
@@ -116,7 +118,7 @@ then the full paths. The totals are these:
 
 .. include:: handoff_timing.rst
 
-``runs/excerpts/004-handoff-timing.txt`` holds a short excerpt of the four
+``runs/excerpts/008-handoff-timing.txt`` holds a short excerpt of the four
 reports.
 
 Reset
@@ -197,9 +199,12 @@ Open items and known weaknesses
 
 Further items are added here as they are found.
 
-- The layout is not signed off. The slow functional setup, shift-mode hold at
-  the fast and typical corners, slew and capacitance, antenna and the ``clk`` and
-  ``spi_sclk`` skew at the slow corner miss, as ``signoff/pending`` records.
+- The sign-off's routing check counts the 44 chip ports on their TopMetal2
+  bond pads against its Metal5 top layer, so its verdict stays SIGNOFF OPEN. No
+  signal wire is drawn above Metal5, which ``scripts/check_signal_layers.py``
+  checks on the final layout.
+- The starting utilization is 52.2% against the 52% target, in the outline
+  frozen at 51.9%, after the pair channels' adder was mapped for speed.
 - The Liberty models cover the functional mode only. ``write_timing_model``
   gives ``code_clk`` arcs related to itself, which the reader warns about
   (STA-1212), so a user should time ``code_clk`` and the code outputs from the

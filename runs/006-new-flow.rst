@@ -4,7 +4,10 @@ Runs 006 and 007: pair channel adder, repair on global routes, ECO that keeps th
 Both runs are ``make signoff`` from a clean clone with an empty ``build/``: run
 006 at commit 318d91f and run 007 at commit 0ac2b09, which adds the
 ``spi_sclk`` balancing by edge and the held-request test. They took 46 and 41
-minutes from synthesis to the start of the sign-off on 8 threads.
+minutes from synthesis to the start of the sign-off on 8 threads. Both carry
+the one RTL change since the freeze (commit ae3f3f8): the loop gains reset to
+19 and 21 instead of 12 and 18, because the model lost lock on the nominal echo
+with the old values (bench case ``defaults_nominal``, now in the ``lock`` run).
 
 Placement trials
 ----------------

@@ -13,10 +13,17 @@ run  what                          stage reached  WNS (ns)  TNS (ns)  hold (ns) 
 002  first placement, ``LAGS`` 24  global route   +0.133    0.000     -0.007     188       n/a  696,655
 003  first route and sign-off      sign-off       -2.615    -145.6    -2.463     18        14   776,587
 004  second ECO round              sign-off       -0.302    -9.174    -0.121     n/a       0    781,712
+005  ``make signoff``, old flow     sign-off       -0.208    -1.845    -0.056     18        0    781,947
+006  delay-mapped adder, new ECO   sign-off       +0.063    0.000     +0.052     0         0    802,368
+007  ``spi_sclk`` by edge           sign-off       +0.095    0.000     +0.042     0         0    802,037
+008  SRAM outputs buffered         sign-off       +0.124    0.000     +0.042     0         0    802,110
 ===  ============================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002's WNS and hold are of the detailed placement; at its global route the
 WNS was -1.528 ns (see its record). Runs 003 and 004 are the sign-off's figures
 on extracted parasitics, with propagated clocks; their hold column is the worst
 of both modes (shift in both), and run 003's overflow is that of its last global
-route. ``signoff.csv`` holds run 004's main figures, written by ``--record``.
+route. Runs 005 to 008 are each ``make signoff`` from a clean checkout, so
+every figure in their rows is the sign-off's on the layout that the committed
+scripts built; their overflow is that of the global route before detailed
+routing. ``signoff.csv`` holds run 008's main figures, written by ``--record``.
