@@ -7,34 +7,6 @@ set report $::env(CHECK_REPORT)
 set paths_per_group 5
 file mkdir [file dirname $report]
 
-# Worst slack, total negative slack and failing endpoints for each capture
-# clock and kind of check, from the worst path to every endpoint.
-proc summarize {delay} {
-  set groups [dict create]
-  foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set clock [$end target_clk]
-    set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
-    set role [$end check_role]
-    if {[$end is_path_delay]} {
-      set name "$name max_delay"
-    } elseif {$role ni {setup hold}} {
-      set name "$name $role"
-    }
-    set slack [expr {[$end slack] * 1e9}]
-    if {![dict exists $groups $name]} {
-      dict set groups $name [list 1e30 0.0 0 0]
-    }
-    lassign [dict get $groups $name] worst total failing count
-    set worst [expr {min($worst, $slack)}]
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-      incr failing
-    }
-    dict set groups $name [list $worst $total $failing [incr count]]
-  }
-  return $groups
-}
-
 set failures $view_failures
 set channel [open $report w]
 puts $channel "timing $mode $corner: $odb, parasitics from $parasitics"
