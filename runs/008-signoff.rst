@@ -60,4 +60,19 @@ capture cycle.
 Release run
 -----------
 
-@RELEASE@
+``signoff run signoff/freesia_ralt.toml --release`` ran at commit 6e16f1f on
+run 008's layout (the commits after 62def9d change only our own checks, the
+pending list's own rows, documents and records). Its verdict::
+
+   SIGNOFF FAIL freesia_ralt (not signed off): 29 passed; failed: routing;
+   not applicable: frozen, rebuilt, levels, faults
+
+The release bars turn an open item into a failure, and the one open item is the
+routing check's ``top_layer``: 44 nets above Metal5, every one a chip port on
+its TopMetal2 bond pad (for example ``adc_clk`` on TopMetal2 at 1739, 2000 um).
+The kit's pad cells put every port there, so no padded chip can pass this item
+as the locked limit states it. It stays a ``tool:`` row in the pending list,
+and ``scripts/check_signal_layers.py`` stands in: all 690,803 signal and clock
+wire segments of run 008 lie on Metal1 to Metal5, and 0 um of wire is drawn on
+TopMetal1 or TopMetal2. Every other check passed under the release bars,
+including the comparison of the locked limits.

@@ -2,7 +2,7 @@
 
 freesia-ralt is the baseband processor of a pseudo-noise radar altimeter in IHP SG13G2 at 137.5 MHz. It drives the transmitter with a 1,023-chip code at 34.375 Mchip/s, reads a dual 10-bit ADC at two complex samples per chip, correlates the echo in a bank of lag lanes at half-chip spacing, accumulates a 1,024-bin delay profile in eight 256x32 SRAMs, finds the earliest ground return and tracks it with a second-order code-delay loop. The chip is one flat level, `freesia_ralt`, with a 64-pad ring for a 64-lead QFN.
 
-Status: **not signed off: SIGNOFF OPEN, with one open item that the sign-off command decides wrongly for this chip. Run 008, `make signoff` from a clean checkout at commit 62def9d, built the layout with no hand step and ran the whole sign-off: 27 checks pass, among them setup and hold in both modes at all three corners, electrical limits, antenna, DRC with seal ring and fill, LVS, IR drop, equivalence, gate-level simulation and mutants. The open item is the routing check's `top_layer`, which counts the chip's ports on the kit's TopMetal2 bond pads (a `tool:` row, with our own signal-layer check standing in). Our own checks pass except the starting utilization, 52.2% against the 52% target (listed in `signoff/pending`). Release 1.0 is marked at commit 31a6332, whose release run (`signoff run signoff/freesia_ralt.toml --release`) is recorded in runs/008-signoff.rst.**
+Status: **not signed off: SIGNOFF OPEN, with one open item that the sign-off command decides wrongly for this chip. Run 008, `make signoff` from a clean checkout at commit 62def9d, built the layout with no hand step and ran the whole sign-off: 27 checks pass, among them setup and hold in both modes at all three corners, electrical limits, antenna, DRC with seal ring and fill, LVS, IR drop, equivalence, gate-level simulation and mutants. The open item is the routing check's `top_layer`, which counts the chip's ports on the kit's TopMetal2 bond pads (a `tool:` row, with our own signal-layer check standing in). Our own checks pass except the starting utilization, 52.2% against the 52% target (listed in `signoff/pending`). **Release 1.0** is this layout at commit 6e16f1f: its release run (`signoff run signoff/freesia_ralt.toml --release`) passes 29 checks and fails only the routing `top_layer` item, since the release bars fail every open item (runs/008-signoff.rst).**
 
 ![final layout](runs/008-final.png)
 
