@@ -2,13 +2,13 @@
 
 freesia-ralt is the baseband processor of a pseudo-noise radar altimeter in IHP SG13G2 at 137.5 MHz. It drives the transmitter with a 1,023-chip code at 34.375 Mchip/s, reads a dual 10-bit ADC at two complex samples per chip, correlates the echo in a bank of lag lanes at half-chip spacing, accumulates a 1,024-bin delay profile in eight 256x32 SRAMs, finds the earliest ground return and tracks it with a second-order code-delay loop. The chip is one flat level, `freesia_ralt`, with a 64-pad ring for a 64-lead QFN.
 
-Status: **not signed off: SIGNOFF OPEN, with one open item that the sign-off command decides wrongly for this chip. Run 008, `make signoff` from a clean checkout at commit 62def9d, built the layout with no hand step and ran the whole sign-off: 27 checks pass, among them setup and hold in both modes at all three corners, electrical limits, antenna, DRC with seal ring and fill, LVS, IR drop, equivalence, gate-level simulation and mutants. The open item is the routing check's `top_layer`, which counts the chip's ports on the kit's TopMetal2 bond pads (a `tool:` row, with our own signal-layer check standing in). Our own checks pass except the starting utilization, 52.2% against the 52% target (listed in `signoff/pending`). **Release 1.0** is this layout at commit 6e16f1f: its release run (`signoff run signoff/freesia_ralt.toml --release`) passes 29 checks and fails only the routing `top_layer` item, since the release bars fail every open item (runs/008-signoff.rst).**
+Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row.** Run 008, `make signoff` from a clean checkout at commit 62def9d, built the layout with no hand step and ran the whole sign-off: 27 checks pass, among them setup and hold in both modes at all three corners, electrical limits, antenna, DRC with seal ring and fill, LVS, IR drop, equivalence, gate-level simulation and mutants. The open item is the routing check's `top_layer`, which counts the chip's ports on the kit's TopMetal2 bond pads, with our own signal-layer check standing in. Our own checks pass except the starting utilization, 52.2% against the 52% target (listed in `signoff/pending`). **Release 1.0** is this layout at commit 6e16f1f. Its release run (`signoff run signoff/freesia_ralt.toml --release`) passes 29 checks and fails only the routing `top_layer` item, because the release bars fail every open item (runs/008-signoff.rst).
 
 ![final layout](runs/008-final.png)
 
 ## Targets and results
 
-Every figure below comes from run 008: `make signoff` from a clean checkout with an empty `build/` at commit 62def9d, which built the layout from synthesis to the filled GDS and ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`) and our own checks on it. Commits after 62def9d change only tests of our own checks, documents and records, so the layout and every check's input are those of 62def9d.
+Every figure below comes from run 008: `make signoff` from a clean checkout with an empty `build/` at commit 62def9d, which built the layout from synthesis to the filled GDS and ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`) and our own checks on it. Commits after 62def9d change only our own checks, the pending list's own rows, documents and records, so the layout and every sign-off input are those of 62def9d. Our own checks and their planted faults (9 of 9 caught) and `make handoff-check` (4 of 4 faults caught) were run on this layout at commit 6e16f1f.
 
 | target | limit | result, run 008 |
 |---|---|---|
