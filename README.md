@@ -8,7 +8,7 @@ Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row.** 
 
 ## Targets and results
 
-Every figure below comes from run 008: `make signoff` from a clean checkout with an empty `build/` at commit 62def9d, which built the layout from synthesis to the filled GDS and ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`) and our own checks on it. Commits after 62def9d change only our own checks, the pending list's own rows, documents and records, so the layout and every sign-off input are those of 62def9d. Our own checks and their planted faults (9 of 9 caught) and `make handoff-check` (4 of 4 faults caught) were run on this layout at commit 6e16f1f.
+Every figure below comes from run 008: `make signoff` from a clean checkout with an empty `build/` at commit 62def9d, which built the layout from synthesis to the filled GDS and ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`) and our own checks on it. Commits after 62def9d change only our own checks, the pending list's own rows, documents and records, so the layout and every sign-off input are those of 62def9d. Our own checks (all pass, the utilization reported as open) and their planted faults (9 of 9 caught) were run on this layout at commit ba345cb, and `make handoff` and `make handoff-check` (4 of 4 damaged views caught) at commit 36d1799.
 
 | target | limit | result, run 008 |
 |---|---|---|
