@@ -39,6 +39,8 @@ SDC                    ``func.sdc``, ``shift.sdc``                 the constrain
 pad table              ``pads.csv``                                every pad in package order, see below
 flat timing            ``timing/{func,shift}_{slow,fast}.rpt``     pad-to-pad timing of both modes at both corners
 clock tree             ``clock_tree.csv``                          insertion delay and skew, see below
+scan chains            ``scan_chain_{0,1}.txt``                    the flops of each chain in shift order, see
+                                                                   Scan test
 =====================  ==========================================  ===============================================
 
 ``make handoff-check`` reads the views back as a user would. It reads the LEF
@@ -47,11 +49,13 @@ empty top, whose ADC inputs must then time against ``adc_clk``. It links the
 netlist on its own against the kit's views, compares its ports and their
 directions with the LEF, reads the SDC and each corner's SPEF onto it, and
 requires the slow functional setup WNS of the flat report from the netlist
-alone. It reads the GDS in KLayout and checks its single top cell, its outline,
-the seal ring and the fill layers. ``make handoff-check-faults`` runs the same
-check on four damaged copies (a truncated LEF, a slow Liberty without its cell,
-a GDS with a second top cell and a netlist that lost a port declaration) and
-fails unless each is caught.
+alone. It traces each scan chain through the netlist and compares it with its
+chain file. It reads the GDS in KLayout and checks its single top cell, its
+outline, the seal ring and the fill layers. ``make handoff-check-faults`` runs
+the same check on five damaged copies (a truncated LEF, a slow Liberty without
+its cell, a GDS with a second top cell, a netlist that lost a port declaration
+and a chain file in which two neighbouring flops trade places) and fails unless
+each is caught.
 
 Layout
 ------
@@ -194,6 +198,19 @@ chains are stitched by location along horizontal bands, and
 budgets are 16 ns of input and output delay against ``clk`` (see the pad
 table), and ``scan_out`` is held low whenever ``test_mode`` is low.
 
+The hand-off lists each chain in ``scan_chain_0.txt`` and ``scan_chain_1.txt``,
+traced on the final database by ``scripts/handoff_scan_chains.tcl``. Below a
+few header lines marked with ``#``, each line gives a position, a flop and its
+cell. Position 1 is the flop whose ``SCD`` pin is fed from ``scan_in``, and the
+last position is the flop that drives ``scan_out``, so the bit shifted in first
+ends up in the last flop. A line also names any cells between the previous flop
+(or the ``scan_in`` pad) and this flop. On this layout they are delay cells
+from hold fixing and buffers, with no inverter or lockup latch. The header gives
+the path from the last flop through the AND gate that holds ``scan_out`` low
+outside test mode to the output pad. ``make handoff-check`` traces the chains
+again through the hand-off netlist (``scripts/handoff_check_scan.py``) and
+fails at the first flop that differs from the file.
+
 Open items and known weaknesses
 -------------------------------
 
@@ -212,7 +229,6 @@ Further items are added here as they are found.
 - The flat reports and the pad table cover the slow and fast corners. Hold in
   ``shift`` at the typical corner, which the sign-off also reports, is not in
   them.
-- The flop order of each chain is not delivered as a file of its own.
 - The scan shift simulation (``scripts/scan_shift.sh``) covers shift only. No
   capture cycle has been simulated, although ``shift.sdc`` times the capture
   paths at the shift clock.

@@ -1,7 +1,8 @@
 # hand-off views of the signed-off layout: netlist, LEF abstract, Liberty and
-# SPEF at each corner, GDS and SDC, the pad table, flat pad-to-pad timing and
-# clock insertion and skew. SIGNED_DB, SIGNED_GDS and HANDOFF_SPEF_DIR select
-# the layout and its sign-off parasitics, and HANDOFF_RUN names its run record.
+# SPEF at each corner, GDS and SDC, the pad table, flat pad-to-pad timing,
+# clock insertion and skew, and the flop order of each scan chain. SIGNED_DB,
+# SIGNED_GDS and HANDOFF_SPEF_DIR select the layout and its sign-off
+# parasitics, and HANDOFF_RUN names its run record.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
@@ -9,6 +10,7 @@ HANDOFF_RUN ?= 008
 HANDOFF_EXCERPT := runs/excerpts/$(HANDOFF_RUN)-handoff-timing.txt
 HANDOFF_OPENROAD := env FLOW_THREADS=1 openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_DIE := $(shell awk '/^set die_size/ {print $$3}' flow/settings/floorplan.tcl)
+HANDOFF_CHAINS := $(shell awk '/^set scan_chains/ {for (chain = 0; chain < $$3; chain++) print chain}' flow/settings/scan.tcl)
 
 HANDOFF_SPEF_slow := $(HANDOFF_SPEF_DIR)/slow_1p08V_125C.spef
 HANDOFF_SPEF_typ := $(HANDOFF_SPEF_DIR)/typ_1p20V_25C.spef
@@ -19,6 +21,7 @@ HANDOFF_VIEWS := $(foreach corner,slow typ fast,$(HANDOFF)/$(DESIGN).$(corner).l
 	$(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 HANDOFF_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/timing/$(mode)_$(corner).rpt))
 HANDOFF_CLOCKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_WORK)/clock_tree/$(mode)_$(corner).log))
+HANDOFF_SCAN := $(foreach chain,$(HANDOFF_CHAINS),$(HANDOFF)/scan_chain_$(chain).txt)
 HANDOFF_TABLES := $(HANDOFF)/pads.csv $(HANDOFF)/clock_tree.csv doc/handoff_pads.rst doc/handoff_clock_tree.rst \
 	doc/handoff_timing.rst
 
@@ -28,8 +31,9 @@ corner_of = $(word 2,$(subst _, ,$(1)))
 .PHONY: handoff handoff-check handoff-check-faults
 .SECONDEXPANSION:
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_TABLES) doc/handoff_gds.rst $(HANDOFF_EXCERPT)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_SCAN) doc/handoff_gds.rst $(HANDOFF_EXCERPT)
 	@grep -h "^handoff_timing" $(HANDOFF_WORK)/logs/timing_*.log
+	@grep -h "^handoff_scan_chains" $(HANDOFF_WORK)/logs/scan_chains.log
 	@cat $(HANDOFF_WORK)/logs/tables.log
 
 # Liberty model and SPEF of one corner; the typical session also writes the
@@ -51,6 +55,13 @@ $(HANDOFF)/$(DESIGN).gds: $(SIGNED_GDS)
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	mkdir -p $(HANDOFF)
 	cp $< $@
+
+# flop order of each scan chain, traced on the final database
+$(HANDOFF_SCAN) &: $(SIGNED_DB) flow/settings/scan.tcl scripts/handoff_scan_chains.tcl
+	mkdir -p $(HANDOFF_WORK)/logs
+	env CHECK_DB=$(SIGNED_DB) HANDOFF_SCAN_DIR=$(HANDOFF) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_scan_chains.tcl > $(HANDOFF_WORK)/logs/scan_chains.log 2>&1 || \
+	  { tail -3 $(HANDOFF_WORK)/logs/scan_chains.log; exit 1; }
 
 # flat pad-to-pad timing of one mode at one corner
 $(HANDOFF)/timing/%.rpt: $(SIGNED_DB) $$(HANDOFF_SPEF_$$(call corner_of,$$*)) constraints/$$(call mode_of,$$*).sdc \

@@ -33,7 +33,8 @@ verdict() {
 # every view is there
 missing=()
 for file in $design.v $design.lef $design.gds func.sdc shift.sdc pads.csv clock_tree.csv \
-  $design.{slow,typ,fast}.lib $design.{slow,typ,fast}.spef timing/{func,shift}_{slow,fast}.rpt; do
+  $design.{slow,typ,fast}.lib $design.{slow,typ,fast}.spef timing/{func,shift}_{slow,fast}.rpt \
+  scan_chain_{0,1}.txt; do
   [[ -s $views/$file ]] || missing+=("$file")
 done
 if [[ ${#missing[@]} -gt 0 ]]; then
@@ -53,6 +54,13 @@ done
 # the netlist on its own, with its SDC and SPEF
 env HANDOFF_DIR="$views" $openroad scripts/handoff_check_netlist.tcl > "$work/netlist.log" 2>&1
 verdict netlist $?
+
+# Scan chain files against the netlist. The flow's typical Liberty files give
+# the pin directions, functions and scan pins.
+echo 'source flow/settings/common.tcl; puts "libraries [join $corner_libs(typ)]"' > "$work/libraries.tcl"
+libraries=$($openroad "$work/libraries.tcl" 2>&1 | sed -n 's/^libraries //p')
+python3 scripts/handoff_check_scan.py "$views" $libraries > "$work/scan_chains.log" 2>&1
+verdict scan_chains $?
 
 # GDS in KLayout
 die=$(awk '/^set die_size/ {print $3}' flow/settings/floorplan.tcl)

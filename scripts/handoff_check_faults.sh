@@ -86,5 +86,21 @@ rm "$work/netlist_without_port/$design.v"
 grep -v "^ *output alt_irq;" "$views/$design.v" > "$work/netlist_without_port/$design.v"
 expect netlist_without_port netlist "alt_irq"
 
+# Flops 100 and 101 of chain 0 trade places in its file.
+copy swapped_flops
+rm "$work/swapped_flops/scan_chain_0.txt"
+python3 - "$views/scan_chain_0.txt" "$work/swapped_flops/scan_chain_0.txt" <<'PYTHON'
+import sys
+
+source, target = sys.argv[1:]
+lines = open(source).read().splitlines()
+rows = {line.split()[0]: index for index, line in enumerate(lines) if not line.startswith("#")}
+first, second = lines[rows["100"]].split(), lines[rows["101"]].split()
+first[1:3], second[1:3] = second[1:3], first[1:3]
+lines[rows["100"]], lines[rows["101"]] = " ".join(first), " ".join(second)
+open(target, "w").write("\n".join(lines) + "\n")
+PYTHON
+expect swapped_flops scan_chains "line [0-9]+: flop 100 is "
+
 echo "handoff check faults: $caught caught, $missed missed"
 [[ $missed -eq 0 ]]
