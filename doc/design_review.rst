@@ -190,3 +190,56 @@ Second review
        capture paths are timed at 25 MHz and repaired for hold.
      - shift-mode timing in the whole sign-off run: capture paths are timed at 25 MHz and repaired for hold in an ECO session with the shift constraints alone
      - passes: capture paths timed at 25 MHz in ``shift``, hold +0.042 ns at fast and +0.116 ns at typical, setup +11.858 ns at slow (run 008 sign-off)
+
+Testbench weaknesses
+--------------------
+
+The mutant check's control draw kills 17 of its 20 mutants. The three survivors
+below are weaknesses of the bench, not faults of the design. The bench is frozen
+for the area recovery of release 1.1, so they are listed here, and the better
+tests come with the next bench change. The reasons come from reading the RTL.
+No run was added to confirm them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 34 26
+
+   * - mutant
+     - what it changes
+     - why no run sees it
+     - better test
+   * - 92
+     - ``detect_start`` held at 0 in the logic of ``detect_floor``
+       (the ``if (detect_start)`` of the detector's idle state). The floor is
+       then not cleared when a detection starts, and keeps the previous
+       detection's value until the new one reaches its floor step.
+     - The floor step overwrites the register in every detection that passes the
+       window check. Only a detection that stops at the window check
+       (``NOISE_INVALID``) leaves the old floor visible. The interrupt test of
+       ``spi_regs`` ends a detection there and reads ``DET_RESULT``. The
+       survival shows that no run reads ``DET_FLOOR`` after such a detection
+       with an old non-zero floor in place.
+     - Read ``DET_FLOOR`` after a detection with ``NOISE_INVALID`` set, run
+       after a detection that found a non-zero floor, and expect 0.
+   * - 105
+     - ``frame == RESERVE_EARLY`` held at 0 in the logic of the square unit's
+       ``reserve``. The arbiter no longer keeps the product stage free for the
+       early tracking lane, so a lag value taken in that frame cycle meets the
+       early lane's sum at the product stage, and the tracking sum replaces it.
+     - The loss shows only when a lag value waits at the arbiter in that frame
+       cycle of a boundary at which the tracking lanes deliver. Whether any of
+       the twelve runs reaches that cycle with a lag value waiting has not been
+       traced. The survival shows that no check compares a power that this
+       case changes.
+     - In track, compare every lag power of a boundary with the model while
+       the skid buffer holds values, so that a lag value is due in frame cycle
+       2m - 3.
+   * - 112
+     - The ``FLOOR`` case match held at 0 in the logic of ``multiply_step``,
+       so the floor step no longer clears the step counter.
+     - The counter is 0 at every entry to the floor step. It leaves reset at 0,
+       only the multiply state counts it, and that state is left only at step 7,
+       where the 3-bit counter wraps to 0. The detector has no abort, so the
+       mutant is equivalent in every reachable state.
+     - None at the pins. A bench assertion on ``multiply_step`` would need a
+       probe inside the design, which the bench rules do not allow.
