@@ -28,6 +28,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global_route_before
 global_route -start_incremental
+set_max_transition $max_data_transition [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
   -sequence $setup_repair_moves

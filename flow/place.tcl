@@ -8,6 +8,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 estimate_parasitics -placement
+set_max_transition $max_data_transition [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement

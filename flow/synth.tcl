@@ -23,12 +23,14 @@ hierarchy -check -top $design
 # Every pad stays, read or not: the scan inputs only get their loads when the
 # chains are stitched.
 setattr -set keep 1 t:sg13g2_IOPad*
-# The adder map takes effect in the fine step, so it goes with that call. The
-# fine step's own ABC call then runs on all but the pair channel logic, which
-# keeps its source attributes for the mapping below.
+# Kogge-Stone carry trees for every adder but those listed in the settings,
+# mapped ahead of the fine step, which gives the rest Yosys's Brent-Kung trees.
+# The fine step's own ABC call then runs on all but the pair channel logic,
+# which keeps its source attributes for the mapping below.
 synth -top $design -flatten -run :fine
-synth -top $design -flatten -noabc -run fine: \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+select -set brent_kung {*}[join $brent_kung_adders]
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v @brent_kung %n
+synth -top $design -flatten -noabc -run fine:
 select -set other_logic a:src=*ralt_profile_pair.sv* %n
 abc @other_logic
 opt -fast
