@@ -85,6 +85,23 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 save_stage 4_1_tree
 
+# root buffers beside their gates
+# The builder places a gated tree's root buffer among its sinks, and once put
+# it 270 um from its gate, across an SRAM, where the gate's output slewed at
+# 1.1 ns and the 256 SRAM output flops came 1 ns late. The gate drives only
+# that buffer, so the buffer goes next to the gate and drives the long net.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    [$iterm getInst] setLocation {*}[$inst getLocation]
+    incr moved
+  }
+}
+detailed_placement
+puts "clock tree: $moved root buffers placed beside their gates"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
