@@ -85,6 +85,36 @@ proc repair_sram_outputs {} {
   puts "eco: $count SRAM outputs buffered"
 }
 
+# SRAM inputs near their slew limit get a buffer at the pin
+# The ECO's repair_design left three SRAM inputs of run 011 at 0.61 to 0.65 ns,
+# over the macro's own 0.595 ns limit, so such a net is now buffered at its
+# SRAM pin, where the buffer drives only the short stub to the pins.
+proc repair_sram_inputs {} {
+  global sram_master eco_sram_input_slew eco_sram_input_buffer
+  set count 0
+  foreach cell [get_cells -filter "ref_name == $sram_master" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew <= $eco_sram_input_slew} continue
+      set db_pin [sta::sta_to_db_pin $pin]
+      lassign [$db_pin getAvgXY] found x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      insert_buffer -buffer_cell $eco_sram_input_buffer -net [get_full_name $net] \
+        -location $location -buffer_name sram_input_buffer_$count -net_name sram_input_net_$count
+      # later setup moves must not take the buffer out again
+      set pin_net [$db_pin getNet]
+      $pin_net setDoNotTouch 1
+      [[$pin_net getFirstOutput] getInst] setDoNotTouch 1
+      puts [format "eco: %s at a %.3f ns slew, buffered at the pin" [get_full_name $pin] $slew]
+      incr count
+    }
+  }
+  puts "eco: $count SRAM inputs buffered"
+}
+
 # nets and the pins on them, and cells with their master and place
 proc snapshot {} {
   set nets [dict create]
@@ -325,6 +355,8 @@ if {$step eq "func"} {
   report_eco_timing "func after repair_design"
   repair_sram_outputs
   report_eco_timing "func after SRAM outputs"
+  repair_sram_inputs
+  report_eco_timing "func after SRAM inputs"
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp \
     -sequence $eco_setup_moves
   report_eco_timing "func after setup"

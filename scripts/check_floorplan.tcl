@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set placed_utilization [expr {100.0 * ($cell_area + $buffer_area + $macro_area) / $core_area}]
-puts [format "utilization %.1f%% at the start, %.1f%% with %.0f um2 of buffers: %.0f um2 of cells and %.0f um2 of SRAM in a %.1f x %.1f um core" \
+puts [format "utilization %.2f%% at the start, %.2f%% with %.0f um2 of buffers: %.0f um2 of cells and %.0f um2 of SRAM in a %.1f x %.1f um core" \
   $utilization $placed_utilization $buffer_area $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
 # A miss listed in signoff/pending under "utilization" is reported as open up
 # to the figure that the row gives, and a listed row with nothing under it
@@ -80,7 +80,7 @@ if {[file exists signoff/pending]} {
   close $stream
 }
 if {$utilization > $max_utilization} {
-  set message [format "utilization %.1f%% is over %.1f%%" $utilization $max_utilization]
+  set message [format "utilization %.2f%% is over %.1f%%" $utilization $max_utilization]
   set listed 0.0
   regexp {^([\d.]+)%} $pending_utilization -> listed
   if {$pending_utilization eq "" || $utilization > $listed + 0.05} {

@@ -11,3 +11,6 @@ set eco_antenna_rounds 3
 # SRAM outputs: 90% of the 64 fF Liberty limit
 set eco_sram_output_limit 0.0576
 set eco_sram_output_buffer sg13g2_buf_4
+# SRAM inputs: 90% of the 0.595 ns Liberty slew limit
+set eco_sram_input_slew 0.535
+set eco_sram_input_buffer sg13g2_buf_4
