@@ -89,7 +89,9 @@ save_stage 4_1_tree
 # The builder places a gated tree's root buffer among its sinks, and once put
 # it 270 um from its gate, across an SRAM, where the gate's output slewed at
 # 1.1 ns and the 256 SRAM output flops came 1 ns late. The gate drives only
-# that buffer, so the buffer goes next to the gate and drives the long net.
+# that buffer, so the buffer goes next to the gate's legal place and drives
+# the long net itself.
+detailed_placement
 set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -100,7 +102,18 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-puts "clock tree: $moved root buffers placed beside their gates"
+set farthest 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  lassign [$inst getLocation] gate_x gate_y
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+}
+puts [format "clock tree: %d root buffers placed beside their gates, the farthest %.1f um away" \
+  $moved [ord::dbu_to_microns $farthest]]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
