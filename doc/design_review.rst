@@ -5,8 +5,9 @@ The plan was reviewed twice against the requirements alone, before design work,
 by working concrete cases through it. Each fault below has its failing case, its
 severity, the fix now in the specification, and the test or run that covers it.
 Tests are runs of the top-level testbench (``+test=NAME``) or the project's own
-scripts. The last column gives the result of that test or run on the final layout,
-run 008.
+scripts. The last column gives the result of that test or run on the layout of run 008
+(release 1.0). Run 012 (release 1.1) passed the same bench runs, sign-off
+checks and own checks; its figures are in its run record.
 
 First review
 ------------

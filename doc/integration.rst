@@ -6,11 +6,11 @@ fill, for a 64-lead QFN. These notes are for the board and package owners, for
 test, and for whoever drives the chip from a host processor. Pins, frames and
 registers are in the interface specification, behaviour in the specification.
 
-The figures below come from the layout of run 008, built by ``make signoff``
-from a clean checkout at commit 62def9d. The sign-off run on it gave SIGNOFF
-OPEN: every check passes but the routing check's top-layer item, which counts
-the chip's ports on the kit's TopMetal2 bond pads. ``signoff/pending`` lists it
-and the one target that our own checks find missed, the starting utilization.
+The figures below come from the layout of run 012 (release 1.1), built by
+``make signoff`` from a clean checkout at commit ce25150. The sign-off run on it
+gave SIGNOFF OPEN: every check passes but the routing check's top-layer item,
+which counts the chip's ports on the kit's TopMetal2 bond pads. ``signoff/pending``
+lists it.
 Tables that carry figures are generated include files, so they follow the
 layout when ``make handoff`` runs on a new one.
 
@@ -122,7 +122,7 @@ then the full paths. The totals are these:
 
 .. include:: handoff_timing.rst
 
-``runs/excerpts/008-handoff-timing.txt`` holds a short excerpt of the four
+``runs/excerpts/012-handoff-timing.txt`` holds a short excerpt of the four
 reports.
 
 Reset
@@ -220,8 +220,6 @@ Further items are added here as they are found.
   bond pads against its Metal5 top layer, so its verdict stays SIGNOFF OPEN. No
   signal wire is drawn above Metal5, which ``scripts/check_signal_layers.py``
   checks on the final layout.
-- The starting utilization is 52.2% against the 52% target, in the outline
-  frozen at 51.9%, after the pair channels' adder was mapped for speed.
 - The Liberty models cover the functional mode only. ``write_timing_model``
   gives ``code_clk`` arcs related to itself, which the reader warns about
   (STA-1212), so a user should time ``code_clk`` and the code outputs from the

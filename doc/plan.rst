@@ -529,10 +529,13 @@ aside). The outline is frozen with it: a die of 2,105 × 2,105 um and a core of
 from a report, a review or a failing test, and are listed in the run records. The
 reset values of ``KP_SHIFT`` and ``KI_SHIFT`` changed after the freeze from 12 and 18
 to 19 and 21, because with the old values the loop lost lock on the nominal echo
-(bench case ``defaults_nominal``, see Track loop and altitude). The final
-layout (run 008) has 34,343 logic cells, 346 more than at the freeze, after the
-loop's new reset values and the mapping of the pair channels' adder with ABC's
-delay script. The starting utilization rose to 52.2%.
+(bench case ``defaults_nominal``, see Track loop and altitude). Release 1.0
+(run 008) had 34,343 logic cells after the loop's new reset values and the
+mapping of the pair channels' adder with ABC's delay script, and its starting
+utilization rose to 52.2%. Release 1.1 (run 012) gives Kogge-Stone carry trees
+only to the adders that bind timing and Brent-Kung trees to the rest (the lag
+lanes, the offset unit's correction and the control units). It has 33,698 logic
+cells and starts at 51.95%.
 
 **SRAM column.** Four pairs of 2 × 118.78 um with a 50 um channel each, and 20 um
 between pairs, make a column 1,210.2 um tall and 416.6 um wide. It starts 60 um
