@@ -17,13 +17,21 @@ run  what                          stage reached  WNS (ns)  TNS (ns)  hold (ns) 
 006  delay-mapped adder, new ECO   sign-off       +0.063    0.000     +0.052     0         0    802,368
 007  ``spi_sclk`` by edge           sign-off       +0.095    0.000     +0.042     0         0    802,037
 008  SRAM outputs buffered         sign-off       +0.124    0.000     +0.042     0         0    802,110
+009  adder trees by slack          sign-off       +0.109    0.000     +0.038     0         0    802,496
+010  shared SRAM tie cells         sign-off       +0.123    0.000     +0.051     0         0    798,690
+011  root buffers beside gates     sign-off       +0.030    0.000     +0.050     0         n/a  n/a
+012  release 1.1                   sign-off       +0.170    0.000     +0.054     0         0    801,747
 ===  ============================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002's WNS and hold are of the detailed placement; at its global route the
 WNS was -1.528 ns (see its record). Runs 003 and 004 are the sign-off's figures
 on extracted parasitics, with propagated clocks; their hold column is the worst
 of both modes (shift in both), and run 003's overflow is that of its last global
-route. Runs 005 to 008 are each ``make signoff`` from a clean checkout, so
+route. Runs 005 to 012 are each ``make signoff`` from a clean checkout, so
 every figure in their rows is the sign-off's on the layout that the committed
 scripts built; their overflow is that of the global route before detailed
-routing. ``signoff.csv`` holds run 008's main figures, written by ``--record``.
+routing. Run 010 was built from a branch that was not merged,
+and run 011's sign-off was stopped after its electrical check failed, before
+DRC had finished. ``signoff.csv`` holds run 012's main figures, written by
+``--record``. The attempts that were judged at global route before runs 009
+and 010 are in runs/009-area-recovery.rst.
