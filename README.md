@@ -17,7 +17,7 @@ Release 1.0 rebuilds from its own commit: `git checkout 6e16f1f`, then `make sig
 
 ## Targets and results
 
-Every figure below comes from run 012: `make signoff` from an empty `build/` at commit ce25150, which built the layout from synthesis to the filled GDS and ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`) and our own checks on it. Commits after ce25150 change only documents, records and the pending list's wording, so the layout and every sign-off input are those of ce25150. Our own checks passed on this layout in the same run, and `make handoff`, `make handoff-check` (all views read back, the scan chain files among them) and `make handoff-check-faults` (5 of 5 damaged views caught) ran on it at commit e22bec8.
+Every figure below comes from run 012: `make signoff` from an empty `build/` at commit ce25150, which built the layout from synthesis to the filled GDS and ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`) and our own checks on it. Commits after ce25150 change only documents, records, a report script, the hand-off's run number and the pending list's wording, so the layout and every sign-off input are those of ce25150. CI (`.ci/run`, empty HOME, fresh clone) last ran at commit 57b3141 and passed; the later flow commits touch only the clock tree and ECO stages, which CI does not run. Our own checks passed on this layout in the same run, and `make handoff`, `make handoff-check` (all views read back, the scan chain files among them) and `make handoff-check-faults` (5 of 5 damaged views caught) ran on it at commit e22bec8.
 
 | target | limit | result, run 012 |
 |---|---|---|
