@@ -317,6 +317,7 @@ module freesia_ralt_tb;
   endtask
 
   task automatic play_case(input string name);
+    string       cases;
     string       folder;
     string       line;
     int          file;
@@ -330,7 +331,11 @@ module freesia_ralt_tb;
     int          case_failures;
     int          first_bin;
 
-    folder = {"tests/cases/", name};
+    // A patched copy of the design gives the folder of its own cases
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/";
+    end
+    folder = {cases, name};
     file = $fopen({folder, "/events.txt"}, "r");
     if (file == 0) begin
       fail($sformatf("case %s: cannot open %s/events.txt", name, folder));

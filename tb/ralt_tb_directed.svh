@@ -1621,7 +1621,8 @@
   endfunction
 
   // Detector result from the known profile, as DET_RESULT without SEQ and
-  // DONE, then floor, threshold and peak
+  // DONE, then floor, threshold and peak. A noise-invalid run leaves all
+  // three at 0, since each run clears the last one's results.
   task automatic expected_detection(input int low, input int high, input int noise_start,
                                     input int noise_log2, input int factor,
                                     output logic [31:0] result, output logic [31:0] floor,
@@ -1629,8 +1630,8 @@
     logic [63:0] sum;
     logic [63:0] scaled;
     result = 32'h0;
-    floor = 'x;
-    threshold = 'x;
+    floor = 32'h0;
+    threshold = 32'h0;
     peak = 32'h0;
     if (noise_start < low || noise_start + (1 << noise_log2) > high) begin
       result[17] = 1'b1;
@@ -1663,10 +1664,8 @@
     expected[31:24] = 8'(sequence_number);
     directed_check({what, ", DET_RESULT"}, expected, result,
                    expected[16] ? 32'hFFFF_FFFF : 32'hFFFF_FC00);
-    if (!expected[17]) begin
-      expect_register({what, ", DET_FLOOR"}, REGISTER_DET_FLOOR, floor);
-      expect_register({what, ", DET_THRESHOLD"}, REGISTER_DET_THRESHOLD, threshold);
-    end
+    expect_register({what, ", DET_FLOOR"}, REGISTER_DET_FLOOR, floor);
+    expect_register({what, ", DET_THRESHOLD"}, REGISTER_DET_THRESHOLD, threshold);
     expect_register({what, ", DET_PEAK"}, REGISTER_DET_PEAK, peak);
   endtask
 
@@ -1685,6 +1684,7 @@
     logic [31:0] floor;
     logic [31:0] threshold;
     logic [31:0] peak;
+    logic [31:0] last_floor;
     int          high;
     directed_step = {"freeze_swap detector ", what};
     high = start_bin + directed_lags;
@@ -1697,6 +1697,12 @@
       default: directed_check_true("case set-up gives a crossing at the last bin",
                                    expected[16] && expected[9:0] == high - 1);
     endcase
+    // A noise-invalid run must clear a floor that the run before left
+    if (expected_kind == 0) begin
+      spi_read(REGISTER_DET_FLOOR, last_floor);
+      directed_check_true($sformatf("floor of the run before is not zero, DET_FLOOR 0x%08h", last_floor),
+                          last_floor != 0);
+    end
     spi_write(REGISTER_SWEEP, sweep_word(1, 1, start_bin));
     spi_write(REGISTER_DETECT, detect_word(noise_start, noise_log2, factor));
     start_search(first_boundary);

@@ -414,6 +414,12 @@ def track_reads(case, first, periods, offset=1500):
             case.read(REG_LOCK_STATUS)
 
 
+def track_odd_bins():
+    """First bin and count read back from the last track block of track_odd."""
+    # The block covers D = b - m up to D + LAGS, with b one bin from the echo
+    return 133 - LAGS // 2 - 8, LAGS + 16
+
+
 def case_track_odd():
     """Search, entry on an odd bin, a moving target, then the rate clamp."""
     entry = 4 * PERIOD
@@ -441,6 +447,12 @@ def case_track_odd():
     case.write(REG_CTRL, ctrl(abort=1, track=1))
     case.read(REG_STATUS, mask=STATUS_MASK)
     case.read(REG_NCO_RATE, expect=NOMINAL_RATE)
+
+    # ABORT keeps the last block, completed at the clamp. Each of its lag
+    # powers passed through the skid buffer while the prompt and late values
+    # held the product stage.
+    case.read(REG_PROFILE_RANGE)
+    case.profile(*track_odd_bins())
     return case
 
 
@@ -457,6 +469,15 @@ def check_track_odd(case, chip):
     read_rates = [value for cycle, name, value in case.checks if name == "NCO_RATE"]
     assert any(rate in (NOMINAL_RATE + RATE_CLAMP, NOMINAL_RATE - RATE_CLAMP) for rate in read_rates), \
         "no NCO_RATE read lands on a clamp"
+
+    # The burst covers the whole last block, which starts at a clamped rate
+    swap, bins, lo, hi = chip.profiles[-1]
+    first, count = track_odd_bins()
+    assert first < lo and hi < first + count, (lo, hi)
+    assert hi - lo == LAGS and all(bins[lo:hi]), "track block not written in full"
+    block_start = (swap // PERIOD - 1) * PERIOD
+    rate = [record[4] for record in chip.loop_log if record[5] <= block_start][-1]
+    assert rate in (NOMINAL_RATE + RATE_CLAMP, NOMINAL_RATE - RATE_CLAMP), rate
 
 
 def case_track_even():
