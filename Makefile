@@ -147,15 +147,20 @@ gds: final
 
 # every stage from a clean checkout, then the sign-off command and our own checks.
 # The second ECO round repairs against the parasitics that the sign-off
-# extracts from the first round's layout, so the command runs twice.
+# extracts from the first round's layout, so the command runs twice. Then the
+# functional ECO of release 1.2 (flow/eco_patch.mk) on that layout, which
+# starts from the base sign-off's parasitics, and its own sign-off and checks.
 signoff:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full $(ECO_BUILD) $(ECO_SIGNOFF_OUT)
 	$(MAKE) gds picture-final build/round1/$(DESIGN).toml
 	signoff run build/round1/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/round1 || true
 	test -s $(SIGNOFF_OUT)/round1/parasitics/slow_1p08V_125C.spef
 	$(MAKE) eco2
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/full || status=$$?; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-picture || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --record --out $(ECO_SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) eco-own-checks eco-own-checks-faults || status=1; \
 	exit $${status:-0}
 
 # the first round's layout in the sign-off's configuration, for its parasitics
@@ -184,8 +189,9 @@ ci-place: place
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early
 	env CHECK_DB=$(PLACE_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# CI: function checks on the RTL, then the flow through placement
-ci: ci-function ci-place
+# CI: function checks on the RTL and on the patched copy, then the flow
+# through placement
+ci: ci-function ci-eco ci-place
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
@@ -218,3 +224,4 @@ own-checks-faults:
 	scripts/own_checks_faults.sh $(SIGNED_DB) $(SIGNED_GDS) $(OWN_SLOW_SPEF) $(OWN_BUILD)/faults
 
 include flow/handoff.mk
+include flow/eco_patch.mk

@@ -195,11 +195,14 @@ Second review
 Testbench weaknesses
 --------------------
 
-The mutant check's control draw kills 17 of its 20 mutants. The three survivors
-below are weaknesses of the bench, not faults of the design. The bench is frozen
-for the area recovery of release 1.1, so they are listed here, and the better
-tests come with the next bench change. The reasons come from reading the RTL.
-No run was added to confirm them.
+Release 1.1's mutant check killed 17 of the 20 mutants of its control draw.
+The three survivors below were weaknesses of the bench, not faults of the
+design. The bench then got the tests in the last column, and the mutant check
+was run again on the base design with them (``signoff run --only mutants``):
+the control draw now kills 18 of 20 and the whole-design draw 26 of 30, as
+before. Mutant
+92 is killed by the ``freeze_swap`` run. Mutants 105 and 112 still survive, for
+the reasons given in the table.
 
 .. list-table::
    :header-rows: 1
@@ -216,25 +219,30 @@ No run was added to confirm them.
        detection's value until the new one reaches its floor step.
      - The floor step overwrites the register in every detection that passes the
        window check. Only a detection that stops at the window check
-       (``NOISE_INVALID``) leaves the old floor visible. The interrupt test of
-       ``spi_regs`` ends a detection there and reads ``DET_RESULT``. The
-       survival shows that no run reads ``DET_FLOOR`` after such a detection
-       with an old non-zero floor in place.
-     - Read ``DET_FLOOR`` after a detection with ``NOISE_INVALID`` set, run
-       after a detection that found a non-zero floor, and expect 0.
+       (``NOISE_INVALID``) leaves the old floor visible, and no run read
+       ``DET_FLOOR`` after such a detection with an old non-zero floor in place.
+     - Killed. The ``freeze_swap`` run now reads a non-zero ``DET_FLOOR`` before
+       its noise-invalid detection, and expects ``DET_FLOOR`` and
+       ``DET_THRESHOLD`` at 0 after it, as the specification's detector section
+       gives.
    * - 105
      - ``frame == RESERVE_EARLY`` held at 0 in the logic of the square unit's
        ``reserve``. The arbiter no longer keeps the product stage free for the
-       early tracking lane, so a lag value taken in that frame cycle meets the
-       early lane's sum at the product stage, and the tracking sum replaces it.
-     - The loss shows only when a lag value waits at the arbiter in that frame
-       cycle of a boundary at which the tracking lanes deliver. Whether any of
-       the twelve runs reaches that cycle with a lag value waiting has not been
-       traced. The survival shows that no check compares a power that this
-       case changes.
-     - In track, compare every lag power of a boundary with the model while
-       the skid buffer holds values, so that a lag value is due in frame cycle
-       2m - 3.
+       early tracking lane, so a lag value taken in that frame cycle would meet
+       the early lane's sum at the product stage.
+     - No input reaches that cycle with a lag value waiting. The lanes' dumps
+       are timed by cycle counts from ``frame``, which shares the core reset
+       with the dump chain, so lane k's value reaches the arbiter in frame cycle
+       24 + k, after the early lane's slot. A monitor bound into the square
+       unit for one trace, not kept, counted the reserved cycle 24 to 133
+       times in each of the twelve runs, and a waiting lag value in none of
+       them. Lag values waited only in frame cycles 24 to 49, with at most two
+       in the skid buffer. The reservation is redundant logic, and the
+       mutant is equivalent in every reachable state.
+     - The ``track`` run now reads back the last track block of ``track_odd``
+       and compares every lag power with the model. It does not kill 105. With
+       the prompt lane's reservation removed by hand instead, the same run
+       fails at bin 119, so the check sees a lost lag power.
    * - 112
      - The ``FLOOR`` case match held at 0 in the logic of ``multiply_step``,
        so the floor step no longer clears the step counter.

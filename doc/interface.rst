@@ -128,8 +128,9 @@ addr   name                acc   fields (reset value)
                                  [4] DETECTOR_BUSY, [5] CAPTURE_RUNNING,
                                  [12:8] FIFO_LEVEL, [23:16] SEQ
 0x03   ``IRQ_STATUS``      W1C   [0] SWEEP_DONE, [1] DETECT_DONE, [2] TRACK_ENTERED,
-                                 [3] ALT_UPDATE, [4] LOCK_LOST, [5] FIFO_SLIP
-0x04   ``IRQ_ENABLE``      RW    [5:0] (0)
+                                 [3] ALT_UPDATE, [4] LOCK_LOST, [5] FIFO_SLIP,
+                                 [6] OVERRANGE
+0x04   ``IRQ_ENABLE``      RW    [6:0] (0)
 0x05   ``SWEEP``           RW    [3:0] PERIODS_MINUS_1 (15), [13:8] POSITIONS (ceil(1024/LAGS)),
                                  [25:16] START_BIN (0)
 0x06   ``PROCESS``         RW    [3:0] POWER_SHIFT (8), [11:8] DC_LEAK (8)
@@ -150,7 +151,9 @@ addr   name                acc   fields (reset value)
 0x14   ``ALTITUDE``        RO    [24:0] prompt delay, 11 integer and 14 fraction bits of half chips
 0x15   ``NCO_RATE``        RO    [23:0] (0x800000)
 0x16   ``LOCK_SUM``        RO    prompt sum of the last block
-0x17   ``LOCK_STATUS``     RO    [4:0] current gain, [15:8] low block count
+0x17   ``LOCK_STATUS``     RO    [4:0] current gain, [15:8] low block count,
+                                 [26:16] OVERRANGES, overranged samples of the last
+                                 complete period (0)
 0x18   ``FIFO_SLIPS``      RO    [7:0] inserted, [15:8] dropped, [31:24] overflow,
                                  each saturating at 255
 0x19   ``LOCK_THRESHOLD``  RO    lock threshold in force
@@ -160,13 +163,55 @@ addr   name                acc   fields (reset value)
 0x1E   ``PROFILE_RANGE``   RO    [10:0] lo, [26:16] hi of the completed buffer
 =====  ==================  ====  ===========================================================
 
+Release 1.2 adds ``IRQ_STATUS.OVERRANGE``, bit 6 of ``IRQ_ENABLE`` and
+``LOCK_STATUS.OVERRANGES``. Release 1.1, the current layout, lacks them, and
+there these bits read as 0 and ignore writes. ``ID`` is the same in both releases,
+so a host that must tell them apart writes bit 6 of ``IRQ_ENABLE`` and reads it
+back.
+
 Writes of ``POSITIONS`` are clamped to 1 to ceil(1024/``LAGS``), of
 ``NOISE_LOG2`` to at most 10, and of ``LOCK_BLOCKS`` to at least 1, and read back
 as stored. ``alt_irq`` is high while any bit of ``IRQ_STATUS`` is set together
 with its bit of ``IRQ_ENABLE``. ``ALT_UPDATE`` is set at each altitude update,
 ``TRACK_ENTERED`` at each entry, ``LOCK_LOST`` when lock is lost, ``SWEEP_DONE``
-at each swap in search, ``DETECT_DONE`` when the detector finishes, and
-``FIFO_SLIP`` whenever a slip counter counts.
+at each swap in search, ``DETECT_DONE`` when the detector finishes,
+``FIFO_SLIP`` whenever a slip counter counts, and ``OVERRANGE`` when a period ends
+with more overranged samples than ``OVR_LIMIT``. A bit that is set by an event in
+the cycle of a clearing write stays set.
+
+Overrange count
+---------------
+
+The gain unit counts the samples that arrive with ``adc_ovr`` set, period by
+period, whatever ``GAIN_AUTO`` is. A period's samples are those whose cycle lies
+between two boundaries (specification, sections Time in the core and Sample
+path). In frame cycle 1 after the period ends, the count is loaded into
+``OVERRANGES`` and compared with the ``OVR_LIMIT`` in force in that cycle, and a
+count above the limit sets ``OVERRANGE``. Both are seen from frame cycle 2, and
+``alt_irq`` one cycle later. With ``GAIN_AUTO`` set, this is the count that the
+gain unit compares with ``OVR_LIMIT`` at the next gain boundary. For example, at
+the reset limit of 20 a period with 20 overranged samples leaves ``OVERRANGE``
+clear and one with 21 sets it.
+
+A period holds at most 2,046 samples, so the 11-bit count never wraps and a
+limit of 2,046 or more never sets ``OVERRANGE``. The bound comes from the rate at
+which the offset unit delivers samples:
+
+- The FIFO read side acts only in I cycles, and each action gives the offset
+  unit one slot. That slot holds one popped word, a zero sample when the level is
+  2 or less (an insertion), or the second of two popped words (a drop). Slips
+  therefore change which word a slot carries but never add a slot.
+- The offset unit marks a sample valid only in the cycle after an odd cycle
+  (``meas_valid`` is loaded with ``odd_cycle`` and the slot flag), so at most
+  every second cycle carries a sample. The gain unit counts only valid samples.
+  A zero sample is valid but never overranged, because the overrange bit passes
+  only with a popped word.
+- A period has 4,092 cycles, an even number, so it holds exactly 2,046 I cycles.
+
+With every word overranged the count is exactly 2,046 at the nominal rate, and
+also while ``adc_clk`` runs fast and the read side drops words. When ``adc_clk``
+runs slow it falls by one for each zero sample. Words lost to a FIFO overflow or
+a ``CAPTURE_RESTART`` only lower it.
 
 When requests meet
 ------------------
@@ -190,4 +235,18 @@ a read in the first frame after ``rst_n``  reset values; the frame may start as 
 a sample in the first slot after           zero until the read side sees 4 words; ``CAPTURE_RUNNING`` is 0
 ``CAPTURE_RESTART``                        until then
 ``START`` while running, ``ABORT`` idle    ignored
+W1C of ``OVERRANGE`` in the cycle that     the bit stays set, and a W1C one cycle later clears it
+sets it (frame cycle 1)
+``OVR_LIMIT`` written during a period      the period's ``OVERRANGE`` uses the limit in force in frame cycle 1
+                                           after it ends, so a write that the core takes in frame cycle 0 or
+                                           earlier applies to it and one taken later applies to the next
+                                           period. ``OVERRANGES`` does not depend on the limit. With
+                                           ``GAIN_AUTO`` set, the gain step compares the same count with the
+                                           limit in force in frame cycle 4,090 before the next gain
+                                           boundary, so a write between the two can step the gain without
+                                           the interrupt, or the reverse
+``rst_n`` in mid-period                    ``OVERRANGES``, ``OVERRANGE`` and its enable read 0 at once, and
+                                           the partial count is lost. The first period after the release,
+                                           cycles 0 to 4,091, is counted whole and shown from cycle 4,094
+``CAPTURE_RESTART`` in mid-period          the count goes on, without the samples that the restart loses
 =========================================  ==============================================================

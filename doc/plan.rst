@@ -384,6 +384,18 @@ cycles after the boundary take some samples at the old gain, and the model does
 the same. With ``GAIN_AUTO`` clear the gain follows ``GAIN_MANUAL`` at the next
 boundary.
 
+**Overrange report.** In release 1.2 the overrange count of every period also
+goes to the host, whatever ``GAIN_AUTO`` is, so that clipping shows with a fixed
+gain too. The count of the period ``[B - 4092, B)`` is loaded into
+``LOCK_STATUS.OVERRANGES`` at the end of cycle ``B + 1`` and compared there with
+the ``OVR_LIMIT`` in force in that cycle. A count above the limit sets
+``IRQ_STATUS.OVERRANGE`` at the same edge, and a clearing write in that cycle
+leaves the bit set. Both read 0 after reset, and the first period counted is
+cycles 0 to 4,091. If ``B + 4092`` is a gain boundary, its step compares the
+same count with the ``OVR_LIMIT`` in force in cycle ``B + 4090``. The interface
+specification shows why the 11-bit count never wraps (section Overrange count)
+and says which release has which register fields (section Registers).
+
 SPI
 ---
 
@@ -535,7 +547,11 @@ mapping of the pair channels' adder with ABC's delay script, and its starting
 utilization rose to 52.2%. Release 1.1 (run 012) gives Kogge-Stone carry trees
 only to the adders that bind timing and Brent-Kung trees to the rest (the lag
 lanes, the offset unit's correction and the control units). It has 33,698 logic
-cells and starts at 51.95%.
+cells and starts at 51.95%. Release 1.2 adds the overrange report (see Gain
+control), because with ``GAIN_AUTO`` clear nothing told the host that the ADC
+clipped. It brings out the count that the gain unit already kept and widens
+``IRQ_STATUS`` and ``IRQ_ENABLE`` by one bit. It has not been synthesized or laid
+out yet.
 
 **SRAM column.** Four pairs of 2 × 118.78 um with a 50 um channel each, and 20 um
 between pairs, make a column 1,210.2 um tall and 416.6 um wide. It starts 60 um

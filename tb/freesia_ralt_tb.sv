@@ -458,9 +458,9 @@ module freesia_ralt_tb;
     spi_mosi = 1'b0;
   endtask
 
-  `include "tb/ralt_tb_directed.svh"
-  `include "tb/ralt_tb_coverage.svh"
-  `include "tb/ralt_tb_mutants.svh"
+  `include "ralt_tb_directed.svh"
+  `include "ralt_tb_coverage.svh"
+  `include "ralt_tb_mutants.svh"
 
   // Run dispatch
   initial begin
