@@ -252,3 +252,74 @@ the reasons given in the table.
        mutant is equivalent in every reachable state.
      - None at the pins. A bench assertion on ``multiply_step`` would need a
        probe inside the design, which the bench rules do not allow.
+
+Release 1.2 review
+------------------
+
+The overrange report of release 1.2 (interface specification, sections
+Registers, Overrange count and When requests meet) was reviewed by an engineer
+who did not write it. The review read the interface, the reference model and
+the RTL patch against each other, case by case where requests meet, with the
+project's bench, a bench of its own that drives requests in exact cycles and
+checks ``OVERRANGES`` against an independent count in every period (1,201
+periods with FIFO slips near the boundaries), and the model run on the same
+trials. The RTL agreed with the interface in every case. The faults were in the
+model and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A W1C of ``OVERRANGE`` taken in frame cycle 2, after the event of frame
+       cycle 1: the RTL clears the bit, the model kept it set. An ``OVR_LIMIT``
+       write taken in frame cycle 1: the RTL compares with the old limit, the
+       model with the new one.
+     - fault (model, release 1.2)
+     - The model sets the period's interrupt before the writes of frame cycle
+       2, and compares with the limit in force at the boundary.
+     - The review's trials on the fixed model agree with the RTL in all eight
+       meeting cases. No generated case changed.
+   * - ``GAIN_AUTO`` set, ``OVR_LIMIT`` raised from 20 to 40 in frame cycle
+       4,090, 4,091 or 0 before a gain boundary: the RTL steps the gain from 16
+       to 15, the model did not.
+     - fault (model, older than release 1.2)
+     - The model reads ``OVR_LIMIT``, ``MAG_HIGH`` and ``MAG_LOW`` in frame
+       cycle 4,090 and ``GAIN_AUTO`` and ``GAIN_MANUAL`` in cycle 4,091, as the
+       RTL does.
+     - The same trials, and the generated cases, unchanged.
+   * - The interface said that every reported count is the one that the gain
+       step compares. With one-period positions only every other period ends
+       at a gain boundary, and with the reset ``SWEEP`` one in 688.
+     - documentation
+     - The interface gives the specification's condition (the next period
+       ends at a gain boundary).
+     - none needed
+   * - No outcome was given for an ``IRQ_ENABLE`` write against the event, and
+       the text left out that ``alt_irq`` is a register. A disable or W1C taken
+       in frame cycle 2 gives one cycle of ``alt_irq``, as in release 1.1 for
+       the other bits.
+     - documentation
+     - The interface states the one-cycle lag and the pulse, and has a row for
+       the ``IRQ_ENABLE`` write.
+     - none. The bench does not check ``alt_irq`` cycle by cycle (below).
+   * - The release probe (write bit 6 of ``IRQ_ENABLE`` and read it back)
+       enables the interrupt on a release 1.2 part.
+     - documentation
+     - The host restores its own enable value after the probe.
+     - none needed
+
+Remarks that were not fixed, and stand as known weaknesses:
+
+- The model shows a new gain in ``LOCK_STATUS[4:0]`` one cycle later than the
+  RTL (frame cycle 1 instead of 0). The generator never reads there. This is
+  older than release 1.2.
+- The model has no ``CAPTURE_RESTART``, so the row for a restart in mid-period
+  rests on the review's RTL bench alone.
+- The bench's overrange checks do not cover ``alt_irq`` cycle by cycle, an
+  ``IRQ_ENABLE`` write against the event, a limit write near frame cycle 4,090
+  with ``GAIN_AUTO`` set, ``GAIN_AUTO`` changed in mid-period, or reads of
+  ``LOCK_STATUS`` and ``IRQ_STATUS`` in frame cycles 1 and 2.

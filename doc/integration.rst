@@ -14,6 +14,33 @@ lists it.
 Tables that carry figures are generated include files, so they follow the
 layout when ``make handoff`` runs on a new one.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 is release 1.1's layout with one functional change, made as an ECO
+on its database. The pins, the pad ring, the package and the clocks are the
+same, and so is the programming of every register that release 1.1 has. The
+change is in the register map:
+
+=================  ===========  ======================================================
+register           bits         release 1.2
+=================  ===========  ======================================================
+``IRQ_STATUS``     [6]          ``OVERRANGE``, W1C, set when a code period ends with
+                                more overranged samples than ``GAIN_CTRL.OVR_LIMIT``
+``IRQ_ENABLE``     [6:0]        one bit wider, reset 0. ``alt_irq`` follows bit 6 as
+                                it follows the others
+``LOCK_STATUS``    [26:16]      ``OVERRANGES``, the overranged samples of the last
+                                complete period, 0 after reset
+=================  ===========  ======================================================
+
+In release 1.1 these bits read 0 and ignore writes, and ``ID`` is the same in
+both releases. A host that must know which release it drives can write
+``IRQ_ENABLE`` with bit 6 set, read it back, and then restore its own enable
+value. The count and the interrupt work with
+``GAIN_AUTO`` clear as well as set. The interface specification gives the exact
+cycles, the cases where requests meet, and why a limit of 2,046 or more never
+sets the bit (section Overrange count).
+
 Hand-off views
 --------------
 

@@ -166,13 +166,16 @@ addr   name                acc   fields (reset value)
 Release 1.2 adds ``IRQ_STATUS.OVERRANGE``, bit 6 of ``IRQ_ENABLE`` and
 ``LOCK_STATUS.OVERRANGES``. Release 1.1, the current layout, lacks them, and
 there these bits read as 0 and ignore writes. ``ID`` is the same in both releases,
-so a host that must tell them apart writes bit 6 of ``IRQ_ENABLE`` and reads it
-back.
+so a host that must tell them apart writes ``IRQ_ENABLE`` with bit 6 set, reads
+it back, and then writes its own enable value again, since a set bit 6 also
+enables the interrupt.
 
 Writes of ``POSITIONS`` are clamped to 1 to ceil(1024/``LAGS``), of
 ``NOISE_LOG2`` to at most 10, and of ``LOCK_BLOCKS`` to at least 1, and read back
 as stored. ``alt_irq`` is high while any bit of ``IRQ_STATUS`` is set together
-with its bit of ``IRQ_ENABLE``. ``ALT_UPDATE`` is set at each altitude update,
+with its bit of ``IRQ_ENABLE``. It is a register, so it follows both one cycle
+late, and a bit that is cleared or disabled in the cycle after it is set still
+gives ``alt_irq`` one cycle high. ``ALT_UPDATE`` is set at each altitude update,
 ``TRACK_ENTERED`` at each entry, ``LOCK_LOST`` when lock is lost, ``SWEEP_DONE``
 at each swap in search, ``DETECT_DONE`` when the detector finishes,
 ``FIFO_SLIP`` whenever a slip counter counts, and ``OVERRANGE`` when a period ends
@@ -188,8 +191,10 @@ between two boundaries (specification, sections Time in the core and Sample
 path). In frame cycle 1 after the period ends, the count is loaded into
 ``OVERRANGES`` and compared with the ``OVR_LIMIT`` in force in that cycle, and a
 count above the limit sets ``OVERRANGE``. Both are seen from frame cycle 2, and
-``alt_irq`` one cycle later. With ``GAIN_AUTO`` set, this is the count that the
-gain unit compares with ``OVR_LIMIT`` at the next gain boundary. For example, at
+``alt_irq`` one cycle later. With ``GAIN_AUTO`` set, and when the next period
+ends at a gain boundary, the gain step compares the same count with
+``OVR_LIMIT``. Gain boundaries are rarer than periods (specification, section
+Gain control), so most counts are reported and never compared. For example, at
 the reset limit of 20 a period with 20 overranged samples leaves ``OVERRANGE``
 clear and one with 21 sets it.
 
@@ -248,5 +253,7 @@ sets it (frame cycle 1)
 ``rst_n`` in mid-period                    ``OVERRANGES``, ``OVERRANGE`` and its enable read 0 at once, and
                                            the partial count is lost. The first period after the release,
                                            cycles 0 to 4,091, is counted whole and shown from cycle 4,094
+``IRQ_ENABLE`` write of bit 6 in the       the enable is stored as written, and ``alt_irq`` rises one cycle
+cycle that sets ``OVERRANGE``              after both the bit and its enable read 1
 ``CAPTURE_RESTART`` in mid-period          the count goes on, without the samples that the restart loses
 =========================================  ==============================================================

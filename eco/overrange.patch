@@ -47,7 +47,7 @@ diff -ruN a/model/ralt_model.py b/model/ralt_model.py
          if address == REG_FIFO_SLIPS:
              harness = self.harness
              return (at(harness.inserted) | (at(harness.dropped) << 8)
-@@ -1029,6 +1033,16 @@
+@@ -1031,6 +1035,16 @@
              self.state["gain_stb"].set(boundary + 1, 1)
              self._at(boundary + 5, lambda cycle: self.state["gain_stb"].set(cycle, 0))
  
@@ -58,21 +58,23 @@ diff -ruN a/model/ralt_model.py b/model/ralt_model.py
 +        boundary = cycle - 2
 +        count = int(self.sample_ovr[(boundary - PERIOD) // 2:boundary // 2].sum())
 +        self.state["overranges"].set(cycle, count)
-+        if count > self.reg["ovr_limit"].at(cycle - 1):
++        if count > self.reg["ovr_limit"].at(boundary):
 +            self._irq(cycle, IRQ_OVERRANGE)
 +
      # Main loop
      def run(self):
          cycles = self.cycles
-@@ -1042,6 +1056,8 @@
+@@ -1041,6 +1055,10 @@
+         self._make_words(PERIOD)
+         for cycle in range(cycles):
+             frame = cycle % PERIOD
++            # The period's interrupt was set at the edge that ended frame cycle
++            # 1, so a clearing write of this cycle comes after it.
++            if frame == 2 and cycle > PERIOD:
++                self._overrange_period(cycle)
              if cycle in events:
                  for function, arguments in events.pop(cycle):
                      function(cycle, *arguments)
-+            if frame == 2 and cycle > PERIOD:
-+                self._overrange_period(cycle)
-             if frame == 0 and cycle > 0:
-                 self._boundary_cycle(cycle)
-             if frame == 0:
 diff -ruN a/rtl/ralt_core.sv b/rtl/ralt_core.sv
 --- a/rtl/ralt_core.sv
 +++ b/rtl/ralt_core.sv

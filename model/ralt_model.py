@@ -1000,26 +1000,28 @@ class Chip:
         self._apply_rate(cycle, rate)
 
     # Gain control
+    # The RTL decides in frame cycle 4,090 on the limits in force there, and
+    # takes GAIN_AUTO and GAIN_MANUAL in cycle 4,091.
     def _gain_boundary(self, boundary):
         reg = self.reg
         old = self.gain
-        if reg["gain_auto"].at(boundary):
+        if reg["gain_auto"].at(boundary - 2):
             if boundary in self.gain_boundaries:
                 first = (boundary - 2 * PERIOD) // 2
                 last = (boundary - PERIOD) // 2
                 overranges = int(self.sample_ovr[first:last].sum())
                 magnitude = int(np.abs(self.sample_i[first:last]).sum()
                                 + np.abs(self.sample_q[first:last]).sum())
-                if overranges > reg["ovr_limit"].at(boundary) or magnitude > reg["mag_high"].at(boundary):
+                if overranges > reg["ovr_limit"].at(boundary - 3) or magnitude > reg["mag_high"].at(boundary - 3):
                     self.gain = max(self.gain - 1, 0)
-                elif magnitude < reg["mag_low"].at(boundary):
+                elif magnitude < reg["mag_low"].at(boundary - 3):
                     self.gain = min(self.gain + 1, 31)
                 if self.mode == MODE_TRACK and self.gain != old:
                     ratio = reg["gain_up"].at(boundary) if self.gain > old else reg["gain_down"].at(boundary)
                     self.lock_threshold = min((self.lock_threshold * ratio) >> 8, POWER_MAX)
                     self.state["lock_threshold"].set(boundary, self.lock_threshold)
         else:
-            self.gain = reg["gain_manual"].at(boundary)
+            self.gain = reg["gain_manual"].at(boundary - 2)
         if self.mode == MODE_TRACK and self.job is not None and not self.job.entry:
             if self.job.first == boundary:
                 self.job.threshold = self.lock_threshold
