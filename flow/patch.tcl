@@ -412,6 +412,11 @@ foreach inst [$block getInsts] {
     dict set starts [$inst getName] [location_of $inst]
   }
 }
+# The averaged starts put the read multiplexer's cells of all twelve bits into
+# one spot, and legalized side by side under the start database's wires they
+# left the router over a thousand violations after five iterations of five
+# minutes. Padding spreads them.
+set_placement_padding -instances [get_cells eco_*] -left $patch_padding -right $patch_padding
 finish_session $before func
 set largest 0
 set total 0
