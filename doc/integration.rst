@@ -205,9 +205,11 @@ Scan test
 ---------
 
 Every flop but the two synchronizers of ``scan_en`` and ``test_mode`` is on
-one of two chains of 3,236 flops each, chain 0 from ``scan_in[0]`` (pin 8) to
-``scan_out[0]`` (pin 7) and chain 1 from ``scan_in[1]`` (pin 4) to
-``scan_out[1]`` (pin 3). Neither chain inverts. The procedure is:
+one of two chains, chain 0 from ``scan_in[0]`` (pin 8) to ``scan_out[0]``
+(pin 7) and chain 1 from ``scan_in[1]`` (pin 4) to ``scan_out[1]`` (pin 3).
+In release 1.1 both chains have 3,236 flops. Release 1.2 adds its two new
+registers to chain 0, beside their nearest chain neighbours, so chain 0 has
+3,238 flops and chain 1 keeps 3,236. Neither chain inverts. The procedure is:
 
 1. Drive ``test_mode`` and ``scan_en`` high and run ``clk`` at 25 MHz.
 2. Pulse ``rst_n`` low. In test mode it resets every flop directly, and the two
@@ -218,8 +220,9 @@ one of two chains of 3,236 flops each, chain 0 from ``scan_in[0]`` (pin 8) to
    see each change of ``scan_en`` two rising edges late, because it passes its
    synchronizer, so the tester must allow for those edges.
 
-The bit shifted in first leaves ``scan_out`` first, after 3,236 rising edges,
-so loading both chains takes 3,236 cycles, or 129.4 us at 25 MHz. The
+The bit shifted in first leaves ``scan_out`` first, after as many rising edges
+as its chain has flops, so loading both chains takes 3,238 cycles in release
+1.2, or 129.5 us at 25 MHz. The
 chains are stitched by location along horizontal bands, and
 ``scripts/scan_netlist.tcl`` traces the flop order from the netlist. The shift
 budgets are 16 ns of input and output delay against ``clk`` (see the pad
