@@ -151,7 +151,7 @@ gds: final
 # functional ECO of release 1.2 (flow/eco_patch.mk) on that layout, which
 # starts from the base sign-off's parasitics, and its own sign-off and checks.
 signoff:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full $(ECO_BUILD) $(ECO_SIGNOFF_OUT)
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full $(PATCH_BUILD) $(PATCH_SIGNOFF_OUT)
 	$(MAKE) gds picture-final build/round1/$(DESIGN).toml
 	signoff run build/round1/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/round1 || true
 	test -s $(SIGNOFF_OUT)/round1/parasitics/slow_1p08V_125C.spef
@@ -159,7 +159,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/full || status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-picture || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --record --out $(ECO_SIGNOFF_OUT) || status=$$?; \
+	signoff run signoff/$(DESIGN)_eco.toml --record --out $(PATCH_SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) eco-own-checks eco-own-checks-faults || status=1; \
 	exit $${status:-0}
 
