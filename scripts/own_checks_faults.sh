@@ -47,7 +47,8 @@ EOF
   $openroad "$work/$1.tcl" > "$work/$1.damage.log" 2>&1
 }
 
-# A leaf net of the adc_clk tree gets 1000 times its resistance.
+# A net of the adc_clk tree gets 1000 times its resistance. The tree builder
+# names them clknet_LEVEL_INDEX_..., with "leaf" in some runs and not in others.
 ${PYTHON_EXE:-python3} - "$spef" "$work/slow.spef" <<'EOF' > "$work/spef.log" 2>&1
 import re
 import sys
@@ -62,7 +63,7 @@ with open(source) as spef, open(target, "w") as out:
         fields = line.split()
         if fields[:1] == ["*D_NET"]:
             name = names.get(fields[1], fields[1])
-            inside = faulted is None and re.search(r"clknet.*leaf.*adc_clk", name) is not None
+            inside = faulted is None and re.search(r"clknet.*adc_clk", name) is not None
             if inside:
                 faulted = name
         elif len(fields) == 2 and fields[0].startswith("*") and fields[0][1:].isdigit():
@@ -73,7 +74,7 @@ with open(source) as spef, open(target, "w") as out:
         if fields[:1] in (["*CAP"], ["*RES"], ["*CONN"], ["*END"]):
             section = fields[0]
         out.write(line)
-print(f"resistance of {faulted} multiplied by 1000" if faulted else "no adc_clk leaf net found")
+print(f"resistance of {faulted} multiplied by 1000" if faulted else "no adc_clk tree net found")
 sys.exit(0 if faulted else 1)
 EOF
 cat "$work/spef.log"
