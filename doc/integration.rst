@@ -18,7 +18,9 @@ Changes from release 1.1
 ------------------------
 
 Release 1.2 is release 1.1's layout with one functional change, made as an ECO
-on its database. The pins, the pad ring, the package and the clocks are the
+on its database. It is not cut yet: its layout passes the sign-off but for the
+ECO's own goal for rerouted nets (run record 014), so the figures and tables
+in these notes stay those of release 1.1. The pins, the pad ring, the package and the clocks are the
 same, and so is the programming of every register that release 1.1 has. The
 change is in the register map:
 

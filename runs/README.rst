@@ -21,6 +21,8 @@ run  what                          stage reached  WNS (ns)  TNS (ns)  hold (ns) 
 010  shared SRAM tie cells         sign-off       +0.123    0.000     +0.051     0         0    798,690
 011  root buffers beside gates     sign-off       +0.030    0.000     +0.050     0         n/a  n/a
 012  release 1.1                   sign-off       +0.170    0.000     +0.054     0         0    801,747
+013  base and ECO, stopped         second ECO     n/a       n/a       n/a        n/a       n/a  n/a
+014  ECO of release 1.2            sign-off       +0.170    0.000     +0.054     n/a       0    805,096
 ===  ============================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002's WNS and hold are of the detailed placement; at its global route the
@@ -32,6 +34,9 @@ every figure in their rows is the sign-off's on the layout that the committed
 scripts built; their overflow is that of the global route before detailed
 routing. Run 010 was built from a branch that was not merged,
 and run 011's sign-off was stopped after its electrical check failed, before
-DRC had finished. ``signoff.csv`` holds run 012's main figures, written by
-``--record``. The attempts that were judged at global route before runs 009
+DRC had finished. ``signoff.csv`` holds run 012's main figures and run 014's for the ECO
+layout (``freesia_ralt_eco``), written by ``--record``. Run 013 stopped in the
+base flow's second ECO round, and run 014's layout was built by
+``make eco-layout`` on run 012's database; its global route is incremental, so
+it has no overflow figure of its own (runs/014-release-1.2.rst). The attempts that were judged at global route before runs 009
 and 010 are in runs/009-area-recovery.rst.
