@@ -232,3 +232,7 @@ Not checked or open
   extracted from the routed layout by the sign-off.
 - The review's remarks on the model and the bench that were not fixed are in
   the design review (section Release 1.2 review).
+- ``flow/picture_eco.py`` and ``flow/picture_eco.sh`` repeat the base picture
+  scripts with a marking step (the duplicates tool lists both pairs), because
+  the base flow's files stay as release 1.1 has them.
+- ``make handoff-check-faults`` was not run on the ECO layout.
