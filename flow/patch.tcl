@@ -121,12 +121,27 @@ foreach register $eco_registers {
   puts "patch: new register $name ($scan_master)"
 }
 
-# Cone cells read the start database's outputs through a tap buffer each,
-# placed at the output's driver, so that the start database's nets take one
-# load more and stay dont_touch, and the new loads are on new nets that the
-# resizer may repair. The tap goes on a net of the signal's buffer tree that
-# has room for a load. Where none has, the tap takes over one load of the
-# tree's root net.
+# Cone cells read the start database's outputs on a net of the signal's
+# buffer tree that has room for all their loads. Such nets take the new loads
+# and stay dont_touch. A signal with no such net gets a tap buffer at its
+# driver, on a net with room for one load, or else in place of one load of the
+# tree's root net, and the new loads hang on the tap's new net, which the
+# resizer may repair. Run 014 tapped every signal, and its 248 tap nets and the
+# routes moved around the taps took the rerouted nets over their goal.
+set new_load_counts [dict create]
+foreach cell $eco_cells {
+  foreach {pin reference} [lindex $cell 2] {
+    if {[lindex $reference 0] eq "pin"} {
+      dict incr new_load_counts [lrange $reference 1 2]
+    }
+  }
+}
+foreach register $eco_registers {
+  set reference [lindex $register 2]
+  if {[lindex $reference 0] eq "pin"} {
+    dict incr new_load_counts [lrange $reference 1 2]
+  }
+}
 set tap_cells {}
 proc boundary_net {name pin} {
   global boundary_nets patch_max_fanout patch_tap_buffer tap_cells db new_register_nets
@@ -140,6 +155,13 @@ proc boundary_net {name pin} {
   set root [[[find_inst $name] findITerm $pin] getNet]
   if {$root eq "NULL"} {
     error "patch: $name/$pin has no net"
+  }
+  set loads [dict get $::new_load_counts $key]
+  foreach net [equivalent_nets $root] {
+    if {[load_count $net] + $loads <= $patch_max_fanout} {
+      dict set boundary_nets $key $net
+      return $net
+    }
   }
   set source ""
   foreach net [equivalent_nets $root] {
