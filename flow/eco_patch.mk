@@ -44,7 +44,7 @@ eco-layout: eco-synth
 	@$(eco_env) $(STAGE) 7_func "$(PATCH_BUILD)/7_func.odb" \
 	  "$(SIGNED_DB) $(PATCH_CONES) $(PATCH_BASE_SPEF) $(PATCH_INPUTS)" \
 	  env ECO_STEP=patch ECO_PREFIX=7 ECO_SOURCE=$(SIGNED_DB) ECO_SPEF_DIR=$(PATCH_BASE_SPEF_DIR)/ \
-	  PATCH_CONES=$(PATCH_CONES) $(OPENROAD) flow/patch.tcl
+	  ECO_CONES=$(PATCH_CONES) $(OPENROAD) flow/patch.tcl
 	@python3 scripts/eco_frozen_except.py $(PATCH_BUILD)/7_removed.txt signoff/$(DESIGN)_eco.toml --check
 	@$(eco_env) $(STAGE) 7_shift "$(PATCH_BUILD)/7_shift.odb" "$(PATCH_BUILD)/7_func.odb $(PATCH_BASE_SPEF) $(PATCH_INPUTS)" \
 	  env ECO_STEP=patch_shift ECO_PREFIX=7 ECO_SOURCE=$(PATCH_BUILD)/7_func.odb ECO_SPEF_DIR=$(PATCH_BASE_SPEF_DIR)/ \
