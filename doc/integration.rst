@@ -6,11 +6,11 @@ fill, for a 64-lead QFN. These notes are for the board and package owners, for
 test, and for whoever drives the chip from a host processor. Pins, frames and
 registers are in the interface specification, behaviour in the specification.
 
-The figures below come from the layout of run 012 (release 1.1), built by
-``make signoff`` from a clean checkout at commit ce25150. The sign-off run on it
-gave SIGNOFF OPEN: every check passes but the routing check's top-layer item,
-which counts the chip's ports on the kit's TopMetal2 bond pads. ``signoff/pending``
-lists it.
+The figures below come from the layout of release 1.2, the ECO that run 015
+built on release 1.1's database with ``make signoff`` from a clean checkout.
+The sign-off run on it gave SIGNOFF OPEN: every check passes but the routing
+check's top-layer item, which counts the chip's ports on the kit's TopMetal2
+bond pads. ``signoff/pending`` lists it.
 Tables that carry figures are generated include files, so they follow the
 layout when ``make handoff`` runs on a new one.
 
@@ -18,9 +18,7 @@ Changes from release 1.1
 ------------------------
 
 Release 1.2 is release 1.1's layout with one functional change, made as an ECO
-on its database. It is not cut yet: its layout passes the sign-off but for the
-ECO's own goal for rerouted nets (run record 014), so the figures and tables
-in these notes stay those of release 1.1. The pins, the pad ring, the package and the clocks are the
+on its database (run record 014). The pins, the pad ring, the package and the clocks are the
 same, and so is the programming of every register that release 1.1 has. The
 change is in the register map:
 
@@ -46,11 +44,12 @@ sets the bit (section Overrange count).
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/`` from the final
-database (``SIGNED_DB``), its GDS (``SIGNED_GDS``) and the parasitics that the
-sign-off extracted from it (``HANDOFF_SPEF_DIR``, by default
-``build/signoff/full/parasitics``). ``HANDOFF_RUN`` names the run record that
-the generated tables cite. None of the views is committed.
+``make eco-handoff`` builds every view of release 1.2 into ``build/handoff/``
+from the ECO's final database, its GDS and the parasitics that its sign-off
+extracted. It runs ``make handoff`` with ``SIGNED_DB``, ``SIGNED_GDS`` and
+``HANDOFF_SPEF_DIR`` set to those, and ``HANDOFF_RUN`` to 015, the run that the
+generated tables cite. ``make handoff`` alone builds release 1.1's views. None
+of the views is committed.
 
 =====================  ==========================================  ===============================================
 view                   file                                        contents
@@ -151,7 +150,7 @@ then the full paths. The totals are these:
 
 .. include:: handoff_timing.rst
 
-``runs/excerpts/012-handoff-timing.txt`` holds a short excerpt of the four
+``runs/excerpts/015-handoff-timing.txt`` holds a short excerpt of the four
 reports.
 
 Reset

@@ -164,7 +164,7 @@ addr   name                acc   fields (reset value)
 =====  ==================  ====  ===========================================================
 
 Release 1.2 adds ``IRQ_STATUS.OVERRANGE``, bit 6 of ``IRQ_ENABLE`` and
-``LOCK_STATUS.OVERRANGES``. Release 1.1, the current layout, lacks them, and
+``LOCK_STATUS.OVERRANGES``. Release 1.1 lacks them, and
 there these bits read as 0 and ignore writes. ``ID`` is the same in both releases,
 so a host that must tell them apart writes ``IRQ_ENABLE`` with bit 6 set, reads
 it back, and then writes its own enable value again, since a set bit 6 also

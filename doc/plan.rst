@@ -553,8 +553,8 @@ clipped. It brings out the count that the gain unit already kept and widens
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` by one bit. It is made as an ECO on release
 1.1's database (run 014), which keeps the floorplan and adds 1,428 um² of cells
 without buffers, so a fresh floorplan of its netlist would start at 52.02%. The
-ECO passes every sign-off check but its own goal for rerouted nets, so release
-1.2 is not cut yet.
+ECO passes every sign-off check but the routing check's top-layer item that
+release 1.1 also leaves open (run 015).
 
 **SRAM column.** Four pairs of 2 × 118.78 um with a 50 um channel each, and 20 um
 between pairs, make a column 1,210.2 um tall and 416.6 um wide. It starts 60 um

@@ -84,3 +84,14 @@ eco-own-checks-faults:
 # CI: the patched copy's function checks
 ci-eco: eco-source
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco
+
+# hand-off views and their read-back check of the ECO layout (release 1.2)
+PATCH_HANDOFF_ARGS = SIGNED_DB=$(PATCH_DB) SIGNED_GDS=$(PATCH_GDS) \
+	HANDOFF_SPEF_DIR=$(PATCH_SIGNOFF_OUT)/parasitics HANDOFF_RUN=015
+
+.PHONY: eco-handoff eco-handoff-check
+eco-handoff:
+	$(MAKE) handoff $(PATCH_HANDOFF_ARGS)
+
+eco-handoff-check:
+	$(MAKE) handoff-check $(PATCH_HANDOFF_ARGS)

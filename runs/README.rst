@@ -22,7 +22,8 @@ run  what                          stage reached  WNS (ns)  TNS (ns)  hold (ns) 
 011  root buffers beside gates     sign-off       +0.030    0.000     +0.050     0         n/a  n/a
 012  release 1.1                   sign-off       +0.170    0.000     +0.054     0         0    801,747
 013  base and ECO, stopped         second ECO     n/a       n/a       n/a        n/a       n/a  n/a
-014  ECO of release 1.2            sign-off       +0.170    0.000     +0.054     n/a       0    805,096
+014  ECO, every output tapped     sign-off       +0.170    0.000     +0.054     n/a       0    805,096
+015  release 1.2, base and ECO     sign-off       +0.170    0.000     +0.054     n/a       0    803,318
 ===  ============================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002's WNS and hold are of the detailed placement; at its global route the
@@ -34,9 +35,9 @@ every figure in their rows is the sign-off's on the layout that the committed
 scripts built; their overflow is that of the global route before detailed
 routing. Run 010 was built from a branch that was not merged,
 and run 011's sign-off was stopped after its electrical check failed, before
-DRC had finished. ``signoff.csv`` holds run 012's main figures and run 014's for the ECO
-layout (``freesia_ralt_eco``), written by ``--record``. Run 013 stopped in the
-base flow's second ECO round, and run 014's layout was built by
-``make eco-layout`` on run 012's database; its global route is incremental, so
-it has no overflow figure of its own (runs/014-release-1.2.rst). The attempts that were judged at global route before runs 009
-and 010 are in runs/009-area-recovery.rst.
+DRC had finished. ``signoff.csv`` holds run 015's main figures for both layouts (``freesia_ralt``
+and ``freesia_ralt_eco``), written by ``--record``; its base figures equal run
+012's. Run 013 stopped in the base flow's second ECO round, run 014's ECO was
+built by ``make eco-layout`` on run 012's database, and runs 014 and 015 give
+the ECO layout's figures, whose global route is incremental, so they have no
+overflow figure of their own (runs/014-release-1.2.rst).
