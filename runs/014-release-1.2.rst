@@ -83,8 +83,7 @@ before any sign-off ran:
   minutes.
 
 Run 013, ``make signoff`` from an empty ``build/`` in a fresh clone at commit
-c1a808f, stopped in the base flow's second
-ECO round: the ECO rules' ``ECO_DB`` had replaced the base's variable of the
+c1a808f, stopped in the base flow's second ECO round: the ECO rules' ``ECO_DB`` had replaced the base's variable of the
 same name, so the round read the patch's layout, which did not exist yet. The
 ECO rules' variables now carry a ``PATCH_`` prefix (commit 8901fba).
 
@@ -99,8 +98,8 @@ Those scripts gave every one of the 250 outputs that the cones read a tap
 buffer (248 taps, as the new registers feed the cones from their own nets), so
 the patch added 683 cells (with 24 repair buffers) and changed the pins of
 1,069 nets, and it was legalized 14.3 um on average and 59.8 um at most from
-its starts. The stages took 52 s (patch), 24 s (shift hold), 21 minutes (detailed routing),
-7 s (antenna), 32 s (final database) and 166 s (GDS). The sign-off's
+its starts. The stages took 52 s (patch), 24 s (shift hold), 21 minutes
+(detailed routing), 7 s (antenna), 32 s (final database) and 166 s (GDS). The sign-off's
 ``report.json`` gives the verdict FAIL: 28 checks pass, ``goals`` fails,
 ``routing`` is open, and ``rebuilt``, ``levels``, ``faults`` and ``record`` have
 nothing to judge. The goal's miss was not yet in the pending list, which is
@@ -128,7 +127,7 @@ looked for a tree net named "leaf", which run 009's tree no longer has, and
 found none on run 012's layout either. ``make handoff`` and
 ``make handoff-check`` ran on this layout (``SIGNED_DB=build/eco/6_final.odb``,
 ``HANDOFF_SPEF_DIR`` the ECO sign-off's parasitics) and passed. Their tables
-are not committed, since release 1.2 is not cut.
+were not committed, since run 014's layout was not released.
 
 The release run, ``signoff run signoff/freesia_ralt_eco.toml --release`` at
 commit dde285c on the same layout::
@@ -185,8 +184,9 @@ every SRAM clock within 0.2 ns of its channel registers, both chains shift
 (3,238 and 3,236 flops), no control output unknown after reset in the
 four-state run, and all 688,976 signal and clock wire segments on Metal1 to
 Metal5. ``make eco-own-checks-faults`` caught all nine planted faults on it.
-``make eco-handoff`` and ``make eco-handoff-check`` ran on it and passed, and
-the hand-off tables in ``doc/`` are its.
+``make handoff`` and ``make handoff-check`` ran on it with its database, GDS
+and sign-off parasitics (what ``make eco-handoff`` and ``eco-handoff-check``
+now run) and passed, and the hand-off tables in ``doc/`` are its.
 
 The release run, ``signoff run signoff/freesia_ralt_eco.toml --release`` at
 commit eb4deb1 on run 015's layout::

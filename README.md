@@ -18,7 +18,7 @@ Status: **not signed off. SIGNOFF OPEN on both layouts, whose one open item is a
 
 ## Targets and results
 
-Every figure in the first table comes from run 012: `make signoff` from an empty `build/` at commit ce25150, which built release 1.1's layout from synthesis to the filled GDS and ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`) and our own checks on it. The base design's RTL, flow and scripts have not changed since. Run 015 rebuilt that layout (its DEF identical to run 012's), and its base sign-off, with the bench that gained two checks for control mutant 92, gave the same figures but the control draw of the mutant check, now 18 of 20. CI (`.ci/run`, empty HOME, fresh clone) ran at commit d029eff and passed in 11 minutes: the function checks of the base and of the patched design, the flow through placement, the early sign-off and the floorplan targets. `make eco-handoff` and `make eco-handoff-check` ran on run 015's ECO layout and passed, and `doc/handoff_*.rst` are its tables. `make handoff-check-faults` (5 of 5 damaged views caught) last ran on run 012's layout at commit e22bec8.
+Every figure in the first table comes from run 012: `make signoff` from an empty `build/` at commit ce25150, which built release 1.1's layout from synthesis to the filled GDS and ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`) and our own checks on it. The base design's RTL, flow and scripts have not changed since. Run 015 rebuilt that layout (its DEF identical to run 012's), and its base sign-off, with the bench that gained two checks for control mutant 92, gave the same figures but the control draw of the mutant check, now 18 of 20. CI (`.ci/run`, empty HOME, fresh clone) ran at commit d029eff and passed in 11 minutes: the function checks of the base and of the patched design, the flow through placement, the early sign-off and the floorplan targets. `make handoff` and `make handoff-check` ran on run 015's ECO layout with its database, GDS and sign-off parasitics (what `make eco-handoff` and `make eco-handoff-check` run) and passed, and `doc/handoff_*.rst` are its tables. `make handoff-check-faults` (5 of 5 damaged views caught) last ran on run 012's layout at commit e22bec8.
 
 | target | limit | result, run 012 |
 |---|---|---|
