@@ -80,6 +80,8 @@ IRQ_TRACK_ENTERED = 2
 IRQ_ALT_UPDATE = 3
 IRQ_LOCK_LOST = 4
 IRQ_FIFO_SLIP = 5
+IRQ_OVERRANGE = 6
+IRQ_BITS = 0x7F
 
 MODE_IDLE = 0
 MODE_SEARCH = 1
@@ -472,7 +474,8 @@ class Chip:
             "det_done": Trace(0), "det_seq": Trace(0), "det_floor": Trace(0),
             "det_threshold": Trace(0), "det_peak": Trace(0),
             "altitude": Trace(0), "nco_rate": Trace(NOMINAL_RATE), "lock_sum": Trace(0),
-            "gain": Trace(gain_reset), "low_count": Trace(0), "lock_threshold": Trace(0),
+            "gain": Trace(gain_reset), "low_count": Trace(0), "overranges": Trace(0),
+            "lock_threshold": Trace(0),
             "irq_status": Trace(0), "gain_pins": Trace(gain_reset), "gain_stb": Trace(0),
             "tr_gate": Trace(0),
         }
@@ -552,9 +555,9 @@ class Chip:
                 raise NotImplementedError("CAPTURE_RESTART is not modelled in cases")
         elif address == REG_IRQ_STATUS:
             status = self.state["irq_status"]
-            status.set(cycle, status.last() & ~data & 0x3F)
+            status.set(cycle, status.last() & ~data & IRQ_BITS)
         elif address == REG_IRQ_ENABLE:
-            reg["irq_enable"].set(cycle, data & 0x3F)
+            reg["irq_enable"].set(cycle, data & IRQ_BITS)
         elif address == REG_SWEEP:
             reg["periods_m1"].set(cycle, data & 0xF)
             reg["positions"].set(cycle, min(max((data >> 8) & 0x3F, 1), self.positions_max))
@@ -639,7 +642,8 @@ class Chip:
         if address == REG_LOCK_SUM:
             return at(state["lock_sum"])
         if address == REG_LOCK_STATUS:
-            return at(state["gain"]) | (min(at(state["low_count"]), 255) << 8)
+            return (at(state["gain"]) | (min(at(state["low_count"]), 255) << 8)
+                    | (at(state["overranges"]) << 16))
         if address == REG_FIFO_SLIPS:
             harness = self.harness
             return (at(harness.inserted) | (at(harness.dropped) << 8)
@@ -1031,6 +1035,16 @@ class Chip:
             self.state["gain_stb"].set(boundary + 1, 1)
             self._at(boundary + 5, lambda cycle: self.state["gain_stb"].set(cycle, 0))
 
+    # The count of the period that ended at B is shown from B + 2, and its
+    # interrupt uses the OVR_LIMIT in force in B + 1. A clearing write that
+    # lands in B + 2 is applied first, so the event keeps the bit.
+    def _overrange_period(self, cycle):
+        boundary = cycle - 2
+        count = int(self.sample_ovr[(boundary - PERIOD) // 2:boundary // 2].sum())
+        self.state["overranges"].set(cycle, count)
+        if count > self.reg["ovr_limit"].at(boundary):
+            self._irq(cycle, IRQ_OVERRANGE)
+
     # Main loop
     def run(self):
         cycles = self.cycles
@@ -1041,6 +1055,10 @@ class Chip:
         self._make_words(PERIOD)
         for cycle in range(cycles):
             frame = cycle % PERIOD
+            # The period's interrupt was set at the edge that ended frame cycle
+            # 1, so a clearing write of this cycle comes after it.
+            if frame == 2 and cycle > PERIOD:
+                self._overrange_period(cycle)
             if cycle in events:
                 for function, arguments in events.pop(cycle):
                     function(cycle, *arguments)

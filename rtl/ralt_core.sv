@@ -189,6 +189,8 @@ module ralt_core #(
   logic                    gain_up;
   logic                    gain_down;
   logic [4:0]              gain_value;
+  logic [10:0]             overranges;
+  logic                    overrange_event;
 
   // sequencer status
   logic [1:0]              mode;
@@ -492,7 +494,9 @@ module ralt_core #(
     .gain_boundary (gain_boundary),
     .gain_value    (gain_value),
     .gain_up       (gain_up),
-    .gain_down     (gain_down)
+    .gain_down     (gain_down),
+    .overranges      (overranges),
+    .overrange_event (overrange_event)
   );
 
   ralt_code_tx u_code_tx (
@@ -583,6 +587,7 @@ module ralt_core #(
     .lock_low_count       (lock_low_count),
     .lock_threshold       (lock_threshold),
     .gain_value           (gain_value),
+    .overranges           (overranges),
     .slip_inserted        (slip_inserted),
     .slip_dropped         (slip_dropped),
     .slip_overflow        (slip_overflow),
@@ -592,6 +597,7 @@ module ralt_core #(
     .track_entered        (track_entered),
     .lock_lost            (lock_lost),
     .slip_event           (slip_event),
+    .overrange_event      (overrange_event),
     .alt_irq              (alt_irq),
     .readout_req          (readout_req),
     .readout_addr         (readout_addr),

@@ -26,7 +26,9 @@ module ralt_gain (
 
   output logic [4:0]         gain_value,
   output logic               gain_up,
-  output logic               gain_down
+  output logic               gain_down,
+  output logic [10:0]        overranges,
+  output logic               overrange_event
 );
 
   localparam logic [4:0] GAIN_RESET = 5'd16;
@@ -48,6 +50,8 @@ module ralt_gain (
   assign magnitude_i = meas_i[10] ? 11'(-meas_i) : 11'(meas_i);
   assign magnitude_q = meas_q[10] ? 11'(-meas_q) : 11'(meas_q);
   assign period_end = frame == 12'd4091;
+  assign overranges = last_overranges;
+  assign overrange_event = sample_first && 12'(period_overranges) > ovr_limit;
 
   // Sample stage
   always_ff @(posedge clk or negedge rst_n) begin

@@ -71,6 +71,7 @@ module ralt_regs #(
   input  logic [7:0]  lock_low_count,
   input  logic [31:0] lock_threshold,
   input  logic [4:0]  gain_value,
+  input  logic [10:0] overranges,
   input  logic [7:0]  slip_inserted,
   input  logic [7:0]  slip_dropped,
   input  logic [7:0]  slip_overflow,
@@ -82,6 +83,7 @@ module ralt_regs #(
   input  logic        track_entered,
   input  logic        lock_lost,
   input  logic        slip_event,
+  input  logic        overrange_event,
   output logic        alt_irq,
 
   // profile readout
@@ -174,14 +176,14 @@ module ralt_regs #(
 
   // ---------------------------------------------------------------- interrupts
 
-  logic [5:0] irq_status;
-  logic [5:0] irq_enable;
-  logic [5:0] irq_events;
-  logic [5:0] irq_clear;
+  logic [6:0] irq_status;
+  logic [6:0] irq_enable;
+  logic [6:0] irq_events;
+  logic [6:0] irq_clear;
   logic       irq_enable_clk;
 
-  assign irq_events = {slip_event, lock_lost, altitude_update, track_entered, detect_done, sweep_done};
-  assign irq_clear = (write && request_address == ADDRESS_IRQ_STATUS) ? request_data[5:0] : 6'd0;
+  assign irq_events = {overrange_event, slip_event, lock_lost, altitude_update, track_entered, detect_done, sweep_done};
+  assign irq_clear = (write && request_address == ADDRESS_IRQ_STATUS) ? request_data[6:0] : 7'd0;
 
   // An event in the cycle of a clearing write keeps its bit set
   always_ff @(posedge clk or negedge rst_n) begin
@@ -205,7 +207,7 @@ module ralt_regs #(
     if (!rst_n) begin
       irq_enable <= '0;
     end else begin
-      irq_enable <= request_data[5:0];
+      irq_enable <= request_data[6:0];
     end
   end
 
@@ -446,8 +448,8 @@ module ralt_regs #(
       ADDRESS_ID:             read_value = {16'h5241, 8'(LAGS), 8'h01};
       ADDRESS_CTRL:           read_value = {26'd0, gain_auto, tx_enable, freeze, track_en, 2'd0};
       ADDRESS_STATUS:         read_value = {8'd0, seq, 3'd0, fifo_level, 2'd0, fifo_running, detect_busy, completed_buffer, alt_valid, mode};
-      ADDRESS_IRQ_STATUS:     read_value = {26'd0, irq_status};
-      ADDRESS_IRQ_ENABLE:     read_value = {26'd0, irq_enable};
+      ADDRESS_IRQ_STATUS:     read_value = {25'd0, irq_status};
+      ADDRESS_IRQ_ENABLE:     read_value = {25'd0, irq_enable};
       ADDRESS_SWEEP:          read_value = {6'd0, start_bin, 2'd0, positions, 4'd0, periods_minus_1};
       ADDRESS_PROCESS:        read_value = {20'd0, dc_leak, 4'd0, power_shift};
       ADDRESS_DETECT:         read_value = {thresh_factor, 4'd0, noise_log2, 6'd0, noise_start};
@@ -463,7 +465,7 @@ module ralt_regs #(
       ADDRESS_ALTITUDE:       read_value = {7'd0, altitude_held};
       ADDRESS_NCO_RATE:       read_value = {8'd0, nco_rate};
       ADDRESS_LOCK_SUM:       read_value = lock_sum;
-      ADDRESS_LOCK_STATUS:    read_value = {16'd0, lock_low_count, 3'd0, gain_value};
+      ADDRESS_LOCK_STATUS:    read_value = {5'd0, overranges, lock_low_count, 3'd0, gain_value};
       ADDRESS_FIFO_SLIPS:     read_value = {slip_overflow, 8'h00, slip_dropped, slip_inserted};
       ADDRESS_LOCK_THRESHOLD: read_value = lock_threshold;
       ADDRESS_PROFILE_ADDR:   read_value = {22'd0, profile_address};

@@ -461,6 +461,7 @@ module freesia_ralt_tb;
   `include "ralt_tb_directed.svh"
   `include "ralt_tb_coverage.svh"
   `include "ralt_tb_mutants.svh"
+  `include "ralt_tb_overrange.svh"
 
   // Run dispatch
   initial begin
@@ -499,7 +500,10 @@ module freesia_ralt_tb;
         directed_reset_sweep();
         held_request_checks();
       end
-      "spi_regs":      directed_spi_regs();
+      "spi_regs": begin
+        directed_spi_regs();
+        overrange_checks();
+      end
       "fifo_slip":     directed_fifo_slip();
       "freeze_swap":   directed_freeze_swap();
       default:     fail($sformatf("unknown run '%s'", test_name));

@@ -1089,7 +1089,7 @@
   function automatic logic [31:0] register_mask(input logic [6:0] address);
     case (address)
       REGISTER_CTRL:         return 32'h0000_003C;
-      REGISTER_IRQ_ENABLE:   return 32'h0000_003F;
+      REGISTER_IRQ_ENABLE:   return 32'h0000_007F;
       REGISTER_SWEEP:        return 32'h03FF_3F0F;
       REGISTER_PROCESS:      return 32'h0000_0F0F;
       REGISTER_DETECT:       return 32'hFF0F_03FF;
