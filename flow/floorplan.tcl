@@ -40,5 +40,48 @@ foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout $library/$cell/$pin
 }
 
+# SRAM ties shared
+#
+# repair_tie_fanout gives every constant SRAM pin (BIST port, bit mask,
+# A_DLY) its own tie cell, 880 of them. Neighbouring pins along each macro's
+# pin edge share one, at most eight a cell for the fanout limit.
+set block [ord::get_db_block]
+set shared_ties 0
+set removed_ties 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_master} continue
+  foreach tie_master {sg13g2_tielo sg13g2_tiehi} {
+    set loads {}
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie_master} continue
+      lappend loads [list [[$iterm getBBox] xMin] $iterm [$driver getInst]]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $tie_group_size} {
+      set group [lrange $loads $first [expr {$first + $tie_group_size - 1}]]
+      set keeper [lindex $group [expr {[llength $group] / 2}] 2]
+      set shared_net [[lindex [$keeper getITerms] 0] getNet]
+      foreach iterm [$keeper getITerms] {
+        if {[$iterm isOutputSignal]} { set shared_net [$iterm getNet] }
+      }
+      foreach load $group {
+        lassign $load x iterm tie
+        if {$tie eq $keeper} continue
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $shared_net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+        incr removed_ties
+      }
+      incr shared_ties
+    }
+  }
+}
+puts "SRAM ties: $shared_ties shared cells, $removed_ties removed"
+
 report_cell_count floorplan
 save_stage 2_floorplan

@@ -58,3 +58,6 @@ set strap_offset 13.6
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 4.0
+
+# constant pins a tie cell, held to the fanout limit
+set tie_group_size 8
