@@ -513,6 +513,54 @@ that drives ``scan_out[c]``. The flops of the ``scan_en`` and ``test_mode``
 synchronizers stay off the chains, and no chain ends on a synchronizer's first
 stage.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the chip carries spare cells, so that a later logic fix can be
+made in the metal layers alone. They sit in islands on a grid, each island a
+small block of gates and scan flops with its own tie cells:
+
+============  =====  ===========================================  ===========
+island        count  point (core coordinates, um)                 cells
+============  =====  ===========================================  ===========
+``main_i_j``  12     x = 416.6 + 337.6 (i + 0.5), y = 356.3 (j + 0.5),
+                     i = 0 to 2, j = 0 to 3, east of the column   full mix
+``pair_n``    4      x = 208.3, middle of pair ``n``'s channel    small mix
+``south``     1      x = 208.3, y = 45, above the clock trunk     small mix
+``north``     1      x = 208.3, y = 1,347.6, above the column     small mix
+============  =====  ===========================================  ===========
+
+The full mix is two scan flops with reset (``sg13g2_sdfrbpq_1``), a
+``mux2``, four ``nand2``, four ``nor2``, two inverters, two buffers, two
+``a21oi``, two ``o21ai`` and an ``xor2``, all of drive 1. The small mix is one
+scan flop, two ``nand2``, two ``nor2``, an inverter, an ``a21oi``, an
+``o21ai`` and a buffer. Every spare gate input and every spare flop's D is tied
+low, eight pins at most to a ``sg13g2_tielo`` of the same island, because the
+fanout limit of 8 binds every net. A full island has 39 tied pins and five tie
+cells, a small island 17 pins and three.
+
+The spares are created by ``flow/spares.tcl`` after global placement and
+before the scan step, around their island's point, and detailed placement
+legalizes them with everything else. The gates keep their outputs open and are
+dont_touch, so no repair step resizes or removes them. The flops are ordinary
+scan flops and stay free of dont_touch, because the tree builder stops on a
+dont_touch flop. Each one is connected to the ungated ``clk`` net at the pad
+before the clock trunk and tree are built, so it becomes a sink that the tree
+builder balances like any other. Its reset is the ``clk`` domain's core reset
+and its scan enable is the one that every scan flop has, and the scan step
+stitches it into the chains by location. A spare flop with a tied clock pin
+would fail our clock script and the sign-off's check for a clock on every
+register, and a spare flop off the chains would fail the chain checks.
+
+Every logic cell lies within 350 um (Manhattan) of an island's point. East of
+the column the grid cell is 337.6 x 356.3 um, so a cell is at most 168.8 +
+178.1 = 347 um from its island. In a pair channel the farthest cell, at the
+column's west end, is 208.3 + 25 = 233 um from its channel's island, in the
+south channel 208.3 + 45 = 253 um, and in the north strip 208.3 + 77.5 = 286
+um. The floorplan check (``scripts/check_floorplan.tcl``) finds every island
+with its mix, measures the distance from every logic cell to its nearest island,
+and counts the spares, buffers included, in the starting utilization.
+
 Sizes and margins
 -----------------
 
@@ -555,6 +603,21 @@ clipped. It brings out the count that the gain unit already kept and widens
 without buffers, so a fresh floorplan of its netlist would start at 52.02%. The
 ECO passes every sign-off check but the routing check's top-layer item that
 release 1.1 also leaves open (run 015).
+
+**Spare budget.** Release 2.0 has the overrange change in its RTL and shares
+the SRAMs' tie cells, eight neighbouring constant pins a cell (880 tie cells
+down to 120, ``flow/floorplan.tcl``). Synthesized and placed that way without
+spares, the floorplan check counts 656,787 um² of cells and 395,908 um² of SRAM
+over the 2,037,038 um² core, 51.68% (trial placement at four threads, commit
+fa1e9c7). 52% is 1,059,260 um², which leaves 6,565 um² for the
+spares. With the kit's areas a full island is 279.3 um² of gates and flops and
+36.3 um² of tie cells, 315.6 um², and a small island 123.4 + 21.8 = 145.2 um².
+Twelve full and six small islands take 3,787 + 871 = 4,658 um², so the start
+rises to 51.91% and 1,907 um² stay free for the difference between this trial
+and the signed-off run. If the room is short, the spares go in this order:
+first the ``xor2`` and ``mux2`` of every full island (32.7 um² an island, with
+the same five tie cells), then the second flop of every full island (63.5 um²),
+and last the main grid falls to three rows, 475 um apart, with a bound of 410 um.
 
 **SRAM column.** Four pairs of 2 × 118.78 um with a 50 um channel each, and 20 um
 between pairs, make a column 1,210.2 um tall and 416.6 um wide. It starts 60 um
