@@ -312,13 +312,28 @@ model and the documents.
      - The host restores its own enable value after the probe.
      - none needed
 
-Remarks that were not fixed, and stand as known weaknesses:
+Remarks that were not fixed in release 1.2. The first two were fixed in the model
+for release 2.0, and the third stands as a known weakness:
 
-- The model shows a new gain in ``LOCK_STATUS[4:0]`` one cycle later than the
-  RTL (frame cycle 1 instead of 0). The generator never reads there. This is
-  older than release 1.2.
-- The model has no ``CAPTURE_RESTART``, so the row for a restart in mid-period
-  rests on the review's RTL bench alone.
+- The model showed a new gain in ``LOCK_STATUS[4:0]`` one cycle later than the
+  RTL (frame cycle 1 instead of 0). The model now shows it there from frame
+  cycle 0, and on the pins from frame cycle 1, as the RTL does. A
+  throwaway cycle-by-cycle comparison with an RTL simulation, not kept in the
+  repository, of manual and automatic
+  gain steps agrees in every cycle, and finds the old model one cycle late at
+  each step. No generated case changed, because no ``LOCK_STATUS`` read comes
+  within 1,300 cycles of a gain step.
+- The model had no ``CAPTURE_RESTART``. It now holds the capture domain and the
+  FIFO read side for 8 cycles from the second cycle after the write, empties the
+  FIFO, clears the slip counters and ``CAPTURE_RUNNING``, and starts the read
+  side again when it sees 4 words, while the sequencer, replica and gain unit
+  run on. The same comparison, with five restarts at different phases and
+  ``adc_clk`` at its nominal rate, at two thirds of it and at twice it, agrees
+  in every cycle on the slots and their words, ``CAPTURE_RUNNING``,
+  ``FIFO_SLIPS`` and ``OVERRANGES``, so the row for a restart in mid-period now
+  holds in the model as well. No generated case writes a restart. The cases
+  regenerated with the fixed model are identical to the old ones, and the
+  bench passes on them (``signoff run`` with ``--only lock,design,bench``).
 - The bench's overrange checks do not cover ``alt_irq`` cycle by cycle, an
   ``IRQ_ENABLE`` write against the event, a limit write near frame cycle 4,090
   with ``GAIN_AUTO`` set, ``GAIN_AUTO`` changed in mid-period, or reads of

@@ -28,6 +28,9 @@ DETECT_LATENCY = 2048
 FREEZE_SWAP_LATENCY = 4
 WINDOW_SETTLE = 2
 
+# A CAPTURE_RESTART pulse holds the capture domain for this many clk cycles
+RESTART_HOLD = 8
+
 # SPI frames as the bench plays them: a frame starts 1 ns after the clk edge
 # that opens its cycle, and rising edge 40 (write) or 8 (read) follows at
 # 50 ns a bit.
@@ -82,6 +85,8 @@ IRQ_LOCK_LOST = 4
 IRQ_FIFO_SLIP = 5
 IRQ_OVERRANGE = 6
 IRQ_BITS = 0x7F
+
+CTRL_CAPTURE_RESTART = 0x40
 
 MODE_IDLE = 0
 MODE_SEARCH = 1
@@ -164,12 +169,16 @@ class Harness:
     at 8j + 4, half a clk period later, as the bench generates them. rst_n
     rises at `release`, which the bench puts a quarter period after an even
     clk edge. Word w is the one the bench presents at the w-th adc_clk rising
-    edge after the release.
+    edge after the release. `restarts` lists the cycles of the CTRL writes
+    that set CAPTURE_RESTART.
     """
 
-    def __init__(self, cycles, release=4 * 10 + 3, adc_quarters=8, first_adc=4):
+    def __init__(self, cycles, release=4 * 10 + 3, adc_quarters=8, first_adc=4, restarts=()):
         self.cycles = cycles
         self.release = release
+        self.adc_quarters = adc_quarters
+        self.first_adc = first_adc
+        self.restarts = tuple(sorted(restarts))
         time = 2
         while time <= release:
             time += 4
@@ -194,13 +203,24 @@ class Harness:
         self.pop_kind = np.zeros(cycles // 2 + 2, dtype=np.int8)
         self.level = np.zeros(cycles + 2, dtype=np.int8)
         self.running_from = None
+        self.running = Trace(0)
         self.inserted = Trace(0)
         self.dropped = Trace(0)
         self.underflow = Trace(0)
         self.overflow = Trace(0)
         self._simulate(first_clk, end_time, adc_times)
 
+    def with_restarts(self, restarts):
+        """The same clocks with other CAPTURE_RESTART writes."""
+        return Harness(self.cycles, self.release, self.adc_quarters, self.first_adc, restarts)
+
     def _simulate(self, first_clk, end_time, adc_times):
+        # The write's pulse is in the next cycle, and the hold from the one after
+        hold_cycles = set()
+        for write in self.restarts:
+            hold_cycles.update(range(write + 2, write + 2 + RESTART_HOLD))
+        holding = False
+
         # adc_clk domain
         adc_sync_1 = adc_sync_2 = 0
         capture_valid = 0
@@ -225,6 +245,9 @@ class Harness:
         while clk_time < end_time or adc_index < len(adc_times):
             adc_time = adc_times[adc_index] if adc_index < len(adc_times) else None
             if adc_time is not None and adc_time < clk_time:
+                if holding:
+                    adc_index += 1
+                    continue
                 word = adc_index
                 if adc_sync_2:
                     if capture_valid:
@@ -252,10 +275,19 @@ class Harness:
                 level = (ungray(write_sync_2) - read_pointer) % 32
                 if cycle < len(self.level):
                     self.level[cycle] = level
-                if cycle % 2 == 0 and cycle // 2 < len(self.pop_word):
+                if holding:
+                    for trace in (self.running, self.inserted, self.dropped, self.underflow, self.overflow):
+                        trace.set(cycle + 1, 0)
+                    started = False
+                    inserted = dropped = underflow = overflow = 0
+                    read_pointer = 0
+                    read_gray = 0
+                elif cycle % 2 == 0 and cycle // 2 < len(self.pop_word):
                     if not started and level >= 4:
                         started = True
-                        self.running_from = cycle
+                        if self.running_from is None:
+                            self.running_from = cycle
+                        self.running.set(cycle + 1, 1)
                     if started:
                         slot = cycle // 2
                         if level == 0:
@@ -284,6 +316,18 @@ class Harness:
             core_sync_1 = 1
             cycle += 1
             clk_time += 4
+
+            # Capture domain reset, asserted at once and released through
+            # the adc_clk synchronizer
+            if cycle in hold_cycles and not holding:
+                adc_sync_1 = adc_sync_2 = 0
+                capture_valid = 0
+                capture_word = -1
+                write_pointer = 0
+                write_gray = 0
+                read_sync_1 = read_sync_2 = 0
+                memory = [-1] * 16
+            holding = cycle in hold_cycles
 
     def latency_report(self):
         """Fixed delay from code_out to the sample's cycle, as text lines."""
@@ -448,8 +492,16 @@ class Chip:
         self.middle = lags // 2
         self.positions_max = -(-BINS // lags)
         self.channel = channel
-        self.harness = harness if harness is not None else Harness(cycles + 64)
         self.write_latency = write_latency
+
+        # The harness runs ahead of the chip, so it takes the restarts from the write list
+        restarts = sorted(start + write_latency for start, address, data in writes
+                          if address == REG_CTRL and data & CTRL_CAPTURE_RESTART)
+        if harness is None:
+            harness = Harness(cycles + 64, restarts=restarts)
+        elif harness.restarts != tuple(restarts):
+            harness = harness.with_restarts(restarts)
+        self.harness = harness
 
         self.events = {}
         for frame_start, address, data in writes:
@@ -551,8 +603,6 @@ class Chip:
                 self.start_at = self._boundary_after(cycle + 16)
             if data & 2 and self.mode != MODE_IDLE:
                 self._abort(cycle)
-            if data & 64:
-                raise NotImplementedError("CAPTURE_RESTART is not modelled in cases")
         elif address == REG_IRQ_STATUS:
             status = self.state["irq_status"]
             status.set(cycle, status.last() & ~data & IRQ_BITS)
@@ -597,7 +647,7 @@ class Chip:
             return ((at(reg["track_en"]) << 2) | (at(reg["freeze"]) << 3)
                     | (at(reg["tx_en"]) << 4) | (at(reg["gain_auto"]) << 5))
         if address == REG_STATUS:
-            running = self.harness.running_from is not None and cycle > self.harness.running_from
+            running = self.harness.running.at(cycle)
             level = int(self.harness.level[cycle]) if cycle < len(self.harness.level) else 0
             return (at(state["mode"]) | (at(state["alt_valid"]) << 2)
                     | (at(state["completed"]) << 3) | (at(state["det_busy"]) << 4)
@@ -1005,7 +1055,8 @@ class Chip:
 
     # Gain control
     # The RTL decides in frame cycle 4,090 on the limits in force there, and
-    # takes GAIN_AUTO and GAIN_MANUAL in cycle 4,091.
+    # takes GAIN_AUTO and GAIN_MANUAL in cycle 4,091. LOCK_STATUS shows the
+    # new gain from frame cycle 0, and the pins follow in cycle 1.
     def _gain_boundary(self, boundary):
         reg = self.reg
         old = self.gain
@@ -1029,7 +1080,7 @@ class Chip:
         if self.mode == MODE_TRACK and self.job is not None and not self.job.entry:
             if self.job.first == boundary:
                 self.job.threshold = self.lock_threshold
-        self.state["gain"].set(boundary + 1, self.gain)
+        self.state["gain"].set(boundary, self.gain)
         self.state["gain_pins"].set(boundary + 1, self.gain)
         if self.gain != old:
             self.state["gain_stb"].set(boundary + 1, 1)
