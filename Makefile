@@ -57,8 +57,9 @@ floorplan: synth
 # global placement and scan chains
 global_place: floorplan
 	@$(STAGE) global_place "$(GLOBAL_PLACE_DB)" \
-	  "$(FLOORPLAN_DB) $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl \
-	   flow/settings/scan.tcl flow/settings/placement.tcl constraints/func.sdc" \
+	  "$(FLOORPLAN_DB) $(COMMON) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+	   flow/settings/scan.tcl flow/settings/placement.tcl flow/settings/floorplan.tcl \
+	   flow/settings/spares.tcl constraints/func.sdc" \
 	  $(OPENROAD) flow/global_place.tcl
 	@grep "timing:" $(FLOW_BUILD)/logs/global_place.log
 
@@ -72,15 +73,16 @@ place: global_place
 # clock trees from the scripted trunk, balancing, setup and hold repair
 clock_tree: place
 	@$(STAGE) clock_tree "$(CLOCK_TREE_DB)" \
-	  "$(PLACE_DB) $(COMMON) flow/clock_tree.tcl flow/clock_balance.tcl \
+	  "$(PLACE_DB) $(COMMON) flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_fanout.tcl \
 	   flow/settings/placement.tcl flow/settings/clock_tree.tcl constraints/func.sdc" \
 	  $(OPENROAD) flow/clock_tree.tcl
 	@grep "timing:\|clk trunk\|clock balance: round" $(FLOW_BUILD)/logs/clock_tree.log | tail -3
+	@grep "clock fanout:" $(FLOW_BUILD)/logs/clock_tree.log
 
 # global route and fill cells
 global_route: clock_tree
 	@$(STAGE) global_route "$(GLOBAL_ROUTE_DB)" \
-	  "$(CLOCK_TREE_DB) $(ROUTING) flow/global_route.tcl" \
+	  "$(CLOCK_TREE_DB) $(ROUTING) flow/global_route.tcl flow/clock_fanout.tcl flow/settings/clock_tree.tcl" \
 	  $(OPENROAD) flow/global_route.tcl
 	@grep "timing:\|^Total" $(FLOW_BUILD)/logs/global_route.log | tail -2
 
@@ -147,20 +149,15 @@ gds: final
 
 # every stage from a clean checkout, then the sign-off command and our own checks.
 # The second ECO round repairs against the parasitics that the sign-off
-# extracts from the first round's layout, so the command runs twice. Then the
-# functional ECO of release 1.2 (flow/eco_patch.mk) on that layout, which
-# starts from the base sign-off's parasitics, and its own sign-off and checks.
+# extracts from the first round's layout, so the command runs twice.
 signoff:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full $(PATCH_BUILD) $(PATCH_SIGNOFF_OUT)
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full
 	$(MAKE) gds picture-final build/round1/$(DESIGN).toml
 	signoff run build/round1/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/round1 || true
 	test -s $(SIGNOFF_OUT)/round1/parasitics/slow_1p08V_125C.spef
 	$(MAKE) eco2
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/full || status=$$?; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-picture || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --record --out $(PATCH_SIGNOFF_OUT) || status=$$?; \
-	$(MAKE) eco-own-checks eco-own-checks-faults || status=1; \
+	$(MAKE) own-checks own-checks-faults || status=1; \
 	exit $${status:-0}
 
 # the first round's layout in the sign-off's configuration, for its parasitics
@@ -189,9 +186,8 @@ ci-place: place
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early
 	env CHECK_DB=$(PLACE_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# CI: function checks on the RTL and on the patched copy, then the flow
-# through placement
-ci: ci-function ci-eco ci-place
+# CI: function checks on the RTL, then the flow through placement
+ci: ci-function ci-place
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
@@ -199,6 +195,11 @@ ci-function:
 # each of our own checks, once on a planted fault
 check-faults: place
 	flow/check_faults.sh $(PLACE_DB)
+
+# the clock fanout check, once on a planted fault in a copy of the tree
+.PHONY: clock-fanout-fault
+clock-fanout-fault: clock_tree
+	scripts/clock_fanout_fault.sh $(CLOCK_TREE_DB)
 
 check_flow = for sdc in constraints/func.sdc constraints/shift.sdc; do \
 	  env CHECK_DB=$(1) CHECK_SDC=$$sdc $(OPENROAD) flow/check_flow.tcl; done
@@ -224,4 +225,3 @@ own-checks-faults:
 	scripts/own_checks_faults.sh $(SIGNED_DB) $(SIGNED_GDS) $(OWN_SLOW_SPEF) $(OWN_BUILD)/faults
 
 include flow/handoff.mk
-include flow/eco_patch.mk

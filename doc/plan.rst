@@ -532,10 +532,10 @@ island        count  point (core coordinates, um)                 cells
 
 The full mix is two scan flops with reset (``sg13g2_sdfrbpq_1``), a
 ``mux2``, four ``nand2``, four ``nor2``, two inverters, two buffers, two
-``a21oi``, two ``o21ai`` and an ``xor2``, all of drive 1. The small mix is one
-scan flop, two ``nand2``, two ``nor2``, an inverter, an ``a21oi``, an
-``o21ai`` and a buffer. Every spare gate input and every spare flop's D is tied
-low, eight pins at most to a ``sg13g2_tielo`` of the same island, because the
+``a21oi``, two ``o21ai`` and an ``xor2``. The small mix is one scan flop, two
+``nand2``, two ``nor2``, an inverter, an ``a21oi``, an ``o21ai`` and a buffer.
+The buffers are ``sg13g2_buf_4`` and the rest of drive 1. Every spare gate
+input and every spare flop's D is tied low, eight pins at most to a ``sg13g2_tielo`` of the same island, because the
 fanout limit of 8 binds every net. A full island has 39 tied pins and five tie
 cells, a small island 17 pins and three.
 
@@ -550,16 +550,30 @@ builder balances like any other. Its reset is the ``clk`` domain's core reset
 and its scan enable is the one that every scan flop has, and the scan step
 stitches it into the chains by location. A spare flop with a tied clock pin
 would fail our clock script and the sign-off's check for a clock on every
-register, and a spare flop off the chains would fail the chain checks.
+register, and a spare flop off the chains would fail the chain checks. Every
+spare flop is on ``clk``, so a fix in the ``adc_clk`` or ``spi_sclk`` domain
+that needs a flop still needs all layers. An ECO that takes a spare gate first
+clears dont_touch on the gate and on its tie net.
 
 Every logic cell lies within 350 um (Manhattan) of an island's point. East of
 the column the grid cell is 337.6 x 356.3 um, so a cell is at most 168.8 +
 178.1 = 347 um from its island. In a pair channel the farthest cell, at the
 column's west end, is 208.3 + 25 = 233 um from its channel's island, in the
 south channel 208.3 + 45 = 253 um, and in the north strip 208.3 + 77.5 = 286
-um. The floorplan check (``scripts/check_floorplan.tcl``) finds every island
-with its mix, measures the distance from every logic cell to its nearest island,
-and counts the spares, buffers included, in the starting utilization.
+um. Legalization leaves a spare up to 40 um from its point, so a spare of
+every kind lies within 390 um of any logic cell. The floorplan check
+(``scripts/check_floorplan.tcl``) finds every island with its mix and its cells
+within 40 um of its point, measures the distance from every logic cell to its
+nearest island point, and counts the spares, buffers included, in the starting
+utilization.
+
+A drive-1 gate is slow over such distances. At the slow corner with a 0.2 ns
+input slew, an ``o21ai_1`` reaches 0.595 ns of slew, the SRAM inputs' limit,
+after about 180 um of wire, an ``a21oi_1``, ``nor2_1`` or ``xor2_1`` after about
+220 um and a ``nand2_1`` after 330 um, and at 350 um an ``o21ai_1`` is at about
+1.0 ns, the flow's data transition limit. An ECO net from a spare gate that is
+longer than 200 um, or that ends on an SRAM input, therefore goes through the
+island's ``buf_4``. Even a ``buf_1`` stays under 0.595 ns over about 480 um.
 
 Sizes and margins
 -----------------
@@ -610,11 +624,12 @@ down to 120, ``flow/floorplan.tcl``). Synthesized and placed that way without
 spares, the floorplan check counts 656,787 um² of cells and 395,908 um² of SRAM
 over the 2,037,038 um² core, 51.68% (trial placement at four threads, commit
 fa1e9c7). 52% is 1,059,260 um², which leaves 6,565 um² for the
-spares. With the kit's areas a full island is 279.3 um² of gates and flops and
-36.3 um² of tie cells, 315.6 um², and a small island 123.4 + 21.8 = 145.2 um².
-Twelve full and six small islands take 3,787 + 871 = 4,658 um², so the start
-rises to 51.91% and 1,907 um² stay free for the difference between this trial
-and the signed-off run. If the room is short, the spares go in this order:
+spares. With the kit's areas a full island is 293.9 um² of gates and flops and
+36.3 um² of tie cells, 330.2 um², and a small island 130.6 + 21.8 = 152.4 um².
+Twelve full and six small islands take 3,962.6 + 914.5 = 4,877 um², so the
+start rises to 51.92% and 1,688 um² stay free for the difference between this
+trial and the signed-off run. Repair at placement added 246 um² of cells
+other than buffers in the trial, with and without spares. If the room is short, the spares go in this order:
 first the ``xor2`` and ``mux2`` of every full island (32.7 um² an island, with
 the same five tie cells), then the second flop of every full island (63.5 um²),
 and last the main grid falls to three rows, 475 um apart, with a bound of 410 um.

@@ -122,6 +122,18 @@ damage broken_chain '
   [[lindex $flops [expr {[llength $flops] / 2}]] findITerm SCD] disconnect'
 expect scan_chain "chain" floorplan_check "$work/broken_chain.odb"
 
+damage missing_island '
+  foreach inst [$block getInsts] {
+    if {[string match spare_main_1_2_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+      }
+      odb::dbInst_destroy $inst
+    }
+  }'
+expect spare_island "spare island main_1_2 has no cells" floorplan_check "$work/missing_island.odb"
+
 mkdir -p "$work/tree"
 cp -r flow scripts constraints "$work/tree/"
 sed -i 's/^set max_signal_layer .*/set max_signal_layer TopMetal1/' "$work/tree/flow/settings/common.tcl"

@@ -153,6 +153,11 @@ estimate_parasitics -placement
 # Hold is repaired at the fast corner with a margin, the SRAM inputs included.
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 detailed_placement
+
+# The builder once left a root buffer driving 16 loads, and no later stage
+# buffers clock nets, so every clock net over the limit is split here.
+source flow/clock_fanout.tcl
+repair_clock_fanout $clock_fanout_limit
 check_placement -verbose
 global_connect
 

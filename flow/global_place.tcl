@@ -11,6 +11,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # supplies of the buffers that timing-driven placement added

@@ -1,8 +1,15 @@
 # Global route on the built tree, antenna repair, timing on its parasitics
 source flow/setup.tcl
+# The tree's settings come first, so that the placement margins replace theirs.
+source flow/settings/clock_tree.tcl
 source flow/settings/placement.tcl
 source flow/settings/routing.tcl
 load_stage $build/4_clock_tree.odb
+
+# clock fanout guard
+source flow/clock_fanout.tcl
+check_clock_fanout $clock_fanout_limit
+
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -1,8 +1,8 @@
 # hand-off views of the signed-off layout: netlist, LEF abstract, Liberty and
 # SPEF at each corner, GDS and SDC, the pad table, flat pad-to-pad timing,
-# clock insertion and skew, and the flop order of each scan chain. SIGNED_DB,
-# SIGNED_GDS and HANDOFF_SPEF_DIR select the layout and its sign-off
-# parasitics, and HANDOFF_RUN names its run record.
+# clock insertion and skew, the flop order of each scan chain and the spare
+# cells. SIGNED_DB, SIGNED_GDS and HANDOFF_SPEF_DIR select the layout and its
+# sign-off parasitics, and HANDOFF_RUN names its run record.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
@@ -24,6 +24,7 @@ HANDOFF_CLOCKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF
 HANDOFF_SCAN := $(foreach chain,$(HANDOFF_CHAINS),$(HANDOFF)/scan_chain_$(chain).txt)
 HANDOFF_TABLES := $(HANDOFF)/pads.csv $(HANDOFF)/clock_tree.csv doc/handoff_pads.rst doc/handoff_clock_tree.rst \
 	doc/handoff_timing.rst
+HANDOFF_SPARES := $(HANDOFF)/spares.csv doc/handoff_spares.rst
 
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
@@ -31,9 +32,11 @@ corner_of = $(word 2,$(subst _, ,$(1)))
 .PHONY: handoff handoff-check handoff-check-faults
 .SECONDEXPANSION:
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_SCAN) doc/handoff_gds.rst $(HANDOFF_EXCERPT)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_TABLES) $(HANDOFF_SPARES) $(HANDOFF_SCAN) \
+		doc/handoff_gds.rst $(HANDOFF_EXCERPT)
 	@grep -h "^handoff_timing" $(HANDOFF_WORK)/logs/timing_*.log
 	@grep -h "^handoff_scan_chains" $(HANDOFF_WORK)/logs/scan_chains.log
+	@grep -h "^handoff_spares" $(HANDOFF_WORK)/logs/spares.log
 	@cat $(HANDOFF_WORK)/logs/tables.log
 
 # Liberty model and SPEF of one corner; the typical session also writes the
@@ -93,6 +96,13 @@ $(HANDOFF_TABLES) &: $(HANDOFF_WORK)/pads_layout.csv $(HANDOFF_TIMING) $(HANDOFF
 	scripts/handoff_tables.py $(HANDOFF_RUN) $(HANDOFF_WORK) $(HANDOFF)/timing $(HANDOFF) doc \
 	  | tee $(HANDOFF_WORK)/logs/tables.log
 	@grep -q "^handoff_tables: written" $(HANDOFF_WORK)/logs/tables.log
+
+# every spare cell with its island and place, for metal-only ECOs
+$(HANDOFF_SPARES) &: $(SIGNED_DB) flow/settings/scan.tcl flow/settings/spares.tcl scripts/handoff_spares.tcl
+	mkdir -p $(HANDOFF_WORK)/logs
+	env CHECK_DB=$(SIGNED_DB) HANDOFF_SPARES_CSV=$(HANDOFF)/spares.csv HANDOFF_SPARES_DOC=doc/handoff_spares.rst \
+	  $(HANDOFF_OPENROAD) scripts/handoff_spares.tcl > $(HANDOFF_WORK)/logs/spares.log 2>&1 || \
+	  { tail -3 $(HANDOFF_WORK)/logs/spares.log; exit 1; }
 
 doc/handoff_gds.rst: $(HANDOFF)/$(DESIGN).gds scripts/handoff_gds.py
 	$(PYTHON_EXE) scripts/handoff_gds.py $< $(DESIGN) $(HANDOFF_DIE) $(HANDOFF_RUN) $@

@@ -1,10 +1,11 @@
 # Holds a placed database and the flow's settings to the floorplan and scan
-# targets: utilization, keep-outs, pin sides, SRAM orientation, chains and
-# routing layers. Run as: CHECK_DB=... openroad -exit scripts/check_floorplan.tcl
+# targets: utilization, keep-outs, pin sides, SRAM orientation, chains, spare
+# islands and routing layers. Run as: CHECK_DB=... openroad -exit scripts/check_floorplan.tcl
 source flow/setup.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/scan.tcl
 source flow/settings/routing.tcl
+source flow/settings/spares.tcl
 load_stage $::env(CHECK_DB)
 
 set failures 0
@@ -44,17 +45,25 @@ set die [$block getDieArea]
 # ---------------------------------------------------------------- utilization
 
 # Utilization counts the cells as the floorplan starts them, without the
-# buffers that placement and repair add, and the SRAMs, over the core.
+# buffers that placement and repair add, and the SRAMs, over the core. The
+# spare cells count in full, their buffers too.
 set cell_area 0.0
 set buffer_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master isCore] && ![$master isFiller]} {
-    if {[string match sg13g2_buf_* [$master getName]]} {
+    set spare [string match spare_* [$inst getName]]
+    if {$spare} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
+    if {[string match sg13g2_buf_* [$master getName]] && !$spare} {
       set buffer_area [expr {$buffer_area + $area}]
     } else {
       set cell_area [expr {$cell_area + $area}]
@@ -66,6 +75,8 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set placed_utilization [expr {100.0 * ($cell_area + $buffer_area + $macro_area) / $core_area}]
 puts [format "utilization %.2f%% at the start, %.2f%% with %.0f um2 of buffers: %.0f um2 of cells and %.0f um2 of SRAM in a %.1f x %.1f um core" \
   $utilization $placed_utilization $buffer_area $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
+puts [format "spare cells: %d with %.0f um2 among the cells above, %.2f%% of the core" \
+  $spare_count $spare_area [expr {100.0 * $spare_area / $core_area}]]
 # A miss listed in signoff/pending under "utilization" is reported as open up
 # to the figure that the row gives, and a listed row with nothing under it
 # fails, as in the sign-off.
@@ -380,6 +391,172 @@ if {[llength $lengths] == 2} {
   set difference [expr {abs([lindex $lengths 0] - [lindex $lengths 1])}]
   if {$difference > 0.01 * ([lindex $lengths 0] + [lindex $lengths 1])} {
     fail "chain lengths $lengths differ by over 1%"
+  }
+}
+
+# ---------------------------------------------------------------- spare cells
+
+# Spare cells are named spare_<island>_<kind>_<index>.
+set spare_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp {^spare_(.+)_([a-z0-9]+)_[0-9]+$} $name -> island kind] || ![dict exists $spare_masters $kind]} {
+    fail "$name is named as a spare cell of no kind in the settings"
+    continue
+  }
+  dict lappend spare_cells $island [list $kind $inst]
+}
+
+# The cell that a clock pin's net comes from, traced back through buffers and
+# inverters
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[[$inst getMaster] isPad] || [llength $inputs] != 1} {
+      return $inst
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
+proc tied_in_island {iterm island} {
+  global spare_masters
+  set driver [driver_inst [$iterm getNet]]
+  return [expr {$driver ne "NULL" && [[$driver getMaster] getName] eq [dict get $spare_masters tie] &&
+    [string match spare_${island}_tie_* [$driver getName]]}]
+}
+
+set clock_pad [$block findInst u_pad_clk]
+foreach {island island_x island_y mix} $spare_islands {
+  if {![dict exists $spare_cells $island]} {
+    fail "spare island $island has no cells"
+    continue
+  }
+  set point_x [expr {[$core xMin] + [ord::microns_to_dbu $island_x]}]
+  set point_y [expr {[$core yMin] + [ord::microns_to_dbu $island_y]}]
+  set counts [dict create]
+  foreach entry [dict get $spare_cells $island] {
+    lassign $entry kind inst
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict incr counts $kind
+    set box [$inst getBBox]
+    set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $point_x) + abs(([$box yMin] + [$box yMax]) / 2 - $point_y)}]]
+    if {$distance > $spare_island_radius} {
+      fail [format "spare %s is %.1f um from its island point, over %.1f" $name $distance $spare_island_radius]
+    }
+
+    # Flops are ordinary scan flops on the clk tree, which may size them.
+    if {$kind eq "flop"} {
+      if {$master ni $scan_masters} {
+        fail "spare flop $name is $master, not a scan flop"
+        continue
+      }
+      if {[$inst isDoNotTouch]} {
+        fail "spare flop $name is dont_touch"
+      }
+      set source [clock_source [$inst findITerm CLK]]
+      if {$source ne $clock_pad} {
+        fail "spare flop $name has its CLK on [expr {$source eq "NULL" ? "no driver" : [$source getName]}], not the clk tree"
+      }
+      if {![tied_in_island [$inst findITerm D] $island]} {
+        fail "spare flop $name has D not tied low in its island"
+      }
+      foreach pin {SCD SCE RESET_B} {
+        set driver [driver_inst [[$inst findITerm $pin] getNet]]
+        if {$driver eq "NULL" || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+          fail "spare flop $name has $pin open or tied"
+        }
+      }
+      continue
+    }
+
+    # Gates and ties are dont_touch, gates with every input tied low and the
+    # output open.
+    if {$master ne [dict get $spare_masters $kind]} {
+      fail "spare $name is $master, not [dict get $spare_masters $kind]"
+    }
+    if {![$inst isDoNotTouch]} {
+      fail "spare $name is not dont_touch"
+    }
+    if {$kind eq "tie"} {
+      set net [[$inst findITerm L_LO] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] - 1 > $tie_group_size} {
+        fail "spare $name drives no net or over $tie_group_size pins"
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && ![tied_in_island $iterm $island]} {
+        fail "spare gate $name has $pin not tied low in its island"
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+          ([llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]])} {
+        fail "spare gate $name has its output $pin connected"
+      }
+    }
+  }
+  dict for {kind count} [dict get $spare_mixes $mix] {
+    set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    if {$found != $count} {
+      fail "spare island $island has $found $kind, expected $count"
+    }
+  }
+}
+set island_names [lmap {island island_x island_y mix} $spare_islands {set island}]
+foreach island [dict keys $spare_cells] {
+  if {$island ni $island_names} {
+    fail "spare cells of island $island, which the settings do not list"
+  }
+}
+
+# Reach: the Manhattan distance from each logic cell to its nearest island
+# point
+set points {}
+foreach {island island_x island_y mix} $spare_islands {
+  lappend points [list $island [expr {[$core xMin] + [ord::microns_to_dbu $island_x]}] \
+    [expr {[$core yMin] + [ord::microns_to_dbu $island_y]}]]
+}
+set reach 0
+set farthest ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master isFiller] || [regexp {fill|decap|tap|antenna} [$master getName]] ||
+      [string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach point $points {
+    lassign $point island point_x point_y
+    set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set nearest_island $island
+    }
+  }
+  if {$nearest > $reach} {
+    set reach $nearest
+    set farthest [list [$inst getName] [um [expr {$x - [$core xMin]}]] [um [expr {$y - [$core yMin]}]] $nearest_island]
+  }
+}
+if {$points eq ""} {
+  fail "the settings list no spare islands"
+} else {
+  lassign $farthest far_name far_x far_y far_island
+  puts [format "spare reach: %.1f um at most, from %s at (%.1f, %.1f) in the core to island %s" \
+    [um $reach] $far_name $far_x $far_y $far_island]
+  if {[um $reach] > $spare_max_distance} {
+    fail [format "%s is %.1f um from the nearest spare island, over %.1f" $far_name [um $reach] $spare_max_distance]
   }
 }
 

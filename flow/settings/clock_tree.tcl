@@ -28,3 +28,6 @@ set clock_balance_delays {
 set setup_margin 0.1
 set hold_margin 0.1
 set clock_mux_buffer sg13g2_buf_4
+
+# clock net fanout, repaired at the end of the stage and checked before routing
+set clock_fanout_limit 8
