@@ -141,12 +141,14 @@ cat "$work/gds.log"
 expect topmetal2 "topmetal2: FAIL .*TM2.bR" "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$work/topmetal2.gds"
 
 # The middle scan flop loses its scan enable to a tie-low cell, so the trace
-# still finds its chain but the flop no longer shifts.
+# still finds its chain but the flop no longer shifts. The spares' tie nets are
+# dont_touch and refuse a new load.
 damage stuck_flop '
   set low NULL
   set flops {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_tielo" && $low eq "NULL"} {
+    if {[[$inst getMaster] getName] eq "sg13g2_tielo" && $low eq "NULL" &&
+        ![[[$inst findITerm L_LO] getNet] isDoNotTouch]} {
       set low [[$inst findITerm L_LO] getNet]
     }
     if {[$inst findITerm SCE] ne "NULL"} {
