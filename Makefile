@@ -34,7 +34,7 @@ PICTURE := $(FLOW_BUILD)/$(DESIGN).png
 ROUTING := $(COMMON) flow/settings/placement.tcl flow/settings/routing.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan global_place place clock_tree global_route route eco eco2 final gds \
-	picture picture-final signoff check-place ci ci-function ci-place check-faults clean
+	picture picture-final picture-spares signoff check-place ci ci-function ci-place check-faults clean
 
 all: global_route picture check-place
 
@@ -174,6 +174,10 @@ picture: place
 picture-final: final
 	@$(STAGE) picture_final "$(FLOW_BUILD)/$(DESIGN)_final.png" "$(FINAL_DB) flow/picture.tcl flow/picture.py" \
 	  env PICTURE_DB=$(FINAL_DB) PICTURE=$(FLOW_BUILD)/$(DESIGN)_final.png flow/picture.sh
+
+# layout picture of the signed-off layout with the spare cells in red
+picture-spares:
+	env PICTURE_DB=$(SIGNED_DB) PICTURE=$(ECO2_BUILD)/$(DESIGN)_spares.png PICTURE_MARK=spare_ flow/picture.sh
 
 # the flow's gates and the floorplan targets on the placed design
 check-place: place
