@@ -338,3 +338,133 @@ for release 2.0, and the third stands as a known weakness:
   ``IRQ_ENABLE`` write against the event, a limit write near frame cycle 4,090
   with ``GAIN_AUTO`` set, ``GAIN_AUTO`` changed in mid-period, or reads of
   ``LOCK_STATUS`` and ``IRQ_STATUS`` in frame cycles 1 and 2.
+
+Release 2.0 review
+------------------
+
+Release 2.0 rebuilds the chip from RTL with the overrange change in the sources,
+the SRAM tie cells shared and spare cells for metal-only ECOs (specification,
+sections Spare cells and Sizes and margins). The spare plan was read twice. The
+first reading, against the requirements, gave DR-14 to DR-18. The second was by
+an engineer who did not write the plan, against the budget measured on the
+folded RTL, the fanout and slew limits, the scan and clock checks and the
+routing at the SRAM column. That reading took a copy of the trial floorplan
+through global placement, the spares, the scan step, placement and the clock
+tree stage, drove an SRAM input from each pair 0 spare in static timing, and
+ran the scan shift script on the placed copy. It gave R1 to R4. Runs 017 and
+018 built the same layout (their DEFs are identical), so the results below
+hold for release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 24 18 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-14
+     - The scan step stitches every scan cell that it finds after global
+       placement. Spares with tied clocks placed before it stop every chain
+       behind them, and spares placed after it are flops on no chain, which the
+       floorplan check and the scan netlist check reject.
+     - high
+     - Spare flops are ordinary scan flops, created before the scan step and
+       stitched by it.
+     - scan shift script and floorplan check on the placed and final layout
+     - passes: the scan shift script shifts both chains of 3,252 flops, the 30 spare flops among them, and the floorplan check finds every spare flop on a chain (run 017)
+   * - DR-15
+     - Our clock script takes every register clock pin as a sink and the
+       sign-off wants a clock on every register pin, so 24 tied clock pins fail
+       both in func and shift and in CI's early run.
+     - high
+     - Spare flops join the ungated ``clk`` at its pad before the trunk and the
+       tree are built, and the tree builder balances them like any sink.
+     - clock script in both modes, early sign-off in CI
+     - passes: our clock script in func and shift counts 6,516 sinks with the spares (clk 3.027 ns insertion and 0.490 ns skew at slow), and the sign-off's clock check passes (run 017); CI's early sign-off on the placed design with the spares passes its constraint checks (commit 59968e7)
+   * - DR-16
+     - Twelve islands of about six tie cells each count as about 3,830 um²,
+       leaving about 1,220 um² under 52% by the estimate, and one tie per pin
+       would start at 52.12%. The estimate itself moves by 1,000 to 2,000 um²
+       with a new synthesis.
+     - high
+     - The folded RTL was synthesized and placed with shared ties first
+       (51.68%, 6,565 um² of room), the spares sized from that room, eight pins
+       a tie, and the drop order named in the specification.
+     - floorplan check's utilization on the release layout
+     - passes: 51.92% with 4,877 um² of spares (run 017)
+   * - DR-17
+     - A read flop at the west end of pair 0's channel is about 565 um from an
+       island east of the column, on the logic of the worst setup path.
+     - medium
+     - Small islands in the middle of each pair channel, in the south channel
+       and in the strip above the column, and the bound measured from every
+       logic cell.
+     - floorplan check's distance figure
+     - passes: 346.5 um at most, from a register of the squaring unit east of the column (run 017)
+   * - DR-18
+     - The work order would cut no release after a miss that three attempts
+       could not close, while the requirements go on from the best routed
+       database with the miss listed.
+     - medium
+     - Release 2.0 is then cut from its best routed database with the miss in
+       its pending list, and the README says which release meets which
+       target.
+     - README and the pending list
+     - README and pending list as they stand for release 2.0
+   * - R1
+     - All the small islands' gates were of drive 1. Driving ``A_DIN[0]`` of
+       SRAM 0 from the pair 0 island (230 um of wire) gave 0.79 to 0.93 ns of
+       slew at the pin from the ``nand2``, ``nor2``, ``a21oi`` and ``o21ai``
+       against the macro's 0.595 ns, and 0.38 ns from the ``buf_1``.
+     - medium
+     - Spare buffers are ``sg13g2_buf_4``, and the specification gives each
+       kind's reach at 0.595 ns and routes a longer ECO net, or one to an
+       SRAM input, through the buffer.
+     - specification, section Spare cells
+     - no run drives an SRAM from a spare. The reach figures are the review's static timing
+   * - R2
+     - The 350 um bound is to island points, and legalization left spares up
+       to 26.7 um from theirs, so the farthest spare of a kind was up to 356 um
+       away. An ``o21ai_1`` over 347 um gives 1.04 ns of slew, over the flow's
+       1.0 ns data transition limit.
+     - low
+     - The specification states 390 um to a spare of every kind (bound plus
+       the 40 um island radius that the check holds) and the rule above.
+     - floorplan check's island radius
+     - passes: every spare within 40 um of its point after placement (run 017)
+   * - R3
+     - The floorplan check at commit 1e382ad left the 30 spare buffers (217.7
+       um²) out of the starting utilization, since it drops every
+       ``sg13g2_buf_*``.
+     - low
+     - The check counts every ``spare_*`` cell, buffers included.
+     - floorplan check
+     - passes: the check counts 372 spare cells with 4,877 um² (run 017)
+   * - R4
+     - The budget's island areas were slightly off (315.6 for 315.7 um²).
+     - low
+     - The budget was recomputed with the drive-4 buffers (330.2 and 152.4
+       um², 4,877 um² in all).
+     - specification, section Sizes and margins
+     - none needed
+
+Remarks from the reading that were not changed, and stand as known weaknesses:
+
+- Every spare flop is on ``clk``. A fix in the ``adc_clk`` or ``spi_sclk``
+  domain that needs a flop still needs all layers.
+- The spare flops are free of dont_touch, so a repair step could resize or
+  move them. The floorplan check accepts any scan master for a spare flop.
+- The spare tie nets are dont_touch, so an ECO must clear it on the tie net as
+  well as on the gate.
+- In both clock tree stages of the reading, with and without spares, the tree
+  builder's tap buffer ``clk_trunk_4`` ended about 207 um west of its scripted
+  point, moved by a legalization after the builder.
+
+Weaknesses of the model found while its two faults were fixed (section Release
+1.2 review), not changed, because no generated case reaches them: the model
+never sets ``IRQ_STATUS.FIFO_SLIP``, its ``FIFO_SLIPS`` has an underflow field
+in bits 23:16 that the RTL and the interface do not have, and it counts FIFO
+overflows at the ``adc_clk`` edge without the two-flop crossing.

@@ -6,19 +6,35 @@ fill, for a 64-lead QFN. These notes are for the board and package owners, for
 test, and for whoever drives the chip from a host processor. Pins, frames and
 registers are in the interface specification, behaviour in the specification.
 
-The figures below come from the layout of release 1.2, the ECO that run 015
-built on release 1.1's database with ``make signoff`` from a clean checkout.
-The sign-off run on it gave SIGNOFF OPEN: every check passes but the routing
-check's top-layer item, which counts the chip's ports on the kit's TopMetal2
-bond pads. ``signoff/pending`` lists it.
-Tables that carry figures are generated include files, so they follow the
-layout when ``make handoff`` runs on a new one.
+The figures below come from the layout of release 2.0, which run 018 built
+with ``make signoff`` from a clean checkout. The sign-off run on it gave
+SIGNOFF OPEN: every check passes but the routing check's top-layer item, which
+counts the chip's ports on the kit's TopMetal2 bond pads. ``signoff/pending``
+lists it. Tables that carry figures are generated include files, so they
+follow the layout when ``make handoff`` runs on a new one.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-Release 1.2 is release 1.1's layout with one functional change, made as an ECO
-on its database (run record 014). The pins, the pad ring, the package and the clocks are the
+Release 2.0 is a new layout from the RTL, with the overrange report of release
+1.2 in its sources. The pins, the pad ring, the package, the clocks, the
+constraints of both modes and the register map are those of release 1.2, so a
+host that drives release 1.2 drives release 2.0 unchanged. What differs:
+
+- Each scan chain has 3,252 flops (release 1.2: 3,238 and 3,236). The 30 spare
+  flops are on the chains like any other flop, so a test program needs new
+  chain files (Scan test below).
+- The die carries 372 spare cells in 18 islands for metal-only ECOs (Spare
+  cells below).
+- The SRAMs' constant pins share tie cells, eight pins to a cell.
+- The timing at the pads and the clock tree figures are those of the new layout
+  (Timing at the pads, Clocks).
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 was release 1.1's layout with one functional change, made as an
+ECO on its database (run record 014), and release 2.0 keeps that change. The pins, the pad ring, the package and the clocks are the
 same, and so is the programming of every register that release 1.1 has. The
 change is in the register map:
 
@@ -44,12 +60,11 @@ sets the bit (section Overrange count).
 Hand-off views
 --------------
 
-``make eco-handoff`` builds every view of release 1.2 into ``build/handoff/``
-from the ECO's final database, its GDS and the parasitics that its sign-off
-extracted. It runs ``make handoff`` with ``SIGNED_DB``, ``SIGNED_GDS`` and
-``HANDOFF_SPEF_DIR`` set to those, and ``HANDOFF_RUN`` to 015, the run that the
-generated tables cite. ``make handoff`` alone builds release 1.1's views. None
-of the views is committed.
+``make handoff`` builds every view of the signed-off layout into
+``build/handoff/`` from its final database, its GDS and the parasitics that its
+sign-off extracted, and ``HANDOFF_RUN`` names the run that the generated tables
+cite. None of the views is committed. Release 1.2's views are built by ``make
+eco-handoff`` at its own commit.
 
 =====================  ==========================================  ===============================================
 view                   file                                        contents
@@ -69,6 +84,7 @@ flat timing            ``timing/{func,shift}_{slow,fast}.rpt``     pad-to-pad ti
 clock tree             ``clock_tree.csv``                          insertion delay and skew, see below
 scan chains            ``scan_chain_{0,1}.txt``                    the flops of each chain in shift order, see
                                                                    Scan test
+spare cells            ``spares.csv``                              every spare cell with its island and place
 =====================  ==========================================  ===============================================
 
 ``make handoff-check`` reads the views back as a user would. It reads the LEF
@@ -150,7 +166,7 @@ then the full paths. The totals are these:
 
 .. include:: handoff_timing.rst
 
-``runs/excerpts/015-handoff-timing.txt`` holds a short excerpt of the four
+``runs/excerpts/018-handoff-timing.txt`` holds a short excerpt of the four
 reports.
 
 Reset
@@ -208,9 +224,8 @@ Scan test
 Every flop but the two synchronizers of ``scan_en`` and ``test_mode`` is on
 one of two chains, chain 0 from ``scan_in[0]`` (pin 8) to ``scan_out[0]``
 (pin 7) and chain 1 from ``scan_in[1]`` (pin 4) to ``scan_out[1]`` (pin 3).
-In release 1.1 both chains have 3,236 flops. Release 1.2 adds its two new
-registers to chain 0, beside their nearest chain neighbours, so chain 0 has
-3,238 flops and chain 1 keeps 3,236. Neither chain inverts. The procedure is:
+In release 2.0 both chains have 3,252 flops, the spare flops among them
+(release 1.2: 3,238 and 3,236). Neither chain inverts. The procedure is:
 
 1. Drive ``test_mode`` and ``scan_en`` high and run ``clk`` at 25 MHz.
 2. Pulse ``rst_n`` low. In test mode it resets every flop directly, and the two
@@ -222,8 +237,8 @@ registers to chain 0, beside their nearest chain neighbours, so chain 0 has
    synchronizer, so the tester must allow for those edges.
 
 The bit shifted in first leaves ``scan_out`` first, after as many rising edges
-as its chain has flops, so loading both chains takes 3,238 cycles in release
-1.2, or 129.5 us at 25 MHz. The
+as its chain has flops, so loading both chains takes 3,252 cycles, or 130.1
+us at 25 MHz. The
 chains are stitched by location along horizontal bands, and
 ``scripts/scan_netlist.tcl`` traces the flop order from the netlist. The shift
 budgets are 16 ns of input and output delay against ``clk`` (see the pad
@@ -241,6 +256,29 @@ the path from the last flop through the AND gate that holds ``scan_out`` low
 outside test mode to the output pad. ``make handoff-check`` traces the chains
 again through the hand-off netlist (``scripts/handoff_check_scan.py``) and
 fails at the first flop that differs from the file.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells for fixes in the metal layers alone: twelve
+islands on a grid east of the SRAM column, one in each pair channel, one in the
+channel below the column and one above it. A full island holds two scan flops
+with reset, a ``mux2``, four ``nand2``, four ``nor2``, two inverters, two
+``buf_4``, two ``a21oi``, two ``o21ai`` and an ``xor2``. The six small islands
+in and around the column hold one flop, two ``nand2``, two ``nor2``, an
+inverter, an ``a21oi``, an ``o21ai`` and a ``buf_4``. Every logic cell is
+within 350 um of an island's centre (specification, section Spare cells).
+
+The gates have their inputs tied low, eight pins to a tie cell, and their
+outputs open, and they and their tie nets are dont_touch, so an ECO clears that
+first. The spare flops are clocked by ``clk`` through the clock tree, reset
+with the core, and sit on the scan chains, so a metal fix that uses one also
+changes the chain files. A net from a spare gate that runs more than 200 um, or
+that ends on an SRAM input, should go through the island's buffer to keep its
+slew within the limits. The table lists every spare cell of the layout, with
+the lower-left corner of its cell in die coordinates:
+
+.. include:: handoff_spares.rst
 
 Open items and known weaknesses
 -------------------------------
@@ -261,6 +299,11 @@ Further items are added here as they are found.
 - The scan shift simulation (``scripts/scan_shift.sh``) covers shift only. No
   capture cycle has been simulated, although ``shift.sdc`` times the capture
   paths at the shift clock.
-- The timing sessions find 706 drivers without parasitics. These are the floating
-  outputs of the clock tree's dummy loads and the short nets between the
-  chip ports and their pad cells, which the router does not draw.
+- The timing sessions find 922 drivers without parasitics. These are the
+  floating outputs of the clock tree's dummy loads and of the spare gates, and
+  the short nets between the chip ports and their pad cells, which the router
+  does not draw.
+- Every spare flop is on ``clk``, so a fix in the ``adc_clk`` or ``spi_sclk``
+  domain that needs a flop still needs all layers. The spare flops are free of
+  dont_touch, which the clock tree builder needs, so a later repair step could
+  resize or move them.

@@ -506,7 +506,7 @@ a ripple chain of 30 gates. Setup and hold are repaired again on the global
 routes, and after routing an ECO round keeps every wire except those of the nets
 it changes (``flow/eco.tcl``).
 
-Two scan chains of about 3,240 flops each are stitched by location after global
+Two scan chains of about 3,250 flops each are stitched by location after global
 placement, along a serpentine of horizontal bands (``flow/scan_stitch.tcl``).
 Chain ``c`` starts at ``scan_in[c]`` and ends on the free input of the AND gate
 that drives ``scan_out[c]``. The flops of the ``scan_en`` and ``test_mode``
@@ -520,15 +520,16 @@ From release 2.0 the chip carries spare cells, so that a later logic fix can be
 made in the metal layers alone. They sit in islands on a grid, each island a
 small block of gates and scan flops with its own tie cells:
 
-============  =====  ===========================================  ===========
-island        count  point (core coordinates, um)                 cells
-============  =====  ===========================================  ===========
-``main_i_j``  12     x = 416.6 + 337.6 (i + 0.5), y = 356.3 (j + 0.5),
-                     i = 0 to 2, j = 0 to 3, east of the column   full mix
-``pair_n``    4      x = 208.3, middle of pair ``n``'s channel    small mix
-``south``     1      x = 208.3, y = 45, above the clock trunk     small mix
-``north``     1      x = 208.3, y = 1,347.6, above the column     small mix
-============  =====  ===========================================  ===========
+============  =====  ================================================  =========
+island        count  point (core coordinates, um)                      cells
+============  =====  ================================================  =========
+``main_i_j``  12     x = 416.6 + 337.6 (i + 0.5), y = 356.3 (j + 0.5)  full mix
+                     with i = 0 to 2 and j = 0 to 3, east of the
+                     column
+``pair_n``    4      x = 208.3, middle of pair ``n``'s channel         small mix
+``south``     1      x = 208.3, y = 45, above the clock trunk          small mix
+``north``     1      x = 208.3, y = 1,347.6, above the column          small mix
+============  =====  ================================================  =========
 
 The full mix is two scan flops with reset (``sg13g2_sdfrbpq_1``), a
 ``mux2``, four ``nand2``, four ``nor2``, two inverters, two buffers, two
@@ -575,6 +576,34 @@ after about 180 um of wire, an ``a21oi_1``, ``nor2_1`` or ``xor2_1`` after about
 longer than 200 um, or that ends on an SRAM input, therefore goes through the
 island's ``buf_4``. Even a ``buf_1`` stays under 0.595 ns over about 480 um.
 
+Power consumption
+-----------------
+
+No power target is set. The sign-off's power check runs the sustained workload
+(testbench run ``workload``) on the final netlist with the extracted parasitics
+at the typical corner (1.2 V, 25 C) in ``func``, and splits the result by
+group:
+
+=======================  ============  ============  ==============================
+group                    run 015       run 017       notes
+=======================  ============  ============  ==============================
+clock network            24.23 mW      24.35 mW      clock buffers, gates and pins
+registers                20.03 mW      20.28 mW      flops, without their clock pins
+combinational logic      6.00 mW       4.85 mW
+SRAMs                    0.006 mW      0.006 mW      from the kit's SRAM views
+pads                     5.37 mW       5.37 mW       I/O cells with the SDC loads
+total                    55.63 mW      54.86 mW      12 uW of it leakage
+=======================  ============  ============  ==============================
+
+Run 015 is release 1.2 and run 017 the first build of release 2.0, whose
+layout and figures run 018, the release, repeated exactly. Summed by
+instance (the sign-off's ``power/instances.tsv`` of run 017), the clock tree's
+buffers take 24 mW and the correlator bank 11 mW, most of the rest. The
+SRAM figure is what the kit's Liberty views give: they carry about 0.1 pJ a
+clock edge and no access energy to speak of, so the macros' real share will be
+larger than shown. Glitches are not counted, since the activity comes from a
+simulation without cell delays.
+
 Sizes and margins
 -----------------
 
@@ -616,7 +645,9 @@ clipped. It brings out the count that the gain unit already kept and widens
 1.1's database (run 014), which keeps the floorplan and adds 1,428 um² of cells
 without buffers, so a fresh floorplan of its netlist would start at 52.02%. The
 ECO passes every sign-off check but the routing check's top-layer item that
-release 1.1 also leaves open (run 015).
+release 1.1 also leaves open (run 015). Release 2.0 has the change in its RTL,
+shares the SRAM tie cells and carries spare cells, and starts at 51.92%
+(runs 017 and 018, below).
 
 **Spare budget.** Release 2.0 has the overrange change in its RTL and shares
 the SRAMs' tie cells, eight neighbouring constant pins a cell (880 tie cells
@@ -629,7 +660,9 @@ spares. With the kit's areas a full island is 293.9 um² of gates and flops and
 Twelve full and six small islands take 3,962.6 + 914.5 = 4,877 um², so the
 start rises to 51.92% and 1,688 um² stay free for the difference between this
 trial and the signed-off run. Repair at placement added 246 um² of cells
-other than buffers in the trial, with and without spares. If the room is short, the spares go in this order:
+other than buffers in the trial, with and without spares. Run 017, the first
+build with spares at eight threads, starts at 51.92% (661,665 um² of cells,
+4,877 um² of them spares) with 1,687 um² to spare. If the room is short, the spares go in this order:
 first the ``xor2`` and ``mux2`` of every full island (32.7 um² an island, with
 the same five tie cells), then the second flop of every full island (63.5 um²),
 and last the main grid falls to three rows, 475 um apart, with a bound of 410 um.

@@ -22,8 +22,11 @@ run  what                          stage reached  WNS (ns)  TNS (ns)  hold (ns) 
 011  root buffers beside gates     sign-off       +0.030    0.000     +0.050     0         n/a  n/a
 012  release 1.1                   sign-off       +0.170    0.000     +0.054     0         0    801,747
 013  base and ECO, stopped         second ECO     n/a       n/a       n/a        n/a       n/a  n/a
-014  ECO, every output tapped     sign-off       +0.170    0.000     +0.054     n/a       0    805,096
+014  ECO, every output tapped      sign-off       +0.170    0.000     +0.054     n/a       0    805,096
 015  release 1.2, base and ECO     sign-off       +0.170    0.000     +0.054     n/a       0    803,318
+016  release 1.2 rebuilt           sign-off       +0.170    0.000     +0.054     n/a       0    803,318
+017  release 2.0, spares           sign-off       +0.131    0.000     +0.057     0         0    787,226
+018  release 2.0                   sign-off       +0.131    0.000     +0.057     0         0    787,226
 ===  ============================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002's WNS and hold are of the detailed placement; at its global route the
@@ -35,9 +38,14 @@ every figure in their rows is the sign-off's on the layout that the committed
 scripts built; their overflow is that of the global route before detailed
 routing. Run 010 was built from a branch that was not merged,
 and run 011's sign-off was stopped after its electrical check failed, before
-DRC had finished. ``signoff.csv`` holds run 015's main figures for both layouts (``freesia_ralt``
-and ``freesia_ralt_eco``), written by ``--record``; its base figures equal run
-012's. Run 013 stopped in the base flow's second ECO round, run 014's ECO was
-built by ``make eco-layout`` on run 012's database, and runs 014 and 015 give
+DRC had finished. ``signoff.csv`` holds the figures that the last ``--record`` wrote
+(run 018's for ``freesia_ralt``; the ``freesia_ralt_eco`` rows are still run
+015's, from release 1.2, whose configuration has left the head). Run 013 stopped in the base flow's second ECO round, run 014's ECO was
+built by ``make eco-layout`` on run 012's database, and runs 014 to 016 give
 the ECO layout's figures, whose global route is incremental, so they have no
-overflow figure of their own (runs/014-release-1.2.rst).
+overflow figure of their own (runs/014-release-1.2.rst). Run 016 rebuilt
+release 1.2 in one ``make signoff`` with both DEFs identical to run 015's
+(runs/016-release-1.2-rebuild.rst). Runs 017 and 018 build release 2.0 from its
+RTL with spare cells (runs/017-release-2.0.rst); run 017's ``make signoff``
+stopped at a planted-fault script after its sign-off and own checks had
+passed.
