@@ -373,8 +373,8 @@ hold for release 2.0.
      - high
      - Spare flops are ordinary scan flops, created before the scan step and
        stitched by it.
-     - scan shift script and floorplan check on the placed and final layout
-     - passes: the scan shift script shifts both chains of 3,252 flops, the 30 spare flops among them, and the floorplan check finds every spare flop on a chain (run 017)
+     - scan shift script on the final layout, floorplan check on the placed design
+     - passes: the scan shift script shifts both chains of 3,252 flops, the 30 spare flops among them, and the floorplan check finds every spare flop's scan input connected and both chains at 3,252 flops (run 017)
    * - DR-15
      - Our clock script takes every register clock pin as a sink and the
        sign-off wants a clock on every register pin, so 24 tied clock pins fail
