@@ -19,7 +19,7 @@ Each release rebuilds from its own commit with an empty `build/`: `git checkout 
 
 ## Targets and results
 
-Every figure in this table comes from run 018: `make signoff` from an empty `build/` in a fresh clone at commit 59968e7, which built release 2.0 from synthesis to the filled GDS, ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults on it. CI (`.ci/run`, empty HOME, fresh clone) ran at commit 59968e7 and passed in 8 minutes: the function checks, the flow through placement with the spares, the early sign-off and the floorplan targets, which read the islands and their reach. `make handoff`, `make handoff-check` and `make handoff-check-faults` (5 of 5 damaged views caught) ran on run 018's layout with its sign-off parasitics and passed, and `doc/handoff_*.rst` are its tables, the spare cell table among them.
+Every figure in this table comes from run 018: `make signoff` from an empty `build/` in a fresh clone at commit 59968e7, which built release 2.0 from synthesis to the filled GDS, ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults on it. CI (`.ci/run`, empty HOME, fresh clone) ran at commits 59968e7 and 48f1089 and passed in 8 and 9 minutes: the function checks, the flow through placement with the spares, the early sign-off and the floorplan targets, which read the islands and their reach. `make handoff`, `make handoff-check` and `make handoff-check-faults` (5 of 5 damaged views caught) ran on run 018's layout with its sign-off parasitics and passed, and `doc/handoff_*.rst` are its tables, the spare cell table among them.
 
 | target | limit | result, run 018 |
 |---|---|---|
