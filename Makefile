@@ -149,15 +149,20 @@ gds: final
 
 # every stage from a clean checkout, then the sign-off command and our own checks.
 # The second ECO round repairs against the parasitics that the sign-off
-# extracts from the first round's layout, so the command runs twice.
+# extracts from the first round's layout, so the command runs twice. Then the
+# metal-only ECO of release 2.1 (flow/eco_spares.mk) on that layout, with its
+# own sign-off and checks.
 signoff:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full $(METAL_BUILD) $(METAL_SIGNOFF_OUT)
 	$(MAKE) gds picture-final build/round1/$(DESIGN).toml
 	signoff run build/round1/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/round1 || true
 	test -s $(SIGNOFF_OUT)/round1/parasitics/slow_1p08V_125C.spef
 	$(MAKE) eco2
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/full || status=$$?; \
 	$(MAKE) own-checks own-checks-faults || status=1; \
+	$(MAKE) eco-synth eco-picture || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --record --out $(METAL_SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) eco-own-checks eco-own-checks-faults || status=1; \
 	exit $${status:-0}
 
 # the first round's layout in the sign-off's configuration, for its parasitics
@@ -229,3 +234,4 @@ own-checks-faults:
 	scripts/own_checks_faults.sh $(SIGNED_DB) $(SIGNED_GDS) $(OWN_SLOW_SPEF) $(OWN_BUILD)/faults
 
 include flow/handoff.mk
+include flow/eco_spares.mk

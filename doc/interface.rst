@@ -109,6 +109,12 @@ and the host writes ``PROFILE_ADDR`` before each burst. For example, a burst of
 64 words from bin 40 leaves ``PROFILE_ADDR`` at 105. ``spi_miso`` is 0 outside
 read data bits. ``spi_cs_n`` must stay high for at least 25 ns between frames.
 
+A request crosses into ``clk`` through a two-flop synchronizer. The core takes it
+in the third core cycle after the one in which its rising edge (8 or 40)
+arrives, or in the fourth when the edge comes just ahead of a ``clk`` edge. A
+request made while ``clk`` is stopped outside reset is taken in the third cycle
+after the one in which ``clk`` stopped.
+
 Registers
 ---------
 
@@ -119,7 +125,7 @@ not listed read as 0, and so do the pulse bits of ``CTRL``. An empty range in
 =====  ==================  ====  ===========================================================
 addr   name                acc   fields (reset value)
 =====  ==================  ====  ===========================================================
-0x00   ``ID``              RO    [31:16] 0x5241, [15:8] ``LAGS``, [7:0] 0x01
+0x00   ``ID``              RO    [31:16] 0x5241, [15:8] ``LAGS``, [7:0] 0x02
 0x01   ``CTRL``            RW    [0] START (pulse), [1] ABORT (pulse), [2] TRACK_EN (0),
                                  [3] FREEZE (0), [4] TX_EN (0), [5] GAIN_AUTO (0),
                                  [6] CAPTURE_RESTART (pulse)
@@ -168,19 +174,57 @@ Release 1.2 adds ``IRQ_STATUS.OVERRANGE``, bit 6 of ``IRQ_ENABLE`` and
 there these bits read as 0 and ignore writes. ``ID`` is the same in both releases,
 so a host that must tell them apart writes ``IRQ_ENABLE`` with bit 6 set, reads
 it back, and then writes its own enable value again, since a set bit 6 also
-enables the interrupt.
+enables the interrupt. Release 2.1 adds the interrupt re-arm (below) and reads
+0x02 in ``ID[7:0]``, where release 2.0 and every earlier release read 0x01, so
+the host tells release 2.1 apart by ``ID`` alone. ``ID[31:8]`` is unchanged, and
+with ``LAGS`` = 24 release 2.1 reads 0x5241_1802.
 
 Writes of ``POSITIONS`` are clamped to 1 to ceil(1024/``LAGS``), of
 ``NOISE_LOG2`` to at most 10, and of ``LOCK_BLOCKS`` to at least 1, and read back
 as stored. ``alt_irq`` is high while any bit of ``IRQ_STATUS`` is set together
 with its bit of ``IRQ_ENABLE``. It is a register, so it follows both one cycle
-late, and a bit that is cleared or disabled in the cycle after it is set still
-gives ``alt_irq`` one cycle high. ``ALT_UPDATE`` is set at each altitude update,
+late, and a bit that is disabled in the cycle after it is set still gives
+``alt_irq`` one cycle high. So does a bit cleared in that cycle in release 2.0
+and earlier, while in release 2.1 the clearing write holds ``alt_irq`` low
+instead. ``ALT_UPDATE`` is set at each altitude update,
 ``TRACK_ENTERED`` at each entry, ``LOCK_LOST`` when lock is lost, ``SWEEP_DONE``
 at each swap in search, ``DETECT_DONE`` when the detector finishes,
 ``FIFO_SLIP`` whenever a slip counter counts, and ``OVERRANGE`` when a period ends
 with more overranged samples than ``OVR_LIMIT``. A bit that is set by an event in
 the cycle of a clearing write stays set.
+
+Interrupt re-arm
+----------------
+
+From release 2.1, every write to ``IRQ_STATUS`` that the core takes holds
+``alt_irq`` low for 8 core cycles (58 ns at 137.5 MHz), whatever data it
+carries. The hold is there for hosts with an edge-triggered interrupt input.
+Without it, a handler that clears one bit while another enabled bit is still
+set sees ``alt_irq`` stay high through the clearing write, gets no new edge, and
+misses the pending event. After the hold ``alt_irq`` again follows
+``IRQ_STATUS`` and ``IRQ_ENABLE`` one cycle late, so a bit that is still set and
+enabled gives a new rising edge. A level-sensitive host sees only the gap.
+Release 2.0 and earlier have no hold, and there ``alt_irq`` follows the two
+registers at all times.
+
+For a write that the core takes in cycle t (see SPI frames for t):
+
+====================  ====================================================================
+core cycle            ``alt_irq``
+====================  ====================================================================
+up to t               as without the write
+t + 1 to t + 8        low
+t + 9 on              high while ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set bit in the
+                      cycle before, so in t + 9 it shows the registers of t + 8
+====================  ====================================================================
+
+For example, a handler that clears ``SWEEP_DONE`` while ``DETECT_DONE`` is set
+and enabled sees ``alt_irq`` fall in t + 1 and rise again in t + 9. Another write
+to ``IRQ_STATUS`` during the hold restarts it, so ``alt_irq`` stays low until 8
+cycles after the last write. Writes to other registers leave the hold alone, and
+``rst_n`` ends it. At the nominal clocks two SPI writes are at least 2.05 us
+(about 280 core cycles) apart, so a second write meets a hold only while
+``clk`` runs slow or is stopped between the two.
 
 Overrange count
 ---------------
@@ -218,6 +262,26 @@ also while ``adc_clk`` runs fast and the read side drops words. When ``adc_clk``
 runs slow it falls by one for each zero sample. Words lost to a FIFO overflow or
 a ``CAPTURE_RESTART`` only lower it.
 
+Slip counters
+-------------
+
+``FIFO_SLIPS`` counts the slips of the sample FIFO (specification, section Sample
+path). An insertion or a drop is counted at the end of the I cycle in which the
+read side acts, so the new count is seen from the next cycle. A word that the
+write side drops at a full FIFO toggles a flag on ``adc_clk``, and the flag
+reaches ``clk`` through two flops. The overflow count therefore rises at the
+third rising edge of ``clk`` after the ``adc_clk`` edge that dropped the word.
+Two overflows between the same two ``clk`` edges leave the flag as it was and
+are not counted. That can only happen while ``adc_clk`` runs faster than ``clk``,
+more than twice its nominal rate.
+
+Each slip also raises an event flag in the cycle in which its count changes. If
+a count changes from cycle n, ``FIFO_SLIP`` reads 1 from cycle n + 1, and a W1C
+taken in cycle n leaves it set. A slip whose count already stands at 255 sets
+``FIFO_SLIP`` all the same, so the bit goes on reporting slips after a count has
+saturated. During the hold of a ``CAPTURE_RESTART`` the counts read 0 and no slip
+sets the bit.
+
 When requests meet
 ------------------
 
@@ -248,12 +312,24 @@ sets it (frame cycle 1)
                                            period. ``OVERRANGES`` does not depend on the limit. With
                                            ``GAIN_AUTO`` set, the gain step compares the same count with the
                                            limit in force in frame cycle 4,090 before the next gain
-                                           boundary, so a write between the two can step the gain without
-                                           the interrupt, or the reverse
+                                           boundary, so a write that the core takes in frame cycle 4,089 or
+                                           earlier applies to the step and one taken in 4,090 or 4,091 does
+                                           not. A write between frame cycles 1 and 4,089 can therefore step
+                                           the gain without the interrupt, or the reverse
 ``rst_n`` in mid-period                    ``OVERRANGES``, ``OVERRANGE`` and its enable read 0 at once, and
                                            the partial count is lost. The first period after the release,
                                            cycles 0 to 4,091, is counted whole and shown from cycle 4,094
 ``IRQ_ENABLE`` write of bit 6 in the       the enable is stored as written, and ``alt_irq`` rises one cycle
 cycle that sets ``OVERRANGE``              after both the bit and its enable read 1
+write to ``IRQ_STATUS`` in the cycle t     the event's bit stays set, as in earlier releases. ``alt_irq`` is
+in which an event sets a bit               low in t + 1 to t + 8 and rises in t + 9 if the bit is enabled
+write to ``IRQ_STATUS`` in the last        the hold restarts: ``alt_irq`` stays low for 8 more cycles, to
+cycle of a hold (t + 8)                    t + 16, and follows the registers again from t + 17
+``IRQ_ENABLE`` written during a hold       the register takes the value at once, and a read returns it.
+                                           ``alt_irq`` stays low to the end of the hold and then follows
+                                           the new enable, one cycle late as always, so an enable written
+                                           in t + 8 acts from t + 10
+``rst_n`` during a hold                    the hold ends and its count is cleared. ``alt_irq`` is low, as
+                                           after any reset, until a bit is set and enabled again
 ``CAPTURE_RESTART`` in mid-period          the count goes on, without the samples that the restart loses
 =========================================  ==============================================================

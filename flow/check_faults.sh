@@ -134,6 +134,27 @@ damage missing_island '
   }'
 expect spare_island "spare island main_1_2 has no cells" floorplan_check "$work/missing_island.odb"
 
+# A spare inverter leaves its tie for the reset net with no ECO map that
+# claims it, and a mapped spare NAND leaves its tie with nothing driving it.
+damage unmapped_claim '
+  set inst [$block findInst spare_main_0_0_inv_0]
+  set tie [[$inst findITerm A] getNet]
+  $inst setDoNotTouch 0
+  $tie setDoNotTouch 0
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect [[[$block findInst u_pad_rst_n] findITerm p2c] getNet]'
+expect unmapped_claim "is claimed, but no ECO map claims it" floorplan_check "$work/unmapped_claim.odb"
+
+damage open_claim '
+  set inst [$block findInst spare_main_0_0_nand2_0]
+  $inst setDoNotTouch 0
+  [[$inst findITerm A] getNet] setDoNotTouch 0
+  [$inst findITerm A] disconnect'
+echo "claim spare_main_0_0_nand2_0" > "$work/open_claim.map"
+expect open_claim "claimed spare spare_main_0_0_nand2_0 has A undriven" \
+  env CHECK_ECO_MAP="$work/open_claim.map" FLOW_BUILD="$work" CHECK_DB="$work/open_claim.odb" \
+  $openroad scripts/check_floorplan.tcl
+
 mkdir -p "$work/tree"
 cp -r flow scripts constraints "$work/tree/"
 sed -i 's/^set max_signal_layer .*/set max_signal_layer TopMetal1/' "$work/tree/flow/settings/common.tcl"

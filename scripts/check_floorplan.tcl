@@ -1,6 +1,8 @@
 # Holds a placed database and the flow's settings to the floorplan and scan
 # targets: utilization, keep-outs, pin sides, SRAM orientation, chains, spare
 # islands and routing layers. Run as: CHECK_DB=... openroad -exit scripts/check_floorplan.tcl
+# On a final layout (CHECK_LAYOUT=final) utilization and the chains are left
+# out, since repair and ECO cells change both.
 source flow/setup.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/scan.tcl
@@ -41,67 +43,79 @@ set pin_order {
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
+set placed_layout [expr {![info exists ::env(CHECK_LAYOUT)] || $::env(CHECK_LAYOUT) ne "final"}]
+set scan_masters [dict values $scan_map]
+
+proc driver_inst {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
 
 # ---------------------------------------------------------------- utilization
 
-# Utilization counts the cells as the floorplan starts them, without the
-# buffers that placement and repair add, and the SRAMs, over the core. The
-# spare cells count in full, their buffers too.
-set cell_area 0.0
-set buffer_area 0.0
-set macro_area 0.0
-set spare_area 0.0
-set spare_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master isCore] && ![$master isFiller]} {
-    set spare [string match spare_* [$inst getName]]
-    if {$spare} {
-      set spare_area [expr {$spare_area + $area}]
-      incr spare_count
+if {$placed_layout} {
+  # Utilization counts the cells as the floorplan starts them, without the
+  # buffers that placement and repair add, and the SRAMs, over the core. The
+  # spare cells count in full, their buffers too.
+  set cell_area 0.0
+  set buffer_area 0.0
+  set macro_area 0.0
+  set spare_area 0.0
+  set spare_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore] && ![$master isFiller]} {
+      set spare [string match spare_* [$inst getName]]
+      if {$spare} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_count
+      }
+      if {[string match sg13g2_buf_* [$master getName]] && !$spare} {
+        set buffer_area [expr {$buffer_area + $area}]
+      } else {
+        set cell_area [expr {$cell_area + $area}]
+      }
     }
-    if {[string match sg13g2_buf_* [$master getName]] && !$spare} {
-      set buffer_area [expr {$buffer_area + $area}]
+  }
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set placed_utilization [expr {100.0 * ($cell_area + $buffer_area + $macro_area) / $core_area}]
+  puts [format "utilization %.2f%% at the start, %.2f%% with %.0f um2 of buffers: %.0f um2 of cells and %.0f um2 of SRAM in a %.1f x %.1f um core" \
+    $utilization $placed_utilization $buffer_area $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
+  puts [format "spare cells: %d with %.0f um2 among the cells above, %.2f%% of the core" \
+    $spare_count $spare_area [expr {100.0 * $spare_area / $core_area}]]
+  # A miss listed in signoff/pending under "utilization" is reported as open up
+  # to the figure that the row gives, and a listed row with nothing under it
+  # fails, as in the sign-off.
+  set pending_utilization ""
+  if {[file exists signoff/pending]} {
+    set stream [open signoff/pending]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^utilization\s+(.*)$} $line -> reason]} {
+        set pending_utilization $reason
+      }
+    }
+    close $stream
+  }
+  if {$utilization > $max_utilization} {
+    set message [format "utilization %.2f%% is over %.1f%%" $utilization $max_utilization]
+    set listed 0.0
+    regexp {^([\d.]+)%} $pending_utilization -> listed
+    if {$pending_utilization eq "" || $utilization > $listed + 0.05} {
+      fail $message
     } else {
-      set cell_area [expr {$cell_area + $area}]
+      puts "OPEN: $message \[pending: $pending_utilization\]"
+      incr opens
     }
+  } elseif {$pending_utilization ne ""} {
+    fail "utilization passes, so its row in signoff/pending must go"
   }
-}
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set placed_utilization [expr {100.0 * ($cell_area + $buffer_area + $macro_area) / $core_area}]
-puts [format "utilization %.2f%% at the start, %.2f%% with %.0f um2 of buffers: %.0f um2 of cells and %.0f um2 of SRAM in a %.1f x %.1f um core" \
-  $utilization $placed_utilization $buffer_area $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
-puts [format "spare cells: %d with %.0f um2 among the cells above, %.2f%% of the core" \
-  $spare_count $spare_area [expr {100.0 * $spare_area / $core_area}]]
-# A miss listed in signoff/pending under "utilization" is reported as open up
-# to the figure that the row gives, and a listed row with nothing under it
-# fails, as in the sign-off.
-set pending_utilization ""
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^utilization\s+(.*)$} $line -> reason]} {
-      set pending_utilization $reason
-    }
-  }
-  close $stream
-}
-if {$utilization > $max_utilization} {
-  set message [format "utilization %.2f%% is over %.1f%%" $utilization $max_utilization]
-  set listed 0.0
-  regexp {^([\d.]+)%} $pending_utilization -> listed
-  if {$pending_utilization eq "" || $utilization > $listed + 0.05} {
-    fail $message
-  } else {
-    puts "OPEN: $message \[pending: $pending_utilization\]"
-    incr opens
-  }
-} elseif {$pending_utilization ne ""} {
-  fail "utilization passes, so its row in signoff/pending must go"
 }
 if {[um [$die dx]] != [um [$die dy]]} {
   fail "the die is not square"
@@ -276,121 +290,114 @@ foreach bterm [$block getBTerms] {
 
 # ---------------------------------------------------------------- scan chains
 
-proc driver_inst {net} {
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  set driver [$net getFirstOutput]
-  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-}
-
-set scan_masters [dict values $scan_map]
-set scan_flops {}
-set plain_flops {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master in $scan_masters} {
-    lappend scan_flops $inst
-  } elseif {[dict exists $scan_map $master]} {
-    lappend plain_flops $inst
-  }
-}
-
-# the four plain flops are the synchronizers of scan_en and test_mode
-set synchronizer_flops {}
-foreach port {scan_en test_mode} {
-  set first {}
-  foreach iterm [[[[$block findInst u_pad_$port] findITerm p2c] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D"} {
-      lappend first [$iterm getInst]
+if {$placed_layout} {
+  set scan_flops {}
+  set plain_flops {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $scan_masters} {
+      lappend scan_flops $inst
+    } elseif {[dict exists $scan_map $master]} {
+      lappend plain_flops $inst
     }
   }
-  foreach inst $first {
-    lappend synchronizer_flops $inst
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+
+  # the four plain flops are the synchronizers of scan_en and test_mode
+  set synchronizer_flops {}
+  foreach port {scan_en test_mode} {
+    set first {}
+    foreach iterm [[[[$block findInst u_pad_$port] findITerm p2c] getNet] getITerms] {
       if {[[$iterm getMTerm] getName] eq "D"} {
-        lappend synchronizer_flops [$iterm getInst]
+        lappend first [$iterm getInst]
+      }
+    }
+    foreach inst $first {
+      lappend synchronizer_flops $inst
+      foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend synchronizer_flops [$iterm getInst]
+        }
       }
     }
   }
-}
-if {[lsort $plain_flops] ne [lsort $synchronizer_flops] || [llength $plain_flops] != 4} {
-  fail "flops off the chains: [lmap inst $plain_flops {$inst getName}], expected the two stages of each test synchronizer"
-}
+  if {[lsort $plain_flops] ne [lsort $synchronizer_flops] || [llength $plain_flops] != 4} {
+    fail "flops off the chains: [lmap inst $plain_flops {$inst getName}], expected the two stages of each test synchronizer"
+  }
 
-# The pins that a net reaches directly or through the buffers that repair
-# put on it.
-proc reached_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend pins {*}[reached_pins [[$inst findITerm X] getNet]]
-    } else {
-      lappend pins $iterm
+  # The pins that a net reaches directly or through the buffers that repair
+  # put on it.
+  proc reached_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pins {*}[reached_pins [[$inst findITerm X] getNet]]
+      } else {
+        lappend pins $iterm
+      }
     }
+    return $pins
   }
-  return $pins
-}
 
-set visited [dict create]
-set lengths {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
-  set gate [driver_inst [[[$block findInst u_pad_scan_out_$chain] findITerm c2p] getNet]]
-  set length 0
-  set last NULL
-  while 1 {
-    set next {}
-    set end NULL
-    foreach iterm [reached_pins $net] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend next [$iterm getInst]
+  set visited [dict create]
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
+    set gate [driver_inst [[[$block findInst u_pad_scan_out_$chain] findITerm c2p] getNet]]
+    set length 0
+    set last NULL
+    while 1 {
+      set next {}
+      set end NULL
+      foreach iterm [reached_pins $net] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend next [$iterm getInst]
+        }
+        if {[$iterm getInst] eq $gate} {
+          set end $iterm
+        }
       }
-      if {[$iterm getInst] eq $gate} {
-        set end $iterm
+      if {$end ne "NULL"} break
+      if {[llength $next] != 1} {
+        fail "chain $chain forks or stops after $length flops"
+        break
       }
+      set flop [lindex $next 0]
+      if {[dict exists $visited $flop]} {
+        fail "chain $chain passes [$flop getName] twice"
+        break
+      }
+      dict set visited $flop $chain
+      incr length
+      set last $flop
+      set net [[$flop findITerm Q] getNet]
     }
-    if {$end ne "NULL"} break
-    if {[llength $next] != 1} {
-      fail "chain $chain forks or stops after $length flops"
-      break
-    }
-    set flop [lindex $next 0]
-    if {[dict exists $visited $flop]} {
-      fail "chain $chain passes [$flop getName] twice"
-      break
-    }
-    dict set visited $flop $chain
-    incr length
-    set last $flop
-    set net [[$flop findITerm Q] getNet]
-  }
-  lappend lengths $length
-  puts "chain $chain: $length flops"
+    lappend lengths $length
+    puts "chain $chain: $length flops"
 
-  # The last flop must not be a synchronizer's first stage, whose only load
-  # besides the scan output is its second stage.
-  if {$last ne "NULL"} {
-    set loads {}
-    foreach iterm [reached_pins [[$last findITerm Q] getNet]] {
-      if {$iterm ne $end} {
-        lappend loads [[$iterm getMTerm] getName]
+    # The last flop must not be a synchronizer's first stage, whose only load
+    # besides the scan output is its second stage.
+    if {$last ne "NULL"} {
+      set loads {}
+      foreach iterm [reached_pins [[$last findITerm Q] getNet]] {
+        if {$iterm ne $end} {
+          lappend loads [[$iterm getMTerm] getName]
+        }
+      }
+      if {$loads eq "D"} {
+        fail "chain $chain ends on [$last getName], which feeds only another register"
       }
     }
-    if {$loads eq "D"} {
-      fail "chain $chain ends on [$last getName], which feeds only another register"
-    }
   }
-}
-if {[dict size $visited] != [llength $scan_flops]} {
-  fail "[expr {[llength $scan_flops] - [dict size $visited]}] scan flops are on no chain"
-}
-if {[llength $lengths] == 2} {
-  set difference [expr {abs([lindex $lengths 0] - [lindex $lengths 1])}]
-  if {$difference > 0.01 * ([lindex $lengths 0] + [lindex $lengths 1])} {
-    fail "chain lengths $lengths differ by over 1%"
+  if {[dict size $visited] != [llength $scan_flops]} {
+    fail "[expr {[llength $scan_flops] - [dict size $visited]}] scan flops are on no chain"
+  }
+  if {[llength $lengths] == 2} {
+    set difference [expr {abs([lindex $lengths 0] - [lindex $lengths 1])}]
+    if {$difference > 0.01 * ([lindex $lengths 0] + [lindex $lengths 1])} {
+      fail "chain lengths $lengths differ by over 1%"
+    }
   }
 }
 
@@ -434,6 +441,68 @@ proc tied_in_island {iterm island} {
     [string match spare_${island}_tie_* [$driver getName]]}]
 }
 
+# A spare is claimed once an input has left its tie net or its output has
+# loads (a flop's Q besides its chain). Only the spares that the ECO map of
+# CHECK_ECO_MAP claims may be claimed, and without a map none may.
+set mapped [dict create]
+if {[info exists ::env(CHECK_ECO_MAP)] && $::env(CHECK_ECO_MAP) ne ""} {
+  set stream [open $::env(CHECK_ECO_MAP)]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*claim\s+(\S+)} [regsub {#.*} $line {}] -> name]} {
+      dict set mapped $name 1
+    }
+  }
+  close $stream
+}
+set claimed_spares [dict create]
+set scan_out_gates {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend scan_out_gates [driver_inst [[[$block findInst u_pad_scan_out_$chain] findITerm c2p] getNet]]
+}
+
+# Hold repair may put buffers and delay cells on a chain net, so one-input
+# cells other than spares are followed to their own loads.
+proc has_loads {iterm} {
+  global scan_out_gates
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} continue
+    set inst [$load getInst]
+    if {$inst in $scan_out_gates} continue
+    set pins [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] || [$pin isOutputSignal] ? $pin : [continue]}}]
+    if {[llength $pins] == 2 && ![string match spare_* [$inst getName]]} {
+      set output [lindex [lmap pin $pins {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+      if {$output ne "" && ![has_loads $output]} continue
+    }
+    return 1
+  }
+  return [llength [$net getBTerms]]
+}
+
+proc driven {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && ([$net getFirstOutput] ne "NULL" || [llength [$net getBTerms]])}]
+}
+
+proc claim_spare {inst} {
+  global mapped claimed_spares
+  set name [$inst getName]
+  dict set claimed_spares $name 1
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    lappend pins "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]"
+  }
+  puts "spare claimed: $name [[$inst getMaster] getName] $pins"
+  if {![dict exists $mapped $name]} {
+    fail "spare $name is claimed, but no ECO map claims it"
+  }
+}
+
 set clock_pad [$block findInst u_pad_clk]
 foreach {island island_x island_y mix} $spare_islands {
   if {![dict exists $spare_cells $island]} {
@@ -467,8 +536,12 @@ foreach {island island_x island_y mix} $spare_islands {
       if {$source ne $clock_pad} {
         fail "spare flop $name has its CLK on [expr {$source eq "NULL" ? "no driver" : [$source getName]}], not the clk tree"
       }
-      if {![tied_in_island [$inst findITerm D] $island]} {
-        fail "spare flop $name has D not tied low in its island"
+      set data [$inst findITerm D]
+      if {![tied_in_island $data $island] || [has_loads [$inst findITerm Q]]} {
+        claim_spare $inst
+        if {![driven $data]} {
+          fail "claimed spare flop $name has D undriven"
+        }
       }
       foreach pin {SCD SCE RESET_B} {
         set driver [driver_inst [[$inst findITerm $pin] getNet]]
@@ -479,29 +552,34 @@ foreach {island island_x island_y mix} $spare_islands {
       continue
     }
 
-    # Gates and ties are dont_touch, gates with every input tied low and the
-    # output open.
+    # Ties and unclaimed gates are dont_touch, the gates with every input tied
+    # low and the output open. A claimed gate's inputs are tied or driven.
     if {$master ne [dict get $spare_masters $kind]} {
       fail "spare $name is $master, not [dict get $spare_masters $kind]"
     }
-    if {![$inst isDoNotTouch]} {
-      fail "spare $name is not dont_touch"
-    }
     if {$kind eq "tie"} {
+      if {![$inst isDoNotTouch]} {
+        fail "spare $name is not dont_touch"
+      }
       set net [[$inst findITerm L_LO] getNet]
       if {$net eq "NULL" || [llength [$net getITerms]] - 1 > $tie_group_size} {
         fail "spare $name drives no net or over $tie_group_size pins"
       }
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && ![tied_in_island $iterm $island]} {
-        fail "spare gate $name has $pin not tied low in its island"
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set untied [lmap iterm $inputs {expr {[tied_in_island $iterm $island] ? [continue] : $iterm}}]
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {![llength $untied] && ![has_loads $output]} {
+      if {![$inst isDoNotTouch]} {
+        fail "spare $name is not dont_touch"
       }
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
-          ([llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]])} {
-        fail "spare gate $name has its output $pin connected"
+      continue
+    }
+    claim_spare $inst
+    foreach iterm $untied {
+      if {![driven $iterm]} {
+        fail "claimed spare $name has [[$iterm getMTerm] getName] undriven"
       }
     }
   }
@@ -512,6 +590,12 @@ foreach {island island_x island_y mix} $spare_islands {
     }
   }
 }
+foreach name [dict keys $mapped] {
+  if {![dict exists $claimed_spares $name]} {
+    fail "the ECO map claims $name, which is not claimed here"
+  }
+}
+puts "spare cells: [dict size $claimed_spares] claimed, [dict size $mapped] claimed by the ECO map"
 set island_names [lmap {island island_x island_y mix} $spare_islands {set island}]
 foreach island [dict keys $spare_cells] {
   if {$island ni $island_names} {

@@ -97,8 +97,11 @@ fi
 # Utilization and the other floorplan targets are set at the start, so they
 # are read from the placed database: repair and ECO cells on the final one are
 # neither the starting area nor on the chains' direct path.
-check floorplan env CHECK_DB="$placed_database" $openroad scripts/check_floorplan.tcl
+check floorplan env -u CHECK_ECO_MAP CHECK_DB="$placed_database" $openroad scripts/check_floorplan.tcl
 grep "^utilization" "$out/logs/floorplan.log" | sed 's/^/  /'
+# The spares on the final layout, which an ECO map (CHECK_ECO_MAP) may claim
+check floorplan_final env CHECK_DB="$database" CHECK_LAYOUT=final $openroad scripts/check_floorplan.tcl
+grep "^spare cells: .* claimed" "$out/logs/floorplan_final.log" | sed 's/^/  /'
 
 check topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$gds"
 check signal_layers python3 scripts/check_signal_layers.py "${database%.odb}.def"
