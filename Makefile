@@ -195,8 +195,9 @@ ci-place: place
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early
 	env CHECK_DB=$(PLACE_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# CI: function checks on the RTL, then the flow through placement
-ci: ci-function ci-place
+# CI: function checks on the RTL and on the release 2.1 copy, then the flow
+# through placement
+ci: ci-function ci-eco ci-place
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function

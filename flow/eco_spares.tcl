@@ -231,8 +231,8 @@ if {$step eq "route"} {
         set inst_name [[$iterm getInst] getName]
         set pin [[$iterm getMTerm] getName]
         if {$directive eq "move"} {
-          if {![dict exists $new_nets $name]} {
-            problem $number "$name is not a new net declared above"
+          if {![dict exists $taps $name] && ![dict exists $new_nets $name]} {
+            problem $number "$name is not declared by tap or net above"
             continue
           }
           if {[string match spare_* $inst_name]} {
@@ -240,7 +240,7 @@ if {$step eq "route"} {
             continue
           }
           if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-            problem $number "only an input pin on a net can move to a new net"
+            problem $number "only an input pin on a net can move"
             continue
           }
         } else {
