@@ -242,7 +242,11 @@ the reasons given in the table.
      - The ``track`` run now reads back the last track block of ``track_odd``
        and compares every lag power with the model. It does not kill 105. With
        the prompt lane's reservation removed by hand instead, the same run
-       fails at bin 119, so the check sees a lost lag power.
+       fails at bin 119, so the check sees a lost lag power. Release 2.1's
+       sources (``eco/rearm.patch``) add an assertion in the square unit,
+       checked in every bench run, that fails when a lag value waits on the
+       dump chain or in the skid buffer in the early lane's slot (section
+       Release 2.1 review).
    * - 112
      - The ``FLOOR`` case match held at 0 in the logic of ``multiply_step``,
        so the floor step no longer clears the step counter.
@@ -468,3 +472,163 @@ Weaknesses of the model found while its two faults were fixed (section Release
 never sets ``IRQ_STATUS.FIFO_SLIP``, its ``FIFO_SLIPS`` has an underflow field
 in bits 23:16 that the RTL and the interface do not have, and it counts FIFO
 overflows at the ``adc_clk`` edge without the two-flop crossing.
+
+Release 2.1 review
+------------------
+
+Release 2.1 adds the interrupt re-arm and the ``ID`` revision as a metal-only
+ECO on release 2.0's spare cells (specification, section Release 2.1 ECO). The
+plan's first reading gave DR-19 to DR-21. The spare map was then written from
+release 2.0's netlist, and read before the first ECO run by an engineer who did
+not write it, against the slew, fanout, capacitance, antenna, setup and hold
+limits in both modes. That reading simulated the mapped cones on the kit's gate
+models against the RTL (200,019 cycles of the counter and ``alt_irq`` with
+random writes and resets, every address and handshake combination of the read
+data, 64 cycles of scan shift) and timed the map on release 2.0's sign-off
+parasitics with the new wire added. It gave M1 to M4. Run 020 is the first ECO
+run, on run 019's layout (release 2.0 rebuilt at the head, DEF identical to
+run 018's), judged on the sign-off's own extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 24 18 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-19
+     - Only ``main_0_0`` was thought to lie among the register and SPI logic,
+       and the change's estimate (three flops, about 16 gates) would use every
+       gate there, with no inverter pair or buffer left for repair.
+     - medium
+     - The change was mapped onto named spares from release 2.0's netlist
+       before the first ECO run. The write decode and the interrupt OR lie
+       nearest ``main_1_0`` (135 and 166 um), which takes 16 cells, and bit 2
+       of the count goes to ``main_2_0`` with a ``buf_4`` each way. The read
+       data need no gate, since two read-multiplexer pins trade nets.
+       ``main_1_0`` keeps an inverter pair and a ``buf_4``.
+     - the map's tables (document Release 2.1 spare-cell map), the ECO
+       sign-off's electrical and slack checks
+     - passes: electrical and slack pass on run 020. On its slow extraction
+       the map's nets reach at most 0.881 ns, and the paths through the new
+       nets have +2.824 ns of setup at slow and +0.280 ns of hold at fast in
+       func and shift
+   * - DR-20
+     - Nets driven by release 2.0 cells get longer and can't be buffered, and
+       the ``alt_irq`` register's D net, cut for the gate, failed the antenna
+       rule at a ratio of 276 in run 003.
+     - medium
+     - Each function sits in the island nearest its tapped drivers, and each
+       tap's added length and slow slew were listed before the run. The gate
+       is cut in at the input of the buffer ``wire15955``, so the register's D
+       net keeps its route. Antenna repair by routing only (guides lifted to
+       Metal4 and Metal5).
+     - the ECO sign-off's electrical, antenna and frozen checks
+     - passes: no antenna violation after the ECO's detailed route (the
+       router's check and the sign-off's), frozen 6 of 6. Tapped nets at slow
+       on run 020: ``_10269_`` 0.820 ns, ``_02467_`` 0.687, ``_25958_`` 0.881,
+       ``_08015_`` 0.671
+   * - DR-21
+     - The plan said the chain files stay unchanged, while release 2.0's
+       integration notes said that a fix with a spare flop changes them.
+     - low
+     - The claimed flops keep their names and chain neighbours, so chain
+       order, lengths and files are unchanged. The integration notes state
+       that the capture values of test patterns change for the three flops.
+     - ``make handoff-check`` on the ECO layout, tracing the chains against
+       their files
+     - see run record 021
+   * - M1
+     - ``_25958_`` (an ``a21oi_1``) slews 0.893 ns in release 2.0's sign-off.
+       The moved read-multiplexer pin lies 58.5 um from its route, and with
+       that branch the estimate gave 1.05 to 1.08 ns at every pin, over the
+       flow's 1.0 ns data transition target.
+     - medium
+     - Measure on the routed ECO before forcing the branch onto Metal4 and
+       Metal5, which the reading estimated at 0.966 ns.
+     - ECO report on the sign-off's slow extraction
+       (``scripts/eco_report.tcl``)
+     - measured 0.881 ns on run 020, with 313 um of wire (242 um in release
+       2.0), so no layer change was made
+   * - M2
+     - The map report timed func only, so scan shift through the claimed
+       flops, whose outputs now carry logic, went unchecked.
+     - low
+     - The ECO report times the new nets in shift at the fast corner too.
+     - ``scripts/eco_report.tcl``, the ECO sign-off's slack check
+     - passes: shift hold through the new nets +0.280 ns at fast on run 020.
+       The reading found the chain neighbours' hold improved (for example
+       ``last_overranges[3]`` from +0.168 to +0.207 ns)
+   * - M3
+     - The map report estimates tapped nets from placement, which read lower
+       than their extraction: ``_02467_`` 0.73 to 0.85 ns on release 2.0's
+       parasitics with the new wire, against 0.69 in the report, and
+       ``_10269_`` 0.88 to 0.91 against 0.86, already at the fanout limit of
+       8.
+     - low
+     - The figures that count are the routed ECO's, on the sign-off's
+       extraction.
+     - ECO report on run 020
+     - ``_02467_`` 0.687 ns and ``_10269_`` 0.820 ns, with 8 loads
+   * - M4
+     - The map report's antenna figure is one straight run into the smallest
+       gate, while the kit's rule is cumulative. Counted that way
+       ``_02467_`` reaches 155 to 186 and ``eco_irq_gated`` 146 to 176, and the
+       two 330 to 370 um legs to ``main_2_0`` 271 to 352, against 200.
+     - low
+     - The ECO's antenna step lifts a violating net's guides to Metal4 and
+       Metal5 and routes it again.
+     - the router's antenna check and the sign-off's antenna check
+     - passes: no violating net after the detailed route of run 020, so the
+       lift was not needed
+
+The reading also found that release 2.0 itself has 18 nets (72 pins) over the
+flow's 1.0 ns data transition target on its sign-off parasitics, the worst at
+2.42 ns on ``wire16773/A``. The sign-off checks the kit's limit of 2.5 ns, so
+the 1.0 ns target is the flow's repair goal and not a sign-off limit. The ECO
+touches none of these nets.
+
+The function side of release 2.1 was checked as follows.
+
+- The bench compares ``alt_irq`` with the model in every cycle of every model
+  case. The model leaves open the cycles in which the specification bounds an
+  event without fixing it (a swap within 128 cycles, a detection within 3,000,
+  a track entry or altitude update in the boundary's cycle or the next), and
+  the SPI latency of its case variants. The directed runs have no model, and
+  there a pin monitor checks the hold after every ``IRQ_STATUS`` write and the
+  ``spi_regs`` run checks the meeting cases cycle by cycle (writes at t + 4,
+  t + 8 and t + 9, ``IRQ_ENABLE`` during the hold, a clearing write in the
+  event's cycle, ``rst_n`` during the hold). A hold of 7 cycles, ``ID`` at
+  0x01, a hold without restart, no hold, a hold started by ``IRQ_ENABLE``
+  writes and an event lost to a clear each failed the bench. A count that
+  resets to 7 instead of 0 did not: ``IRQ_STATUS`` and ``IRQ_ENABLE`` reset
+  with it, and no bit can be set and enabled within 7 cycles, so no pin shows
+  it. Only the equivalence check covers the counter's reset value.
+- Two SPI writes at the nominal clocks are about 280 core cycles apart, so the
+  bench stops ``clk`` to place a second write inside a hold.
+- The model's three faults from the release 1.2 review are mended in the
+  patched model (``FIFO_SLIP`` set at each slip, also at a saturated count, no
+  underflow field, overflows counted at the third ``clk`` edge after the
+  crossing). The new ``slip_counts`` case, played in the ``fifo_slip`` run,
+  compares ``FIFO_SLIPS`` and ``FIFO_SLIP`` with the model, and the new
+  ``ovr_limit_late`` case, played in the ``spi_regs`` run, writes
+  ``OVR_LIMIT`` in frame cycles 4,088 to 4,091 with ``GAIN_AUTO`` set and
+  compares the interrupt, ``LOCK_STATUS`` and the gain pins with the model.
+  Counting overflows on the rising flag only, no ``FIFO_SLIP`` at a saturated
+  count and a gain step that compares with the limit of frame cycle 4,091 each
+  failed these cases. The model's SPI latency constants were one cycle long
+  (275 and 55 for 274 and 54 core cycles); the 14 older cases regenerate
+  byte for byte with the corrected ones.
+- Mutant 105 of release 2.0's draw (106 in the patched draw) changes the
+  square unit only when a lag value waits in the early lane's slot. The
+  patched RTL asserts in every run that none does: lane k reaches the arbiter
+  in frame cycle ``LAGS + k``, two cycles after the slot. It is an assertion in
+  ``ralt_square.sv`` and not a bench probe, because the sign-off's design
+  check refuses a ``bind`` into the design. With every lane dumping two cycles
+  early and the chain clock left on, all twelve runs fail at that assertion.
+  On the mutant itself it stays silent, and the mutant survives, because the
+  mutant differs from the design only where the assertion would fire. The
+  patched design's mutant check gives 26 of 30 and 18 of 20, as release 2.0.

@@ -13,6 +13,34 @@ counts the chip's ports on the kit's TopMetal2 bond pads. ``signoff/pending``
 lists it. Tables that carry figures are generated include files, so they
 follow the layout when ``make handoff`` runs on a new one.
 
+Changes from release 2.0
+------------------------
+
+Release 2.1 is release 2.0's layout with one functional change, made in the
+metal layers from spare cells (specification, section Release 2.1 ECO). The
+pins, the pad ring, the package, the clocks, the constraints and every cell
+and its place are those of release 2.0. What differs:
+
+- ``alt_irq`` is held low for 8 core cycles (58 ns) after every write to
+  ``IRQ_STATUS`` that the core takes, so a bit that is still set and enabled
+  gives a new rising edge to an edge-triggered host. A level-sensitive host
+  sees only the gap. Writes to other registers leave ``alt_irq`` alone, and a
+  second write during the hold restarts it (interface specification, sections
+  Interrupt re-arm and When requests meet).
+- ``ID[7:0]`` reads 0x02 (release 2.0 and earlier: 0x01), so ``ID`` reads
+  0x5241_1802. ``ID`` alone now tells release 2.1 from the others.
+- The ECO takes 17 spare cells: 16 of island ``main_1_0`` and a flop and a
+  buffer of ``main_2_0``. The spare table marks them, and the other 355 stay
+  free.
+- The three claimed flops (``spare_main_1_0_flop_0``, ``spare_main_1_0_flop_1``
+  and ``spare_main_2_0_flop_0``) hold the hold counter. They keep their names
+  and their places on the chains, so both chains keep their 3,252 flops and the
+  chain files are those of release 2.0. A test program needs new expected
+  values wherever a pattern captures into these three flops, since they now
+  capture the counter's next state instead of 0.
+- The timing at the pads, the clock tree and the power are as in release 2.0
+  within the figures below, which come from the release 2.1 layout.
+
 Changes from release 1.2
 ------------------------
 
@@ -272,11 +300,13 @@ within 350 um of an island's centre (specification, section Spare cells).
 The gates have their inputs tied low, eight pins to a tie cell, and their
 outputs open, and they and their tie nets are dont_touch, so an ECO clears that
 first. The spare flops are clocked by ``clk`` through the clock tree, reset
-with the core, and sit on the scan chains, so a metal fix that uses one also
-changes the chain files. A net from a spare gate that runs more than 200 um, or
+with the core, and sit on the scan chains. A metal fix that uses one keeps
+its name and chain neighbours and changes only its D, so the chain files stay
+as they are and only the capture values of test patterns change. A net from a spare gate that runs more than 200 um, or
 that ends on an SRAM input, should go through the island's buffer to keep its
 slew within the limits. The table lists every spare cell of the layout, with
-the lower-left corner of its cell in die coordinates:
+the lower-left corner of its cell in die coordinates, and marks the cells that
+release 2.1 claims:
 
 .. include:: handoff_spares.rst
 

@@ -576,6 +576,110 @@ after about 180 um of wire, an ``a21oi_1``, ``nor2_1`` or ``xor2_1`` after about
 longer than 200 um, or that ends on an SRAM input, therefore goes through the
 island's ``buf_4``. Even a ``buf_1`` stays under 0.595 ns over about 480 um.
 
+Release 2.1 ECO
+---------------
+
+Release 2.1 adds the interrupt re-arm and reads 0x02 in ``ID[7:0]`` (interface
+specification, sections Interrupt re-arm and Registers). It is made in the
+metal layers of release 2.0's routed database, from spare cells only. No cell
+is added, removed, moved, flipped or resized, fillers, decaps, ties and diodes
+included, and only Metal1 to Metal5, Via1 to Via4 and their fill change. The
+RTL, model, testbench and case changes are ``eco/rearm.patch``, which make
+applies to a copy of the sources, so the sources at the head still build
+release 2.0.
+
+The hold is a 3-bit down counter ``irq_hold_count`` on the ungated ``clk``,
+reset by the core reset. A write to ``IRQ_STATUS`` loads 7, and the counter
+then counts down to 0. Three flops give only eight states, one of them idle,
+so the write decode itself is part of the hold term:
+
+====================  ===================================================
+signal                function
+====================  ===================================================
+``irq_hold``          write taken, or ``irq_hold_count`` not 0
+next count            7 on a write, else the count less 1 until it is 0
+``alt_irq`` next      ``!irq_hold && |(IRQ_STATUS & IRQ_ENABLE)``
+====================  ===================================================
+
+Sign-off's equivalence check compares register by register against the
+resynthesized patched RTL, so the spare flops must hold exactly this binary
+count. The map below was chosen before the first ECO run, and its generated
+tables (per island, per net, per pin, the antenna runs, the repair reserve and
+the timing of every changed path, all estimated on release 2.0's layout) are
+in the document Release 2.1 spare-cell map.
+
+The register and SPI logic lies nearest island ``main_1_0``. The write decode's
+driver is 135 um from it and the interrupt OR's 166 um, against 316 and 332 um
+to ``main_0_0``. ``main_1_0`` has two flops, so bit 2 of the count sits in
+``main_2_0``, 340 um east, with a ``buf_4`` on each leg. The revision needs no
+gate: two pins of the read multiplexer trade nets. Bit 0's address-0 term is
+replaced by ``!readout_req``, and bit 1 takes ``!(address == ID ||
+readout_req)`` in place of ``!readout_req``, so each net keeps its number of
+loads.
+
+========================  =====================================================
+function                  cells
+========================  =====================================================
+write decode, twice       ``main_1_0``: ``a21oi_1`` and ``a21oi_0`` as inverters
+inverted                  (A1 and A2 stay on the tie), because the tap takes the
+                          decode's eighth and last load
+count decode              ``main_1_0``: ``nor2_2``, ``nor2_3``, ``nor2_0``,
+                          ``xor2_0``, ``nand2_0``
+next count                ``main_1_0``: ``o21ai_0``, ``o21ai_1``, ``nand2_1``,
+                          ``buf_1`` (to ``main_2_0``)
+count flops               ``main_1_0``: ``flop_0``, ``flop_1``. ``main_2_0``:
+                          ``flop_0``, and ``buf_0`` back to ``main_1_0``
+``alt_irq`` gate          ``main_1_0``: ``nand2_2`` (hold), ``mux2_0`` with A1
+                          on the tie
+========================  =====================================================
+
+The gate is cut in at the input of the release 2.0 buffer ``wire15955``, which
+drives the ``alt_irq`` register, so the register's D net keeps its route. That
+net failed the antenna rule at a ratio of 276 in run 003, and no diode sits on
+a net that the ECO cuts. After the map ``main_1_0`` keeps both inverters, a
+``buf_4``, a ``nand2`` and a ``nor2``, and ``main_2_0`` keeps all but a flop and
+a buffer. The nearest free inverter pair and ``buf_4`` lie 14 to 25 um from the
+counter's D pins, 148 to 204 um from the read-word flops and about 270 um from
+``alt_irq``'s D.
+
+The ECO lengthens four nets that release 2.0 cells drive, and these cells
+can't be resized or buffered. The map's estimates, with release 2.0's
+extracted parasitics on every net that the ECO leaves alone, gave:
+
+===============  ==========================  ===========  ==================
+net              driver                      added (um)   slew, slow (ns)
+===============  ==========================  ===========  ==================
+``_10269_``      write decode, ``nand2_1``   85 (7 to 8   0.69 to 0.86
+                                             loads)
+``_02467_``      interrupt OR, ``nand4_1``   29           0.59 to 0.69
+``_25958_``      address-0 term, ``a21oi_1`` 58           0.89 to 1.06
+``_08015_``      ``!readout_req``, ``inv_1``  0            0.73 to 0.75
+===============  ==========================  ===========  ==================
+
+``_25958_`` was the one estimate over the flow's data transition target of
+1.0 ns (the kit's limit, which sign-off checks, is 2.5 ns). It is measured on
+the routed ECO (run records 020 and 021). A new net longer than about 150 um
+from a drive-1 spare goes through a ``buf_4``, which holds the two 330 to 370
+um legs to ``main_2_0`` under 0.15 ns.
+
+The ECO is ``flow/eco_spares.tcl``. It reads the map (``eco/map.txt``), finds
+the claimed spares and the tapped nets by name, clears dont_touch only on the
+claimed cells, takes claimed inputs off their tie nets (the tie cells stay,
+with fewer loads), makes the connections, destroys the wires of every touched
+net and routes them again with an incremental global route and a detailed
+route. Antenna violations are repaired by routing alone: a violating net's
+guides on Metal2 and Metal3 move up to Metal4 and Metal5, with a via stack at
+each pin. The script checks at the end that every cell keeps its master,
+place and orientation. The map touches 29 nets (14 new nets, the 7 taps,
+``net14104``, which loses a read-multiplexer pin, and 7 spare tie nets), and
+the sign-off goal allows as many again for neighbours that the detailed
+router moves, 58 in all.
+
+The claimed flops keep their names, clock, reset, scan enable and chain
+neighbours, and only their D changes, so the chains keep their order and
+length and the chain files do not change. Test patterns do change where they
+capture into the three flops, since these now capture logic instead of 0.
+
 Power consumption
 -----------------
 

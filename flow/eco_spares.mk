@@ -91,3 +91,10 @@ eco-handoff-check:
 
 eco-handoff-check-faults:
 	$(MAKE) handoff-check-faults $(METAL_HANDOFF_ARGS)
+
+# The map's tables (doc/eco_map.rst) and its logic check, on release 2.0's
+# layout and sign-off parasitics, before the ECO runs
+.PHONY: eco-map
+eco-map:
+	python3 scripts/eco_map_logic.py
+	$(OPENROAD) scripts/eco_map_report.tcl

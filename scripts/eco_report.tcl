@@ -20,21 +20,11 @@ proc read_list {file} {
   return $names
 }
 
-# routed length from the wire's segments, in um
-proc wire_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0.0
-  }
-  set block [ord::get_db_block]
-  return [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]
-}
-
 set block [ord::get_db_block]
 set channel [open $report w]
 puts $channel "eco nets, $mode mode, $corner corner: $odb, parasitics from $parasitics"
 puts $channel ""
-puts $channel [format "%-28s %-7s %6s %10s %10s  %s" net kind loads length_um slew_ns worst_pin]
+puts $channel [format "%-28s %-7s %6s %10s  %s" net kind loads slew_ns worst_pin]
 set worst_slew 0.0
 foreach kind {tapped new} {
   foreach name [read_list $lists\_$kind.txt] {
@@ -54,14 +44,14 @@ foreach kind {tapped new} {
       if {[$iterm isInputSignal]} {
         incr loads
       }
-      set value [sta::format_time [get_property $pin slew_max] 4]
+      set value [get_property $pin slew_max]
       if {$value ne "" && $value > $slew} {
         set slew $value
         set where [get_full_name $pin]
       }
     }
     set worst_slew [expr {max($worst_slew, $slew)}]
-    puts $channel [format "%-28s %-7s %6d %10.1f %10.3f  %s" $name $kind $loads [wire_length $net] $slew $where]
+    puts $channel [format "%-28s %-7s %6d %10.3f  %s" $name $kind $loads $slew $where]
   }
 }
 puts $channel ""
@@ -76,7 +66,7 @@ foreach delay {max min} {
     continue
   }
   set slack [get_property [lindex $paths 0] slack]
-  puts [format "eco_report: worst %s slack through the new nets %.3f ns" $delay [sta::format_time $slack 4]]
+  puts [format "eco_report: worst %s slack through the new nets %.3f ns" $delay $slack]
   report_checks -path_delay $delay -through $new_nets -group_path_count 3 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 >> $report
 }
