@@ -487,7 +487,9 @@ random writes and resets, every address and handshake combination of the read
 data, 64 cycles of scan shift) and timed the map on release 2.0's sign-off
 parasitics with the new wire added. It gave M1 to M4. Run 020 is the first ECO
 run, on run 019's layout (release 2.0 rebuilt at the head, DEF identical to
-run 018's), judged on the sign-off's own extraction.
+run 018's), judged on the sign-off's own extraction. Run 021, the release,
+built the same ECO layout (its DEF is identical to run 020's), so the results
+below hold for release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +508,7 @@ run 018's), judged on the sign-off's own extraction.
      - medium
      - The change was mapped onto named spares from release 2.0's netlist
        before the first ECO run. The write decode and the interrupt OR lie
-       nearest ``main_1_0`` (135 and 166 um), which takes 16 cells, and bit 2
+       nearest ``main_1_0`` (135 and 166 um), which takes 15 cells, and bit 2
        of the count goes to ``main_2_0`` with a ``buf_4`` each way. The read
        data need no gate, since two read-multiplexer pins trade nets.
        ``main_1_0`` keeps an inverter pair and a ``buf_4``.
@@ -540,7 +542,9 @@ run 018's), judged on the sign-off's own extraction.
        that the capture values of test patterns change for the three flops.
      - ``make handoff-check`` on the ECO layout, tracing the chains against
        their files
-     - see run record 021
+     - passes: ``make eco-handoff-check`` traced both chains of run 021's ECO
+       layout against their files, and the files equal run 018's below their
+       header line
    * - M1
      - ``_25958_`` (an ``a21oi_1``) slews 0.893 ns in release 2.0's sign-off.
        The moved read-multiplexer pin lies 58.5 um from its route, and with

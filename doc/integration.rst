@@ -6,11 +6,11 @@ fill, for a 64-lead QFN. These notes are for the board and package owners, for
 test, and for whoever drives the chip from a host processor. Pins, frames and
 registers are in the interface specification, behaviour in the specification.
 
-The figures below come from the layout of release 2.0, which run 018 built
-with ``make signoff`` from a clean checkout. The sign-off run on it gave
-SIGNOFF OPEN: every check passes but the routing check's top-layer item, which
-counts the chip's ports on the kit's TopMetal2 bond pads. ``signoff/pending``
-lists it. Tables that carry figures are generated include files, so they
+The figures below come from the layout of release 2.1, which run 021 built
+with ``make signoff`` from a clean checkout: release 2.0's layout and the
+metal-only ECO on it. The sign-off run on it gave SIGNOFF OPEN: every check
+passes but the routing check's top-layer item, which counts the chip's ports
+on the kit's TopMetal2 bond pads. ``signoff/pending`` lists it. Tables that carry figures are generated include files, so they
 follow the layout when ``make handoff`` runs on a new one.
 
 Changes from release 2.0
@@ -29,9 +29,9 @@ and its place are those of release 2.0. What differs:
   Interrupt re-arm and When requests meet).
 - ``ID[7:0]`` reads 0x02 (release 2.0 and earlier: 0x01), so ``ID`` reads
   0x5241_1802. ``ID`` alone now tells release 2.1 from the others.
-- The ECO takes 17 spare cells: 16 of island ``main_1_0`` and a flop and a
-  buffer of ``main_2_0``. The spare table marks them, and the other 355 stay
-  free.
+- The ECO takes 17 spare cells: 15 of island ``main_1_0`` and a flop and a
+  buffer of ``main_2_0``. The spare table marks them, and 277 spare gates and
+  flops stay free for later fixes.
 - The three claimed flops (``spare_main_1_0_flop_0``, ``spare_main_1_0_flop_1``
   and ``spare_main_2_0_flop_0``) hold the hold counter. They keep their names
   and their places on the chains, so both chains keep their 3,252 flops and the
@@ -91,8 +91,10 @@ Hand-off views
 ``make handoff`` builds every view of the signed-off layout into
 ``build/handoff/`` from its final database, its GDS and the parasitics that its
 sign-off extracted, and ``HANDOFF_RUN`` names the run that the generated tables
-cite. None of the views is committed. Release 1.2's views are built by ``make
-eco-handoff`` at its own commit.
+cite. None of the views is committed. Release 2.1's views are built by ``make
+eco-handoff`` into ``build/handoff_eco/`` from the ECO layout, and the tables
+in these notes are that layout's. Release 1.2's views are built the same way
+at its own commit.
 
 =====================  ==========================================  ===============================================
 view                   file                                        contents
@@ -112,7 +114,7 @@ flat timing            ``timing/{func,shift}_{slow,fast}.rpt``     pad-to-pad ti
 clock tree             ``clock_tree.csv``                          insertion delay and skew, see below
 scan chains            ``scan_chain_{0,1}.txt``                    the flops of each chain in shift order, see
                                                                    Scan test
-spare cells            ``spares.csv``                              every spare cell with its island and place
+spare cells            ``spares.csv``                              every spare cell with its island, place and use
 =====================  ==========================================  ===============================================
 
 ``make handoff-check`` reads the views back as a user would. It reads the LEF
@@ -329,11 +331,16 @@ Further items are added here as they are found.
 - The scan shift simulation (``scripts/scan_shift.sh``) covers shift only. No
   capture cycle has been simulated, although ``shift.sdc`` times the capture
   paths at the shift clock.
-- The timing sessions find 922 drivers without parasitics. These are the
-  floating outputs of the clock tree's dummy loads and of the spare gates, and
+- The timing sessions find 909 drivers without parasitics on the release 2.1
+  layout and 922 on release 2.0's. These are the floating outputs of the clock tree's dummy loads and
+  of the free spare gates, and
   the short nets between the chip ports and their pad cells, which the router
   does not draw.
 - Every spare flop is on ``clk``, so a fix in the ``adc_clk`` or ``spi_sclk``
   domain that needs a flop still needs all layers. The spare flops are free of
   dont_touch, which the clock tree builder needs, so a later repair step could
   resize or move them.
+- In release 2.1 the island nearest the register and SPI logic, ``main_1_0``,
+  keeps only an inverter pair, a ``buf_4``, a ``nand2`` and a ``nor2``. A
+  further fix there reaches to ``main_0_0`` or ``main_2_0``, 300 um or more
+  away, and needs a ``buf_4`` on each long leg.

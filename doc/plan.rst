@@ -92,7 +92,9 @@ Sample path
 ``adc_i``, ``adc_q`` and ``adc_ovr``. ADC data are two's complement. On the next
 rising edge the captured word is written into the FIFO, unless the capture domain
 is in reset or the FIFO is full, in which case the word is dropped and the
-overflow counter counts it.
+overflow counter counts it. A drop toggles a flag that crosses into ``clk``
+through two flops, so two drops between the same two ``clk`` edges count as
+one. That takes an ``adc_clk`` at more than twice its nominal rate.
 
 **FIFO.** The FIFO holds 16 words of 21 bits (I, Q, overrange). The write pointer
 is a 5-bit Gray count, updated with the write, and passes through two flops on
@@ -644,17 +646,17 @@ counter's D pins, 148 to 204 um from the read-word flops and about 270 um from
 
 The ECO lengthens four nets that release 2.0 cells drive, and these cells
 can't be resized or buffered. The map's estimates, with release 2.0's
-extracted parasitics on every net that the ECO leaves alone, gave:
+extracted parasitics on every net that the ECO leaves alone, gave the
+following (``_10269_`` goes from 7 to 8 loads, the fanout limit):
 
-===============  ==========================  ===========  ==================
-net              driver                      added (um)   slew, slow (ns)
-===============  ==========================  ===========  ==================
-``_10269_``      write decode, ``nand2_1``   85 (7 to 8   0.69 to 0.86
-                                             loads)
-``_02467_``      interrupt OR, ``nand4_1``   29           0.59 to 0.69
-``_25958_``      address-0 term, ``a21oi_1`` 58           0.89 to 1.06
-``_08015_``      ``!readout_req``, ``inv_1``  0            0.73 to 0.75
-===============  ==========================  ===========  ==================
+=============  ===============================  ==========  ===============
+net            driver                           added (um)  slew, slow (ns)
+=============  ===============================  ==========  ===============
+``_10269_``    write decode, ``nand2_1``        85          0.69 to 0.86
+``_02467_``    interrupt OR, ``nand4_1``        29          0.59 to 0.69
+``_25958_``    address-0 term, ``a21oi_1``      58          0.89 to 1.06
+``_08015_``    ``!readout_req``, ``inv_1``      0           0.73 to 0.75
+=============  ===============================  ==========  ===============
 
 ``_25958_`` was the one estimate over the flow's data transition target of
 1.0 ns (the kit's limit, which sign-off checks, is 2.5 ns). It is measured on
@@ -751,7 +753,11 @@ without buffers, so a fresh floorplan of its netlist would start at 52.02%. The
 ECO passes every sign-off check but the routing check's top-layer item that
 release 1.1 also leaves open (run 015). Release 2.0 has the change in its RTL,
 shares the SRAM tie cells and carries spare cells, and starts at 51.92%
-(runs 017 and 018, below).
+(runs 017 and 018, below). Release 2.1 adds the interrupt re-arm and the
+``ID`` revision, because an edge-triggered host missed events that were still
+pending (interface specification, section Interrupt re-arm). It is a
+metal-only ECO on release 2.0's spare cells (section Release 2.1 ECO), so its
+cells, their places and its starting utilization are release 2.0's.
 
 **Spare budget.** Release 2.0 has the overrange change in its RTL and shares
 the SRAMs' tie cells, eight neighbouring constant pins a cell (880 tie cells

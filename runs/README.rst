@@ -27,6 +27,9 @@ run  what                          stage reached  WNS (ns)  TNS (ns)  hold (ns) 
 016  release 1.2 rebuilt           sign-off       +0.170    0.000     +0.054     n/a       0    803,318
 017  release 2.0, spares           sign-off       +0.131    0.000     +0.057     0         0    787,226
 018  release 2.0                   sign-off       +0.131    0.000     +0.057     0         0    787,226
+019  release 2.0 rebuilt at head   sign-off       +0.131    0.000     +0.057     0         0    787,226
+020  first ECO, release 2.1        sign-off       +0.131    0.000     +0.057     n/a       0    787,226
+021  release 2.1, base and ECO     sign-off       +0.131    0.000     +0.057     n/a       0    787,226
 ===  ============================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002's WNS and hold are of the detailed placement; at its global route the
@@ -39,8 +42,7 @@ scripts built; their overflow is that of the global route before detailed
 routing. Run 010 was built from a branch that was not merged,
 and run 011's sign-off was stopped after its electrical check failed, before
 DRC had finished. ``signoff.csv`` holds the figures that the last ``--record`` wrote
-(run 018's for ``freesia_ralt``; the ``freesia_ralt_eco`` rows are still run
-015's, from release 1.2, whose configuration has left the head). Run 013 stopped in the base flow's second ECO round, run 014's ECO was
+(run 021's for both ``freesia_ralt`` and ``freesia_ralt_eco``). Run 013 stopped in the base flow's second ECO round, run 014's ECO was
 built by ``make eco-layout`` on run 012's database, and runs 014 to 016 give
 the ECO layout's figures, whose global route is incremental, so they have no
 overflow figure of their own (runs/014-release-1.2.rst). Run 016 rebuilt
@@ -49,3 +51,9 @@ release 1.2 in one ``make signoff`` with both DEFs identical to run 015's
 RTL with spare cells (runs/017-release-2.0.rst); run 017's ``make signoff``
 stopped at a planted-fault script after its sign-off and own checks had
 passed.
+
+Runs 019 to 021 belong to release 2.1 (runs/020-release-2.1.rst). Run 019
+rebuilt release 2.0 at the head with a DEF identical to run 018's, run 020 is
+the first metal-only ECO on that database, and run 021 built release 2.0 and
+the ECO in one ``make signoff``. The ECO rows give the ECO layout's figures;
+its global route is incremental, so it has no overflow figure.
