@@ -20,7 +20,7 @@ Each release rebuilds from its own commit with an empty `build/`: `git checkout 
 
 ## Targets and results
 
-Every figure in this table comes from run 021: `make signoff` from an empty `build/` in a fresh clone at commit fa1b4ba. It built release 2.0 from synthesis to the filled GDS (DEF identical to run 018's), signed it off (SIGNOFF OPEN, 28 passed, only `top_layer`) and ran our own checks and their planted faults on it, then built the ECO and ran the ECO's whole sign-off (`signoff run signoff/freesia_ralt_eco.toml --record`), our own checks and their planted faults on the ECO layout. The figures are those of the release 2.1 layout; release 2.0's are the same where the ECO does not change them (runs/020-release-2.1.rst has both). CI (`.ci/run`, empty HOME, fresh clone) passed at commit a984353 in 735 s, with the function checks of the patched copy added. `make eco-handoff`, `make eco-handoff-check` and `make eco-handoff-check-faults` (5 of 5 damaged views caught) ran on run 021's ECO layout with its sign-off parasitics and passed, and `doc/handoff_*.rst` are its tables.
+Every figure in this table comes from run 021: `make signoff` from an empty `build/` in a fresh clone at commit fa1b4ba. It built release 2.0 from synthesis to the filled GDS (DEF identical to run 018's), signed it off (SIGNOFF OPEN, 28 passed, only `top_layer`) and ran our own checks and their planted faults on it, then built the ECO and ran the ECO's whole sign-off (`signoff run signoff/freesia_ralt_eco.toml --record`), our own checks and their planted faults on the ECO layout. The figures are those of the release 2.1 layout; release 2.0's are the same where the ECO does not change them (runs/020-release-2.1.rst has both). CI (`.ci/run`, empty HOME, fresh clone) passed at commits a984353 and 8e83b3e in 735 and 678 s, with the function checks of the patched copy added. `make eco-handoff`, `make eco-handoff-check` and `make eco-handoff-check-faults` (5 of 5 damaged views caught) ran on run 021's ECO layout with its sign-off parasitics and passed, and `doc/handoff_*.rst` are its tables.
 
 | target | limit | result, run 021 (release 2.1 layout) |
 |---|---|---|
