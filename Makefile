@@ -149,20 +149,15 @@ gds: final
 
 # every stage from a clean checkout, then the sign-off command and our own checks.
 # The second ECO round repairs against the parasitics that the sign-off
-# extracts from the first round's layout, so the command runs twice. Then the
-# metal-only ECO of release 2.1 (flow/eco_spares.mk) on that layout, with its
-# own sign-off and checks.
+# extracts from the first round's layout, so the command runs twice.
 signoff:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full $(METAL_BUILD) $(METAL_SIGNOFF_OUT)
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full
 	$(MAKE) gds picture-final build/round1/$(DESIGN).toml
 	signoff run build/round1/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/round1 || true
 	test -s $(SIGNOFF_OUT)/round1/parasitics/slow_1p08V_125C.spef
 	$(MAKE) eco2
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/full || status=$$?; \
 	$(MAKE) own-checks own-checks-faults || status=1; \
-	$(MAKE) eco-synth eco-picture || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --record --out $(METAL_SIGNOFF_OUT) || status=$$?; \
-	$(MAKE) eco-own-checks eco-own-checks-faults || status=1; \
 	exit $${status:-0}
 
 # the first round's layout in the sign-off's configuration, for its parasitics
@@ -195,9 +190,8 @@ ci-place: place
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early
 	env CHECK_DB=$(PLACE_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# CI: function checks on the RTL and on the release 2.1 copy, then the flow
-# through placement
-ci: ci-function ci-eco ci-place
+# CI: function checks, then the flow through placement
+ci: ci-function ci-place
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
@@ -235,4 +229,3 @@ own-checks-faults:
 	scripts/own_checks_faults.sh $(SIGNED_DB) $(SIGNED_GDS) $(OWN_SLOW_SPEF) $(OWN_BUILD)/faults
 
 include flow/handoff.mk
-include flow/eco_spares.mk

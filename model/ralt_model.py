@@ -28,14 +28,23 @@ DETECT_LATENCY = 2048
 FREEZE_SWAP_LATENCY = 4
 WINDOW_SETTLE = 2
 
+# Bounds from the specification: a swap within 128 cycles of the sweep's last
+# boundary, the detector done within 3,000 cycles of the swap
+SWAP_LIMIT = 128
+DETECT_LIMIT = 3000
+
 # A CAPTURE_RESTART pulse holds the capture domain for this many clk cycles
 RESTART_HOLD = 8
 
+# A write to IRQ_STATUS holds alt_irq low for this many cycles
+IRQ_HOLD = 8
+
 # SPI frames as the bench plays them: a frame starts 1 ns after the clk edge
 # that opens its cycle, and rising edge 40 (write) or 8 (read) follows at
-# 50 ns a bit.
-WRITE_LATENCY = 275
-READ_LATENCY = 55
+# 50 ns a bit. The core takes the request this many cycles after the frame's
+# first cycle, and a write's cycle in the model is that cycle.
+WRITE_LATENCY = 274
+READ_LATENCY = 54
 
 REG_ID = 0x00
 REG_CTRL = 0x01
@@ -171,26 +180,47 @@ class Harness:
     clk edge. Word w is the one the bench presents at the w-th adc_clk rising
     edge after the release. `restarts` lists the cycles of the CTRL writes
     that set CAPTURE_RESTART.
+
+    `adc_spacing` replaces the locked adc_clk by a scheduled one: a list of
+    (first word, quarters to the next edge) steps, with word 0 at
+    `first_adc` after the release. The bench plays it from its clk edges, so
+    every adc_clk edge must fall on an odd quarter.
     """
 
-    def __init__(self, cycles, release=4 * 10 + 3, adc_quarters=8, first_adc=4, restarts=()):
+    def __init__(self, cycles, release=4 * 10 + 3, adc_quarters=8, first_adc=4, restarts=(),
+                 adc_spacing=None):
         self.cycles = cycles
         self.release = release
         self.adc_quarters = adc_quarters
         self.first_adc = first_adc
         self.restarts = tuple(sorted(restarts))
+        self.adc_spacing = adc_spacing
         time = 2
         while time <= release:
             time += 4
         first_clk = time
         end_time = first_clk + 4 * (cycles + 4)
         adc_times = []
-        time = first_adc
-        while time <= release:
-            time += adc_quarters
-        while time < end_time:
-            adc_times.append(time)
-            time += adc_quarters
+        if adc_spacing is None:
+            time = first_adc
+            while time <= release:
+                time += adc_quarters
+            while time < end_time:
+                adc_times.append(time)
+                time += adc_quarters
+        else:
+            steps = sorted(adc_spacing)
+            if steps[0][0] != 0 or any(spacing % 2 or spacing < 2 for _, spacing in steps):
+                raise ValueError("adc_clk schedule must start at word 0 with even spacings")
+            time = release + first_adc
+            if time % 2 == 0:
+                raise ValueError("adc_clk schedule must put its edges on odd quarters")
+            step = 0
+            while time < end_time:
+                while step + 1 < len(steps) and steps[step + 1][0] <= len(adc_times):
+                    step += 1
+                adc_times.append(time)
+                time += steps[step][1]
         self.word_quarters = np.array(adc_times, dtype=np.int64)
 
         # Core cycle 0 starts at the second clk edge after the release
@@ -206,13 +236,14 @@ class Harness:
         self.running = Trace(0)
         self.inserted = Trace(0)
         self.dropped = Trace(0)
-        self.underflow = Trace(0)
         self.overflow = Trace(0)
+        self.slip_events = set()
         self._simulate(first_clk, end_time, adc_times)
 
     def with_restarts(self, restarts):
         """The same clocks with other CAPTURE_RESTART writes."""
-        return Harness(self.cycles, self.release, self.adc_quarters, self.first_adc, restarts)
+        return Harness(self.cycles, self.release, self.adc_quarters, self.first_adc, restarts,
+                       self.adc_spacing)
 
     def _simulate(self, first_clk, end_time, adc_times):
         # The write's pulse is in the next cycle, and the hold from the one after
@@ -229,15 +260,17 @@ class Harness:
         write_gray = 0
         read_sync_1 = read_sync_2 = 0
         memory = [-1] * 16
-        overflow = 0
+        overflow_toggle = 0
 
         # clk domain
         core_sync_1 = core_sync_2 = 0
         write_sync_1 = write_sync_2 = 0
+        overflow_sync_1 = overflow_sync_2 = 0
+        overflow_seen = 0
         read_pointer = 0
         read_gray = 0
         started = False
-        inserted = dropped = underflow = 0
+        inserted = dropped = overflow = 0
         cycle = -2
 
         adc_index = 0
@@ -253,8 +286,7 @@ class Harness:
                     if capture_valid:
                         level = (write_pointer - ungray(read_sync_2)) % 32
                         if level >= 16:
-                            overflow += 1
-                            self.overflow.set(max(cycle, 0), min(overflow, 255))
+                            overflow_toggle ^= 1
                         else:
                             memory[write_pointer % 16] = capture_word
                             write_pointer = (write_pointer + 1) % 32
@@ -275,11 +307,13 @@ class Harness:
                 level = (ungray(write_sync_2) - read_pointer) % 32
                 if cycle < len(self.level):
                     self.level[cycle] = level
+                slip = False
+                double = False
                 if holding:
-                    for trace in (self.running, self.inserted, self.dropped, self.underflow, self.overflow):
+                    for trace in (self.running, self.inserted, self.dropped, self.overflow):
                         trace.set(cycle + 1, 0)
                     started = False
-                    inserted = dropped = underflow = overflow = 0
+                    inserted = dropped = overflow = 0
                     read_pointer = 0
                     read_gray = 0
                 elif cycle % 2 == 0 and cycle // 2 < len(self.pop_word):
@@ -290,12 +324,9 @@ class Harness:
                         self.running.set(cycle + 1, 1)
                     if started:
                         slot = cycle // 2
-                        if level == 0:
-                            underflow += 1
+                        if level <= 2:
                             inserted += 1
-                            self.pop_kind[slot] = 1
-                        elif level <= 2:
-                            inserted += 1
+                            slip = True
                             self.pop_kind[slot] = 1
                         elif level <= 5:
                             self.pop_word[slot] = memory[read_pointer % 16]
@@ -303,15 +334,32 @@ class Harness:
                             read_pointer = (read_pointer + 1) % 32
                         else:
                             dropped += 1
+                            slip = True
+                            double = True
                             self.pop_word[slot] = memory[(read_pointer + 1) % 16]
                             self.pop_kind[slot] = 3
                             read_pointer = (read_pointer + 2) % 32
-                        read_gray = gray(read_pointer)
                         self.inserted.set(cycle + 1, min(inserted, 255))
                         self.dropped.set(cycle + 1, min(dropped, 255))
-                        self.underflow.set(cycle + 1, min(underflow, 255))
+
+                # The Gray copy follows a double pop one word a cycle
+                if not holding:
+                    read_gray = gray((read_pointer - 1) % 32 if double else read_pointer)
+
+                # Overflows count once their toggle has crossed to clk
+                if not holding and overflow_sync_2 != overflow_seen:
+                    overflow += 1
+                    slip = True
+                    self.overflow.set(cycle + 1, min(overflow, 255))
+                overflow_seen = overflow_sync_2
+
+                # The event flag rises with every slip, saturated count or not
+                if slip:
+                    self.slip_events.add(cycle + 1)
             write_sync_2 = write_sync_1
             write_sync_1 = write_gray
+            overflow_sync_2 = overflow_sync_1
+            overflow_sync_1 = overflow_toggle
             core_sync_2 = core_sync_1
             core_sync_1 = 1
             cycle += 1
@@ -325,6 +373,7 @@ class Harness:
                 capture_word = -1
                 write_pointer = 0
                 write_gray = 0
+                overflow_toggle = 0
                 read_sync_1 = read_sync_2 = 0
                 memory = [-1] * 16
             holding = cycle in hold_cycles
@@ -531,6 +580,8 @@ class Chip:
             "irq_status": Trace(0), "gain_pins": Trace(gain_reset), "gain_stb": Trace(0),
             "tr_gate": Trace(0),
         }
+        self.irq_writes = []
+        self.irq_spans = []
         self.profiles = []   # (first cycle, bins, lo, hi)
         self.swaps = []      # (cycle, job kind, job end)
         self.detections = []
@@ -606,6 +657,7 @@ class Chip:
         elif address == REG_IRQ_STATUS:
             status = self.state["irq_status"]
             status.set(cycle, status.last() & ~data & IRQ_BITS)
+            self.irq_writes.append(cycle)
         elif address == REG_IRQ_ENABLE:
             reg["irq_enable"].set(cycle, data & IRQ_BITS)
         elif address == REG_SWEEP:
@@ -642,7 +694,7 @@ class Chip:
         state = self.state
         at = lambda trace: trace.at(cycle)
         if address == REG_ID:
-            return 0x52410000 | (self.lags << 8) | 0x01
+            return 0x52410000 | (self.lags << 8) | 0x02
         if address == REG_CTRL:
             return ((at(reg["track_en"]) << 2) | (at(reg["freeze"]) << 3)
                     | (at(reg["tx_en"]) << 4) | (at(reg["gain_auto"]) << 5))
@@ -696,8 +748,7 @@ class Chip:
                     | (at(state["overranges"]) << 16))
         if address == REG_FIFO_SLIPS:
             harness = self.harness
-            return (at(harness.inserted) | (at(harness.dropped) << 8)
-                    | (at(harness.underflow) << 16) | (at(harness.overflow) << 24))
+            return at(harness.inserted) | (at(harness.dropped) << 8) | (at(harness.overflow) << 24)
         if address == REG_LOCK_THRESHOLD:
             return at(state["lock_threshold"])
         if address == REG_PROFILE_ADDR:
@@ -721,12 +772,37 @@ class Chip:
             words.append(int(bins[index]) if lo <= index < hi else 0)
         return words
 
+    # alt_irq is a register, so it shows IRQ_STATUS and IRQ_ENABLE of the cycle
+    # before. A write to IRQ_STATUS that shows from cycle w was taken in w - 1
+    # and holds the pin low in cycles w to w + 7, and a later write restarts it.
     def alt_irq(self, cycle):
-        return bool(self.state["irq_status"].at(cycle) & self.reg["irq_enable"].at(cycle))
+        index = bisect.bisect_right(self.irq_writes, cycle) - 1
+        if index >= 0 and cycle < self.irq_writes[index] + IRQ_HOLD:
+            return False
+        return bool(self.state["irq_status"].at(cycle - 1) & self.reg["irq_enable"].at(cycle - 1))
 
-    def _irq(self, cycle, bit):
+    def alt_irq_steps(self, first, last):
+        """alt_irq over cycles first..last as (first cycle, value) steps."""
+        cycles = {first}
+        for trace in (self.state["irq_status"], self.reg["irq_enable"]):
+            cycles.update(cycle + 1 for cycle, _ in trace.changes(first - 2, last))
+        for write in self.irq_writes:
+            cycles.update((write, write + IRQ_HOLD))
+        steps = []
+        for cycle in sorted(cycle for cycle in cycles if first <= cycle <= last):
+            value = int(self.alt_irq(cycle))
+            if not steps or steps[-1][1] != value:
+                steps.append((cycle, value))
+        return steps
+
+    # Sets the bit from `cycle`. Where the specification only bounds the event,
+    # the cycles first..last in which the bit may show are kept for the alt_irq
+    # comparison to leave open.
+    def _irq(self, cycle, bit, first=None, last=None):
         status = self.state["irq_status"]
         status.set(cycle, status.last() | (1 << bit))
+        if first is not None:
+            self.irq_spans.append((bit, first, last))
 
     # Time helpers
     @staticmethod
@@ -905,7 +981,7 @@ class Chip:
         self.state["low_count"].set(boundary, 0)
         job = self._new_block(boundary, delay, True)
         job.threshold = threshold
-        self._irq(boundary, IRQ_TRACK_ENTERED)
+        self._irq(boundary, IRQ_TRACK_ENTERED, boundary, boundary + 1)
         self.entries.append((boundary, detected_bin, delay))
 
     def _windows_closed(self, cycle, closing, boundary):
@@ -938,8 +1014,11 @@ class Chip:
             self.low_count = 0
         self.state["low_count"].set(cycle, min(self.low_count, 255))
         if self.low_count >= self.reg["lock_blocks"].at(cycle):
+            # The test may come at any time from the close of the last prompt
+            # window to the next boundary
+            boundary = cycle - 2 * (self.lags - 1) - WINDOW_SETTLE
             self.state["alt_valid"].set(cycle, 0)
-            self._irq(cycle, IRQ_LOCK_LOST)
+            self._irq(cycle, IRQ_LOCK_LOST, boundary + 2 * self.middle, boundary + PERIOD - 1)
             self.return_at = self._boundary_after(cycle)
 
     def _swap(self, cycle, job):
@@ -952,7 +1031,7 @@ class Chip:
         self.profiles.append((cycle, self.buffers[completed].copy(), job.lo, job.hi))
         self.swaps.append((cycle, job.kind, job.end))
         if job.kind == "search":
-            self._irq(cycle, IRQ_SWEEP_DONE)
+            self._irq(cycle, IRQ_SWEEP_DONE, cycle - SWAP_LIMIT, cycle + SWAP_LIMIT)
             self._detect(cycle)
 
     def _freeze_released(self, cycle):
@@ -1000,7 +1079,8 @@ class Chip:
         state["det_bin"].set(cycle, result.get("bin", 0))
         if result["found"]:
             self._detected(cycle, result["bin"], result["threshold"], result["swap"])
-        self._irq(cycle, IRQ_DETECT_DONE)
+        swap = result["swap"]
+        self._irq(cycle, IRQ_DETECT_DONE, swap - SWAP_LIMIT, swap + SWAP_LIMIT + DETECT_LIMIT)
 
     def _detected(self, cycle, crossing, threshold, swap):
         if self.mode != MODE_SEARCH or not self.reg["track_en"].at(cycle):
@@ -1110,6 +1190,11 @@ class Chip:
             # 1, so a clearing write of this cycle comes after it.
             if frame == 2 and cycle > PERIOD:
                 self._overrange_period(cycle)
+
+            # A slip flag of the cycle before sets FIFO_SLIP ahead of a
+            # clearing write of this cycle.
+            if cycle - 1 in harness.slip_events:
+                self._irq(cycle, IRQ_FIFO_SLIP)
             if cycle in events:
                 for function, arguments in events.pop(cycle):
                     function(cycle, *arguments)
@@ -1148,7 +1233,7 @@ class Chip:
         if self.mode == MODE_TRACK:
             delay = (((self.middle - self.half_chip) << PHASE_BITS) - self.phase) % (HALF_CHIPS << PHASE_BITS)
             self.state["altitude"].set(boundary, delay >> 10)
-            self._irq(boundary, IRQ_ALT_UPDATE)
+            self._irq(boundary, IRQ_ALT_UPDATE, boundary, boundary + 1)
 
 
 def main():

@@ -185,6 +185,24 @@ module ralt_regs #(
   assign irq_events = {overrange_event, slip_event, lock_lost, altitude_update, track_entered, detect_done, sweep_done};
   assign irq_clear = (write && request_address == ADDRESS_IRQ_STATUS) ? request_data[6:0] : 7'd0;
 
+  // Interrupt re-arm
+  logic       irq_status_write;
+  logic [2:0] irq_hold_count;
+  logic       irq_hold;
+
+  assign irq_status_write = write && request_address == ADDRESS_IRQ_STATUS;
+  assign irq_hold = irq_status_write || irq_hold_count != 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_hold_count <= '0;
+    end else if (irq_status_write) begin
+      irq_hold_count <= 3'd7;
+    end else if (irq_hold_count != 3'd0) begin
+      irq_hold_count <= irq_hold_count - 3'd1;
+    end
+  end
+
   // An event in the cycle of a clearing write keeps its bit set
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,7 +210,7 @@ module ralt_regs #(
       alt_irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_events;
-      alt_irq <= |(irq_status & irq_enable);
+      alt_irq <= !irq_hold && |(irq_status & irq_enable);
     end
   end
 
@@ -445,7 +463,7 @@ module ralt_regs #(
 
   always_comb begin
     case (request_address)
-      ADDRESS_ID:             read_value = {16'h5241, 8'(LAGS), 8'h01};
+      ADDRESS_ID:             read_value = {16'h5241, 8'(LAGS), 8'h02};
       ADDRESS_CTRL:           read_value = {26'd0, gain_auto, tx_enable, freeze, track_en, 2'd0};
       ADDRESS_STATUS:         read_value = {8'd0, seq, 3'd0, fifo_level, 2'd0, fifo_running, detect_busy, completed_buffer, alt_valid, mode};
       ADDRESS_IRQ_STATUS:     read_value = {25'd0, irq_status};

@@ -137,6 +137,10 @@ module ralt_square #(
     if (!rst_n) begin
       reserve <= 1'b0;
     end else begin
+      // The early lane's slot is kept free, but no lag value can wait there:
+      // lane k reaches the arbiter in frame cycle LAGS + k, two cycles after
+      // the slot. This checks it in every run, since no pin shows it.
+      assert (!(frame == RESERVE_EARLY + 12'd1 && (chain_valid || skid_count != 3'd0)));
       reserve <= (frame == RESERVE_EARLY) || (frame == RESERVE_PROMPT) || (frame == RESERVE_LATE);
     end
   end

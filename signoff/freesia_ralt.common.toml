@@ -1,5 +1,5 @@
 # freesia_ralt: modes, corners, macros, pads, scan and crossings, shared by the
-# base layout's and the ECO layout's sign-off configurations
+# chip layout's sign-off configuration (release 2.1's ECO configuration shared it too)
 
 # ---------------------------------------------------------------- modes
 

@@ -243,6 +243,81 @@ module freesia_ralt_tb;
     if (adc_player_on)
       adc_drive(adc_index);
 
+  // Scheduled adc_clk
+  // A case folder with adc_clk.txt gives adc_clk as the quarter clk periods
+  // from rst_n rising to word 0 and from each word to the next. Every edge
+  // then falls a quarter period after a clk edge, clear of clk's own edges,
+  // and the case's model sees the same edges.
+  int     schedule_words [$];
+  int     schedule_spacings [$];
+  int     schedule_first;
+  bit     schedule_on = 1'b0;
+  bit     schedule_running = 1'b0;
+  longint schedule_quarter;
+  longint schedule_next;
+  int     schedule_word;
+  int     schedule_step;
+
+  task automatic adc_schedule_load(input string folder);
+    string line;
+    int    file;
+    int    word;
+    int    spacing;
+    schedule_words = {};
+    schedule_spacings = {};
+    file = $fopen({folder, "/adc_clk.txt"}, "r");
+    if (file == 0)
+      return;
+    void'($fgets(line, file));
+    void'($fgets(line, file));
+    if ($fscanf(file, "%d", schedule_first) != 1)
+      fail($sformatf("%s/adc_clk.txt: no first edge", folder));
+    while ($fscanf(file, "%d %d", word, spacing) == 2) begin
+      schedule_words.push_back(word);
+      schedule_spacings.push_back(spacing);
+    end
+    $fclose(file);
+    if (schedule_words.size() == 0 || schedule_words[0] != 0) begin
+      fail($sformatf("%s/adc_clk.txt: no spacing for word 0", folder));
+      return;
+    end
+    adc_clk_directed = 1'b0;
+    adc_clk_taken = 1'b1;
+    schedule_on = 1'b1;
+  endtask
+
+  task automatic adc_schedule_stop();
+    schedule_on = 1'b0;
+    schedule_running = 1'b0;
+    adc_clk_taken = 1'b0;
+  endtask
+
+  // Quarters count from rst_n rising, a quarter period after a clk edge
+  always @(posedge rst_n) begin
+    if (schedule_on) begin
+      schedule_quarter = -1;
+      schedule_next = schedule_first;
+      schedule_word = 0;
+      schedule_step = 0;
+      schedule_running = 1'b1;
+    end
+  end
+
+  always @(clk) begin
+    if (schedule_running) begin
+      adc_clk_directed = 1'b0;
+      schedule_quarter += 2;
+      if (schedule_quarter + 1 == schedule_next) begin
+        #(clk_half / 2);
+        adc_clk_directed = 1'b1;
+        while (schedule_step + 1 < schedule_words.size() && schedule_words[schedule_step + 1] <= schedule_word)
+          schedule_step++;
+        schedule_next += schedule_spacings[schedule_step];
+        schedule_word++;
+      end
+    end
+  end
+
   // Transmit code checker
   // code_out shows chip c of the period in frame cycles 4c+1 to 4c+4. It is
   // checked while tr_gate is high, so a part that holds code_out low with
@@ -269,6 +344,102 @@ module freesia_ralt_tb;
           fail($sformatf("code_out in cycle %0d: expected %0b, got %0b",
                          core_cycle, code_chips[frame / 4], code_out));
       end
+    end
+  end
+
+  // alt_irq against the model
+  // alt_irq.txt of a case gives the model's alt_irq from each listed cycle on,
+  // or 2 where the model leaves it open. The pin is compared in the middle of
+  // every core cycle of the case.
+  longint irq_step_cycles [$];
+  int     irq_step_values [$];
+  bit     irq_compare_on = 1'b0;
+  int     irq_errors;
+  longint irq_cycles_compared;
+
+  always @(negedge clk) begin
+    if (irq_compare_on && rst_n && core_cycle >= 0 && irq_step_cycles.size() > 0) begin
+      while (irq_step_cycles.size() > 1 && irq_step_cycles[1] <= core_cycle) begin
+        void'(irq_step_cycles.pop_front());
+        void'(irq_step_values.pop_front());
+      end
+      if (irq_step_values[0] != 2) begin
+        irq_cycles_compared++;
+        if (alt_irq !== irq_step_values[0][0]) begin
+          irq_errors++;
+          if (irq_errors <= 5)
+            fail($sformatf("alt_irq in cycle %0d: model %0d, pin %b", core_cycle, irq_step_values[0], alt_irq));
+        end
+      end
+    end
+  end
+
+  function automatic bit load_alt_irq(input string folder);
+    int     file;
+    string  line;
+    longint cycle;
+    int     value;
+    irq_step_cycles = {};
+    irq_step_values = {};
+    file = $fopen({folder, "/alt_irq.txt"}, "r");
+    if (file == 0)
+      return 1'b0;
+    void'($fgets(line, file));
+    void'($fgets(line, file));
+    while ($fscanf(file, "%d %d", cycle, value) == 2) begin
+      irq_step_cycles.push_back(cycle);
+      irq_step_values.push_back(value);
+    end
+    $fclose(file);
+    return irq_step_cycles.size() > 0;
+  endfunction
+
+  // Hold after a write to IRQ_STATUS, in every run
+  // The core takes a request in the third clk cycle after the one in which
+  // its rising edge arrives, or the fourth for an edge just ahead of clk, and
+  // the hold covers the eight cycles after it. So alt_irq must be low in the
+  // fifth to the eleventh cycle after rising edge 40 of such a write.
+  int         hold_sclk_edges = 0;
+  logic [7:0] hold_command;
+  longint     hold_first [$];
+  longint     hold_last [$];
+  int         hold_errors = 0;
+
+  always @(posedge spi_sclk) begin
+    if (rst_n !== 1'b1 || spi_cs_n !== 1'b0) begin
+      hold_sclk_edges = 0;
+    end else begin
+      hold_sclk_edges++;
+      if (hold_sclk_edges <= 8)
+        hold_command = {hold_command[6:0], spi_mosi};
+      if (hold_sclk_edges == 40 && hold_command == 8'h03) begin
+        hold_first.push_back(clk_edges + 5);
+        hold_last.push_back(clk_edges + 11);
+      end
+    end
+  end
+
+  always @(posedge spi_cs_n)
+    hold_sclk_edges = 0;
+
+  // A reset may drop the write, and holds alt_irq low itself
+  always @(negedge rst_n) begin
+    hold_sclk_edges = 0;
+    hold_first = {};
+    hold_last = {};
+  end
+
+  always @(negedge clk) begin
+    while (hold_last.size() > 0 && hold_last[0] < clk_edges) begin
+      void'(hold_first.pop_front());
+      void'(hold_last.pop_front());
+      checks++;
+    end
+    if (hold_first.size() > 0 && clk_edges >= hold_first[0] && alt_irq !== 1'b0) begin
+      hold_errors++;
+      if (hold_errors <= 5)
+        fail($sformatf("alt_irq %b in the hold, %0d cycles after rising edge 40 of a write to IRQ_STATUS",
+                       alt_irq, clk_edges - hold_first[0] + 5));
     end
   end
 
@@ -354,8 +525,14 @@ module freesia_ralt_tb;
       adc_word_count = ADC_WORDS_MAX;
     end
     $readmemh({folder, "/adc.hex"}, adc_words, 0, adc_word_count - 1);
+    if (!load_alt_irq(folder)) begin
+      fail($sformatf("case %s: cannot read %s/alt_irq.txt", name, folder));
+      $fclose(file);
+      return;
+    end
     $display("case %s: %0d ADC words", name, adc_word_count);
     case_failures = failures;
+    adc_schedule_load(folder);
 
     // Reset with the player driving word 0 at the release
     adc_player_on = 1'b0;
@@ -366,6 +543,9 @@ module freesia_ralt_tb;
     adc_player_on = 1'b1;
     code_errors = 0;
     code_check_on = 1'b1;
+    irq_errors = 0;
+    irq_cycles_compared = 0;
+    irq_compare_on = 1'b1;
 
     while ($fscanf(file, "%d %d %h %h %h", kind, cycle, address, mask, value) == 5) begin
       case (kind)
@@ -416,7 +596,12 @@ module freesia_ralt_tb;
       endcase
     end
     $fclose(file);
+    adc_schedule_stop();
     code_check_on = 1'b0;
+    irq_compare_on = 1'b0;
+    checks = checks + 1;
+    $display("case %s: alt_irq compared with the model in %0d cycles, %0d differ", name,
+             irq_cycles_compared, irq_errors);
     adc_player_on = 1'b0;
     adc_word_count = 0;
     $display("case %s: %0s", name, failures == case_failures ? "pass" : "FAIL");
@@ -459,6 +644,7 @@ module freesia_ralt_tb;
   endtask
 
   `include "ralt_tb_directed.svh"
+  `include "ralt_tb_rearm.svh"
   `include "ralt_tb_coverage.svh"
   `include "ralt_tb_mutants.svh"
   `include "ralt_tb_overrange.svh"

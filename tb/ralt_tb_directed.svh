@@ -464,7 +464,7 @@
 
   function automatic logic [31:0] reset_value(input logic [6:0] address);
     case (address)
-      REGISTER_ID:          return {16'h5241, 8'(directed_lags), 8'h01};
+      REGISTER_ID:          return {16'h5241, 8'(directed_lags), 8'h02};
       REGISTER_STATUS:      return 32'h0000_0008;
       REGISTER_SWEEP:       return sweep_word(16, directed_positions_max, 0);
       REGISTER_PROCESS:     return 32'h0000_0808;
@@ -483,7 +483,7 @@
   task automatic read_identity();
     logic [31:0] value;
     spi_read(REGISTER_ID, value);
-    directed_check("ID constant fields", 32'h5241_0001, value, 32'hFFFF_00FF);
+    directed_check("ID constant fields", 32'h5241_0002, value, 32'hFFFF_00FF);
     checks++;
     if (value[15:8] < 24 || value[15:8] > 40 || value[9:8] != 2'b00) begin
       directed_fail($sformatf("ID reports LAGS = %0d, outside 24 to 40 in steps of 4", value[15:8]));
@@ -1356,6 +1356,7 @@
     frame_kinds();
     gain_and_gate_pins();
     interrupts();
+    interrupt_rearm();
     frame_end_phases();
   endtask
 
@@ -1604,6 +1605,11 @@
     resets_at_level("adc_clk stopped");
     resets_at_level("adc_clk stopped after rst_n");
     adc_give_back();
+
+    // Exact counts and FIFO_SLIP against the model, on a scheduled adc_clk
+    directed_step = "fifo_slip against the model";
+    directed_echo_on = 1'b0;
+    play_case("slip_counts");
   endtask
 
   // ---------------------------------------------------------------------

@@ -235,4 +235,8 @@
 
     overrange_driven = 1'b0;
     adc_ovr = 1'b0;
+
+    // OVR_LIMIT written in frame cycles 4,088 to 4,091 with GAIN_AUTO set:
+    // IRQ_STATUS, LOCK_STATUS and the gain pins against the model
+    play_case("ovr_limit_late");
   endtask

@@ -18,6 +18,7 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 rtl=$(cd "$rtl" && pwd) || exit 2
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+bench_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
 # Pad stand-ins
 # The kit's pad models declare the pad inout, which Verilator rejects where a
@@ -81,7 +82,7 @@ for lags in $lags_list; do
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$build/pads.sv" $sources tb/freesia_ralt_tb.sv \
+    "$build/pads.sv" $sources $bench_files \
     -Mdir "$work/obj" -o bench > "$work/build.log" 2>&1
   if [ ! -x "$work/obj/bench" ]; then
     count_failed "$lags" "bench build failed, see $work/build.log"

@@ -39,14 +39,16 @@ READ_FIRST = 48
 READ_LAST = 114
 
 # Latency variants the expected values must not depend on: the model is run
-# once with each, and every check has to agree.
+# once with each, and every check has to agree. The first is the bench's own
+# SPI timing, which a case aimed at a single frame cycle uses alone.
 VARIANTS = [
-    dict(write_latency=275, swap=100, detect=1500, freeze_swap=4),
+    dict(write_latency=274, swap=100, detect=1500, freeze_swap=4),
     dict(write_latency=266, swap=66, detect=40, freeze_swap=2),
     dict(write_latency=292, swap=128, detect=2999, freeze_swap=24),
 ]
 
 LAGS = 24                    # the lag count that ralt_core is built with, --lags for others
+ADC_FIRST_EDGE = 2           # a scheduled adc_clk's first edge, in quarters after rst_n rises
 STATUS_MASK = 0xFFFFE0FF     # FIFO_LEVEL moves every cycle
 DET_RESULT_FOUND_MASK = 0xFF0703FF
 DET_RESULT_MISS_MASK = 0xFF070000
@@ -83,12 +85,14 @@ def span(positions):
 
 
 class Case:
-    def __init__(self, name, cycles, channel, adc_until, note):
+    def __init__(self, name, cycles, channel, adc_until, note, adc_spacing=None, exact=False):
         self.name = name
         self.cycles = cycles
         self.channel = channel
         self.adc_until = adc_until
         self.note = note
+        self.adc_spacing = adc_spacing
+        self.exact = exact
         self.items = []
         self.cursor = 100
         self.frame_end = 0
@@ -135,10 +139,14 @@ class Case:
     # Model runs
     def run(self):
         self.cycles = max(self.cycles, self.frame_end + 200)
-        harness = Harness(self.cycles + 64)
+        if self.adc_spacing is None:
+            harness = Harness(self.cycles + 64)
+        else:
+            harness = Harness(self.cycles + 64, first_adc=ADC_FIRST_EDGE, adc_spacing=self.adc_spacing)
         self.channel.quiet_after = self.adc_until
         self.models = []
-        for variant in VARIANTS:
+        # A write aimed at one frame cycle needs the bench's own SPI latency
+        for variant in VARIANTS[:1] if self.exact else VARIANTS:
             # No swap before the last lane's write, which comes later at a larger LAGS
             rm.SWAP_LATENCY = max(variant["swap"], 2 * LAGS + 2)
             rm.DETECT_LATENCY = variant["detect"]
@@ -181,6 +189,31 @@ class Case:
         if any(words != results[0] for words in results[1:]):
             raise RuntimeError("%s: burst at %d depends on the latency variant" % (self.name, cycle))
         return results[0]
+
+    # alt_irq in every cycle, 2 where the variants differ. A hold starts with a
+    # write whose cycle the variants only sample, so each write's span from its
+    # earliest start to its latest end is left open as a whole. So are the
+    # cycles of each enabled event that the specification only bounds.
+    def expect_alt_irq(self):
+        pins = []
+        for chip in self.models:
+            pin = np.zeros(self.cycles, dtype=np.int8)
+            for cycle, value in chip.alt_irq_steps(0, self.cycles - 1):
+                pin[cycle:] = value
+            pins.append(pin)
+        expected = pins[0].copy()
+        for pin in pins[1:]:
+            expected[pin != pins[0]] = 2
+        for writes in zip(*(chip.irq_writes for chip in self.models)):
+            expected[min(writes):max(writes) + rm.IRQ_HOLD] = 2
+        for chip in self.models:
+            enable = chip.reg["irq_enable"]
+            for bit, first, last in chip.irq_spans:
+                cycles = [first] + [cycle for cycle, _ in enable.changes(first, last)]
+                if any(enable.at(cycle) >> bit & 1 for cycle in cycles):
+                    expected[max(first + 1, 0):last + 2] = 2
+        changes = np.flatnonzero(np.diff(expected)) + 1
+        return [(0, int(expected[0]))] + [(int(cycle), int(expected[cycle])) for cycle in changes]
 
     # Output
     def emit(self, folder):
@@ -237,6 +270,17 @@ class Case:
         lines.append("6 %d 0 0 0" % self.cycles)
         with open(os.path.join(folder, "events.txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
+
+        lines = [HEADER, "# alt_irq from each cycle on: 0, 1, or 2 where the latency variants differ"]
+        lines += ["%d %d" % step for step in self.expect_alt_irq()]
+        with open(os.path.join(folder, "alt_irq.txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        if self.adc_spacing is not None:
+            lines = [HEADER, "# first edge in quarter clk periods after rst_n rises, then word and spacing",
+                     "%d" % ADC_FIRST_EDGE]
+            lines += ["%d %d" % step for step in self.adc_spacing]
+            with open(os.path.join(folder, "adc_clk.txt"), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
         return words
 
 
@@ -256,7 +300,7 @@ def case_profile():
     case.write(REG_CTRL, ctrl())
     case.write(REG_SWEEP, sweep(2, 2, start))
     case.write(REG_DETECT, detect(start, 4, 0x80))
-    case.read(REG_ID, expect=0x52410001 | (LAGS << 8))
+    case.read(REG_ID, expect=0x52410002 | (LAGS << 8))
     case.read(REG_SWEEP, expect=sweep(2, 2, start))
     case.write(REG_CTRL, ctrl(start=1), at=5000)
 
@@ -775,6 +819,10 @@ def case_defaults_nominal():
     track_reads(case, entry + PERIOD, periods)
     case.read(REG_LOCK_SUM)
     case.read(REG_LOCK_THRESHOLD)
+
+    # Clearing ALT_UPDATE, which is not enabled, re-arms alt_irq for the
+    # TRACK_ENTERED that is still set
+    case.write(REG_IRQ_STATUS, 1 << rm.IRQ_ALT_UPDATE)
     case.read(REG_IRQ_STATUS)
     case.read(REG_LOOP, expect=loop(rm.RESET_KP_SHIFT, rm.RESET_KI_SHIFT, 4))
     case.write(REG_CTRL, ctrl(abort=1, track=1, gain_auto=1))
@@ -788,6 +836,7 @@ def check_defaults_nominal(case, chip):
     assert all(value & 7 == 6 for value in status[:-1]), "not held in track: %s" % status
     irq = [value for _, name, value in case.checks if name == "IRQ_STATUS"][-1]
     assert irq & 0x10 == 0, "LOCK_LOST raised"
+    assert irq & 0x0C == 0x04, "IRQ_STATUS 0x%x after the ALT_UPDATE clear" % irq
     # The entry bin lies about one half chip short of the echo. The loop must
     # pull the prompt onto it and then keep it within a quarter half chip of
     # its mean, where the prompt keeps over three quarters of its peak power.
@@ -798,6 +847,127 @@ def check_defaults_nominal(case, chip):
     assert all(abs(value - mean) < 0.25 for value in held), "prompt wanders: %s" % held
     rates = [value for _, name, value in case.checks if name == "NCO_RATE"]
     assert all(abs(rate - NOMINAL_RATE) < 2000 for rate in rates[1:]), "rate off nominal: %s" % rates
+
+
+def adc_schedule(phases):
+    """Steps of a scheduled adc_clk from (cycles, spacing in quarters) phases."""
+    steps = []
+    word = 0
+    for cycles, spacing in phases:
+        steps.append((word, spacing))
+        word += 4 * cycles // spacing
+    return steps
+
+
+def case_slip_counts():
+    """Slip counters and FIFO_SLIP against the model, adc_clk off its rate."""
+    # Spacing 10 runs adc_clk 20% slow and 6 runs it 33% fast. Spacing 2 is
+    # four words a cycle, so overflows come faster than their toggle can
+    # cross, and spacing 4 is one word a cycle, where each one crosses.
+    phases = [(9000, 8), (800, 10), (4200, 8), (600, 6), (5400, 8), (60, 2), (100, 4),
+              (4000, 8), (6000, 10), (2000, 8)]
+    channel = Channel([], noise=30.0, seed=31)
+    case = Case("slip_counts", 34000, channel, 33000,
+                "adc_clk slow, fast, at four and two times its rate, a restart, then slow until inserted saturates",
+                adc_spacing=adc_schedule(phases))
+    case.write(REG_CTRL, ctrl())
+    case.read(REG_FIFO_SLIPS, at=3000, expect=0)
+    case.read(REG_IRQ_STATUS, expect=0)
+
+    # Slow
+    case.read(REG_FIFO_SLIPS, at=11000)
+    case.read(REG_IRQ_STATUS, expect=0x20)
+    case.write(REG_IRQ_STATUS, 0x20)
+    case.read(REG_IRQ_STATUS, expect=0)
+
+    # Fast
+    case.read(REG_FIFO_SLIPS, at=16000)
+    case.read(REG_IRQ_STATUS, expect=0x20)
+    case.write(REG_IRQ_STATUS, 0x20)
+    case.read(REG_IRQ_STATUS, expect=0)
+
+    # Overflow
+    case.read(REG_FIFO_SLIPS, at=21000)
+    case.read(REG_IRQ_STATUS, expect=0x20)
+    case.write(REG_IRQ_STATUS, 0x20)
+    case.write(REG_CTRL, ctrl() | rm.CTRL_CAPTURE_RESTART)
+    case.read(REG_FIFO_SLIPS, expect=0)
+    case.read(REG_STATUS, mask=STATUS_MASK)
+
+    # Slow until the inserted count saturates. A slip still sets FIFO_SLIP then.
+    case.read(REG_FIFO_SLIPS, at=28000, expect=0xFF)
+    case.write(REG_IRQ_STATUS, 0x20)
+    case.read(REG_IRQ_STATUS, expect=0x20)
+    case.read(REG_FIFO_SLIPS, at=32000, expect=0xFF)
+    return case
+
+
+def check_slip_counts(case, chip):
+    slips = [value for _, name, value in case.checks if name == "FIFO_SLIPS"]
+    assert slips[1] & 0xFF >= 50 and not slips[1] & 0xFFFFFF00, "slow phase: 0x%08x" % slips[1]
+    assert slips[2] & 0xFF00 and not slips[2] & 0xFF000000, "fast phase: 0x%08x" % slips[2]
+    overflows = (slips[3] >> 24) - (slips[2] >> 24)
+    assert overflows > 0, "no overflow counted: 0x%08x" % slips[3]
+
+
+def ovr_limit_trials():
+    """(frame cycle of the write, limit before it, limit written) for each trial."""
+    trials = []
+    for frame in (4088, 4089, 4090, 4091):
+        trials.append((frame, 40, 20))
+        trials.append((frame, 20, 40))
+    return trials
+
+
+def case_ovr_limit_late():
+    """OVR_LIMIT written near frame cycle 4,090 with GAIN_AUTO set."""
+    # Every boundary starts a one-period sweep, so every boundary is a gain
+    # boundary. Trial t has 30 overranges in period 3 + 2t and writes the
+    # limit late in the period after it, just before the step that compares
+    # that count. The interrupt for the same count was decided in frame cycle
+    # 1 of that period, with the limit before the write.
+    trials = ovr_limit_trials()
+    first = 3 * PERIOD
+    windows = [(first + 2 * index * PERIOD + 1000, first + 2 * index * PERIOD + 1060)
+               for index in range(len(trials))]
+    channel = Channel([], noise=20.0, seed=32, forced_overrange=windows)
+    end = first + 2 * len(trials) * PERIOD
+    case = Case("ovr_limit_late", end + 2 * PERIOD, channel, end + PERIOD,
+                "GAIN_AUTO, 30 overranges, OVR_LIMIT written in frame cycles 4,088 to 4,091 before the step",
+                exact=True)
+    case.write(REG_SWEEP, sweep(1, 1, 0))
+    case.write(REG_MAG_LOW, 0)
+    case.write(REG_MAG_HIGH, 0xFFFFFF)
+    case.write(REG_GAIN_CTRL, 16 | (40 << 16))
+    case.write(REG_CTRL, ctrl(start=1, gain_auto=1), at=5000)
+    for index, (frame, before, after) in enumerate(trials):
+        counted = first + 2 * index * PERIOD
+        compared = counted + PERIOD
+        step = compared + PERIOD
+        case.read(REG_IRQ_STATUS, at=compared + 400, mask=0x60)
+        case.read(REG_LOCK_STATUS)
+        case.write(REG_IRQ_STATUS, 0x40)
+        case.write(REG_GAIN_CTRL, 16 | (after << 16), at=compared + frame - rm.WRITE_LATENCY)
+        case.pins(step + 2)
+        case.pins(step + 9)
+        case.read(REG_LOCK_STATUS, at=step + 300)
+    case.read(REG_GAIN_CTRL, expect=16 | (40 << 16))
+    case.write(REG_CTRL, ctrl(abort=1, gain_auto=1))
+    return case
+
+
+def check_ovr_limit_late(case, chip):
+    trials = ovr_limit_trials()
+    status = [value for _, name, value in case.checks if name == "LOCK_STATUS"]
+    interrupts = [value for _, name, value in case.checks if name == "IRQ_STATUS"]
+    gain = 16
+    for index, (frame, before, after) in enumerate(trials):
+        counted, stepped = status[2 * index], status[2 * index + 1]
+        assert counted >> 16 == 30 and counted & 0x1F == gain, "trial %d: 0x%08x" % (index, counted)
+        assert interrupts[index] == (0x40 if 30 > before else 0), "trial %d: interrupt" % index
+        limit = after if frame <= 4089 else before
+        gain -= 1 if 30 > limit else 0
+        assert stepped & 0x1F == gain, "trial %d: gain %d, expected %d" % (index, stepped & 0x1F, gain)
 
 
 CASES = {
@@ -815,6 +985,8 @@ CASES = {
     "gain_step": (case_gain_step, check_gain_step),
     "search_after_track": (case_search_after_track, check_search_after_track),
     "defaults_nominal": (case_defaults_nominal, check_defaults_nominal),
+    "slip_counts": (case_slip_counts, check_slip_counts),
+    "ovr_limit_late": (case_ovr_limit_late, check_ovr_limit_late),
 }
 
 
@@ -840,7 +1012,7 @@ def main():
         words = case.emit(os.path.join(arguments.out, name))
         check(case, chip)
         size = sum(os.path.getsize(os.path.join(arguments.out, name, part))
-                   for part in ("adc.hex", "events.txt"))
+                   for part in ("adc.hex", "events.txt", "alt_irq.txt"))
         total += size
         print("%-20s %7d cycles %7d words %8d bytes %4d checks  %s"
               % (name, case.cycles, words, size, len(case.checks), case.note))
