@@ -158,6 +158,7 @@ signoff:
 	$(MAKE) eco2
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/full || status=$$?; \
 	$(MAKE) own-checks own-checks-faults || status=1; \
+	$(MAKE) power-split power-split-faults || status=1; \
 	exit $${status:-0}
 
 # the first round's layout in the sign-off's configuration, for its parasitics
@@ -227,5 +228,23 @@ own-checks:
 # The clock and timing faults start from the slow parasitics of own-checks.
 own-checks-faults:
 	scripts/own_checks_faults.sh $(SIGNED_DB) $(SIGNED_GDS) $(OWN_SLOW_SPEF) $(OWN_BUILD)/faults
+
+# power of a sign-off run split in its power check's groups, by clock network
+# part, unit and clock gate, and the free-running hold enables
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/full
+POWER_DB ?= $(POWER_SIGNOFF)/layout/final.odb
+POWER_BUILD := build/power_split
+POWER_TABLE ?= $(POWER_BUILD)/power_split.rst
+POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
+.PHONY: power-split power-split-faults
+
+power-split:
+	openroad -python -no_init -no_splash -exit -threads 4 scripts/power_split.py --signoff $(POWER_SIGNOFF) \
+	  --db $(POWER_DB) --table $(POWER_TABLE) --liberty $(POWER_LIBERTY)
+
+power-split-faults:
+	scripts/power_split_faults.sh $(POWER_SIGNOFF) $(POWER_DB) $(POWER_BUILD)/faults $(POWER_LIBERTY)
 
 include flow/handoff.mk
