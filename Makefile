@@ -247,4 +247,16 @@ power-split:
 power-split-faults:
 	scripts/power_split_faults.sh $(POWER_SIGNOFF) $(POWER_DB) $(POWER_BUILD)/faults $(POWER_LIBERTY)
 
+# the scan capture run alone, and on its planted faults (own-checks runs it
+# too, and own-checks-faults plants the test pin fault)
+CAPTURE_BUILD := build/scan_capture
+
+.PHONY: scan-capture scan-capture-fault
+
+scan-capture:
+	scripts/scan_capture.sh $(SIGNED_DB) $(CAPTURE_BUILD)
+
+scan-capture-fault:
+	scripts/scan_capture_faults.sh $(SIGNED_DB) $(CAPTURE_BUILD)/faults
+
 include flow/handoff.mk

@@ -106,6 +106,7 @@ grep "^spare cells: .* claimed" "$out/logs/floorplan_final.log" | sed 's/^/  /'
 check topmetal2 "${PYTHON_EXE:-python3}" scripts/check_topmetal2.py "$gds"
 check signal_layers python3 scripts/check_signal_layers.py "${database%.odb}.def"
 check scan_shift scripts/scan_shift.sh "$database" "$out/scan"
+check scan_capture scripts/scan_capture.sh "$database" "$out/scan_capture"
 check four_state scripts/four_state.sh "$out/four_state"
 
 if [[ $failed -gt 0 ]]; then

@@ -163,6 +163,12 @@ grep "tied low" "$work/stuck_flop.damage.log"
 expect scan_shift "the pattern never came out" \
   scripts/scan_shift.sh "$work/stuck_flop.odb" "$work/scan"
 
+# a clock gate's test pin on test_mode instead of the synchronized scan enable
+env CHECK_DB="$database" CHECK_FAULT_DB="$work/test_pin.odb" $openroad scripts/scan_capture_fault.tcl \
+  > "$work/test_pin.damage.log" 2>&1
+expect scan_capture "scan_capture: FAIL .* [1-9][0-9]* mismatches" \
+  scripts/scan_capture.sh "$work/test_pin.odb" "$work/scan_capture"
+
 # one signal wire moved to TopMetal2
 awk '/^NETS /{nets=1} nets && !moved && /ROUTED Metal3/ {sub(/ROUTED Metal3/, "ROUTED TopMetal2"); moved=1} {print}' \
   "${database%.odb}.def" > "$work/top_layer.def"

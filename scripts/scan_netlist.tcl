@@ -1,5 +1,5 @@
 # Netlist of a database for simulation, and the length of each scan chain
-# Run as: CHECK_DB=... CHECK_NETLIST=... openroad -exit scripts/scan_netlist.tcl
+# Run as: CHECK_DB=... CHECK_NETLIST=... [CHECK_CHAINS=...] openroad -exit scripts/scan_netlist.tcl
 source flow/settings/common.tcl
 source flow/settings/scan.tcl
 
@@ -64,6 +64,7 @@ proc loads_through_buffers {net inverted} {
 set failures {}
 set lengths {}
 set on_chains [dict create]
+set chain_lines {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set in_pad [$block findInst u_pad_scan_in_$chain]
   set out_pad [$block findInst u_pad_scan_out_$chain]
@@ -110,9 +111,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict set on_chains $flop 1
     incr length
     set inversions [expr {$inversions + $inverted}]
+    lappend chain_lines "$chain $length $inversions [$flop getName]"
     set net [[$flop findITerm Q] getNet]
   }
   lappend lengths $length
+  lappend chain_lines "$chain end $inversions"
   puts "chain $chain: $length flops, [expr {$inversions % 2 ? {inverting} : {not inverting}}]"
 }
 
@@ -124,6 +127,14 @@ foreach inst [$block getInsts] {
 }
 if {$scan_flops != [dict size $on_chains]} {
   lappend failures "[expr {$scan_flops - [dict size $on_chains]}] of $scan_flops scan flops are on no chain"
+}
+
+# Chain order for the capture run: chain, position from scan_in, inverters
+# from scan_in to the flop's SCD, and the flop
+if {[info exists ::env(CHECK_CHAINS)]} {
+  set file [open $::env(CHECK_CHAINS) w]
+  puts $file [join $chain_lines \n]
+  close $file
 }
 
 if {[llength $failures]} {
