@@ -73,7 +73,7 @@ place: global_place
 # clock trees from the scripted trunk, balancing, setup and hold repair
 clock_tree: place
 	@$(STAGE) clock_tree "$(CLOCK_TREE_DB)" \
-	  "$(PLACE_DB) $(COMMON) flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_fanout.tcl \
+	  "$(PLACE_DB) $(COMMON) flow/clock_tree.tcl flow/clock_size.tcl flow/clock_balance.tcl flow/clock_fanout.tcl \
 	   flow/settings/placement.tcl flow/settings/clock_tree.tcl constraints/func.sdc" \
 	  $(OPENROAD) flow/clock_tree.tcl
 	@grep "timing:\|clk trunk\|clock balance: round" $(FLOW_BUILD)/logs/clock_tree.log | tail -3

@@ -82,7 +82,7 @@ set clock_nets [join [lmap net $clock_roots {$net getName}] " "]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -clk_nets $clock_nets -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -apply_ndr none
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load
 save_stage 4_1_tree
 
 # root buffers beside their gates
@@ -118,6 +118,11 @@ puts [format "clock tree: %d root buffers placed beside their gates, the farthes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+source flow/clock_size.tcl
+size_clock_buffers $clock_buffer_sizes $clock_leaf_slew $clock_upper_slew $clock_upper_delay
 detailed_placement
 estimate_parasitics -placement
 

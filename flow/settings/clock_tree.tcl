@@ -7,6 +7,15 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
 
+# builder buffers sized to their loads at the slow corner, leaves first: the
+# clock transition target is 0.25 ns at a leaf's clock pins and 0.07 ns at
+# the inputs of the upper levels, and an upper buffer may add at most
+# clock_upper_delay one stage below its loads
+set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_slew 0.25
+set clock_upper_slew 0.07
+set clock_upper_delay 0.02
+
 # trunk from the clk pad, through the channel below the SRAM column
 set trunk_buffer sg13g2_buf_16
 set trunk_channel_height 30.0
