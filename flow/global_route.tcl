@@ -38,7 +38,7 @@ global_route -start_incremental
 set_max_transition $max_data_transition [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
-  -sequence $setup_repair_moves
+  -sequence $route_repair_moves
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt

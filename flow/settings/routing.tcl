@@ -6,6 +6,12 @@
 # 0.4 and 0.25 (19), and antenna repair then crawled through its reroutes.
 set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 
+# Setup repair on the global routes removes no buffer. With the sized clock
+# tree, the first buffer it removed made the incremental router fail
+# (GRT-0228, an edge usage of 65535 at gcell 229, 88) on every run of the
+# stage, while the other moves reroute cleanly.
+set route_repair_moves "sizeup,swap,clone,split"
+
 # antennas and fill
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
