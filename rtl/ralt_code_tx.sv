@@ -9,6 +9,7 @@
 module ralt_code_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [11:0] frame,
   input  logic        tx_enable,
   input  logic [4:0]  gain_value,
@@ -24,6 +25,8 @@ module ralt_code_tx (
   localparam logic [4:0] GAIN_RESET = 5'd16;
 
   logic [9:0] lfsr;
+  logic       lfsr_clk;
+  logic       reset_active;
   logic       chip_start;
   logic       chip_end;
   logic       boundary;
@@ -31,6 +34,10 @@ module ralt_code_tx (
   assign chip_start = frame[1:0] == 2'd0;
   assign chip_end = frame[1:0] == 2'd3;
   assign boundary = frame == 12'd0;
+
+  // The gate also opens while the reset is asserted, so that a simulation
+  // whose reset starts low without an edge still loads the reset values
+  assign reset_active = !rst_n;
 
   // Divider
   always_ff @(posedge clk or negedge rst_n) begin
@@ -42,10 +49,17 @@ module ralt_code_tx (
   end
 
   // Code, x^10 + x^3 + 1
-  always_ff @(posedge clk or negedge rst_n) begin
+  ralt_clock_gate u_gate_lfsr (
+    .clk         (clk),
+    .enable      (chip_end || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (lfsr_clk)
+  );
+
+  always_ff @(posedge lfsr_clk or negedge rst_n) begin
     if (!rst_n) begin
       lfsr <= '1;
-    end else if (chip_end) begin
+    end else begin
       lfsr <= {lfsr[3] ^ lfsr[0], lfsr[9:1]};
     end
   end

@@ -275,20 +275,21 @@ module ralt_core #(
   );
 
   ralt_offset u_offset (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .frame      (frame),
-    .dc_leak    (dc_leak),
-    .fifo_slot  (fifo_slot),
-    .fifo_real  (fifo_real),
-    .fifo_i     (fifo_i),
-    .fifo_q     (fifo_q),
-    .fifo_ovr   (fifo_ovr),
-    .meas_valid (meas_valid),
-    .meas_real  (meas_real),
-    .meas_i     (meas_i),
-    .meas_q     (meas_q),
-    .meas_ovr   (meas_ovr)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .frame       (frame),
+    .dc_leak     (dc_leak),
+    .fifo_slot   (fifo_slot),
+    .fifo_real   (fifo_real),
+    .fifo_i      (fifo_i),
+    .fifo_q      (fifo_q),
+    .fifo_ovr    (fifo_ovr),
+    .meas_valid  (meas_valid),
+    .meas_real   (meas_real),
+    .meas_i      (meas_i),
+    .meas_q      (meas_q),
+    .meas_ovr    (meas_ovr)
   );
 
   // ---------------------------------------------------------------- replica and correlators
@@ -296,6 +297,7 @@ module ralt_core #(
   ralt_replica #(.LAGS(LAGS)) u_replica (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_enable    (test_enable),
     .frame          (frame),
     .nco_rate_next  (nco_rate_next),
     .loop_clear     (loop_clear),
@@ -404,6 +406,7 @@ module ralt_core #(
   ralt_track #(.LAGS(LAGS)) u_track (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (test_enable),
     .frame           (frame),
     .power_valid     (power_valid),
     .power_kind      (power_kind),
@@ -428,6 +431,7 @@ module ralt_core #(
   ralt_sequencer #(.LAGS(LAGS)) u_sequencer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_enable      (test_enable),
     .frame            (frame),
     .start_request    (start_request),
     .abort_request    (abort_request),
@@ -481,6 +485,7 @@ module ralt_core #(
   ralt_gain u_gain (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (test_enable),
     .frame         (frame),
     .meas_valid    (meas_valid),
     .meas_i        (meas_i),
@@ -500,16 +505,17 @@ module ralt_core #(
   );
 
   ralt_code_tx u_code_tx (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .frame      (frame),
-    .tx_enable  (tx_enable),
-    .gain_value (gain_value),
-    .code_clk   (code_clk),
-    .code_out   (code_out),
-    .tr_gate    (tr_gate),
-    .gain       (gain),
-    .gain_stb   (gain_stb)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .frame       (frame),
+    .tx_enable   (tx_enable),
+    .gain_value  (gain_value),
+    .code_clk    (code_clk),
+    .code_out    (code_out),
+    .tr_gate     (tr_gate),
+    .gain        (gain),
+    .gain_stb    (gain_stb)
   );
 
   // ---------------------------------------------------------------- host interface
@@ -517,6 +523,7 @@ module ralt_core #(
   ralt_spi u_spi (
     .rst_n           (rst_n),
     .test_mode       (test_mode_sync),
+    .test_enable     (test_enable),
     .spi_sclk        (spi_sclk),
     .spi_cs_n        (spi_cs_n),
     .spi_mosi        (spi_mosi),

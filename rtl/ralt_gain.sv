@@ -10,6 +10,7 @@
 module ralt_gain (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic [11:0]        frame,
 
   input  logic               meas_valid,
@@ -46,12 +47,18 @@ module ralt_gain (
   logic        step_down;
   logic        step_up;
   logic        period_end;
+  logic        last_clk;
+  logic        reset_active;
 
   assign magnitude_i = meas_i[10] ? 11'(-meas_i) : 11'(meas_i);
   assign magnitude_q = meas_q[10] ? 11'(-meas_q) : 11'(meas_q);
   assign period_end = frame == 12'd4091;
   assign overranges = last_overranges;
   assign overrange_event = sample_first && 12'(period_overranges) > ovr_limit;
+
+  // The gate also opens while the reset is asserted, so that a simulation
+  // whose reset starts low without an edge still loads the reset values
+  assign reset_active = !rst_n;
 
   // Sample stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -71,16 +78,30 @@ module ralt_gain (
     if (!rst_n) begin
       period_sum <= '0;
       period_overranges <= '0;
-      last_sum <= '0;
-      last_overranges <= '0;
     end else if (sample_first) begin
       period_sum <= 23'(sample_magnitude);
       period_overranges <= 11'(sample_overrange);
-      last_sum <= period_sum;
-      last_overranges <= period_overranges;
     end else begin
       period_sum <= period_sum + 23'(sample_magnitude);
       period_overranges <= period_overranges + 11'(sample_overrange);
+    end
+  end
+
+  // Counts of the last period
+  ralt_clock_gate u_gate_last (
+    .clk         (clk),
+    .enable      (sample_first || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_sum <= '0;
+      last_overranges <= '0;
+    end else begin
+      last_sum <= period_sum;
+      last_overranges <= period_overranges;
     end
   end
 

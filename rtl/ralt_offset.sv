@@ -9,6 +9,7 @@
 module ralt_offset (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [11:0] frame,
   input  logic [3:0]  dc_leak,
   input  logic        fifo_slot,
@@ -31,7 +32,6 @@ module ralt_offset (
   logic        corrected_ovr;
   logic        odd_cycle;
   logic [3:0]  leak;
-
   logic [9:0]  rail_in [2];
   logic [10:0] rail_out [2];
 
@@ -80,14 +80,29 @@ module ralt_offset (
       end
     end
 
+    // The synthesis settings pick the two subtractions above by their line
+    // numbers (78 and 79) for Brent-Kung carry trees, so any line added or
+    // removed above them must be made up for
+
     // estimate update
     // DC_LEAK = 0 holds the estimate, which stays at zero from reset.
     assign step = 26'($signed(error) >>> leak);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic dc_clk;
+
+    // The gate also opens while the reset is asserted, so that a simulation
+    // whose reset starts low without an edge still loads the reset value
+    ralt_clock_gate u_gate_dc (
+      .clk         (clk),
+      .enable      ((corrected_real && (leak != 4'd0)) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (dc_clk)
+    );
+
+    always_ff @(posedge dc_clk or negedge rst_n) begin
       if (!rst_n) begin
         dc <= '0;
-      end else if (corrected_real && (leak != 4'd0)) begin
+      end else begin
         dc <= dc + step;
       end
     end
@@ -95,22 +110,36 @@ module ralt_offset (
     assign rail_out[r] = corrected;
   end
 
+  logic sample_clk;
+
   // sample for the lanes, changed at the end of odd cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_valid <= 1'b0;
+    end else begin
+      meas_valid <= odd_cycle && corrected_slot;
+    end
+  end
+
+  // This gate opens during reset too, like the estimate gates
+  ralt_clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (odd_cycle || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       meas_real <= 1'b0;
       meas_ovr <= 1'b0;
       meas_i <= '0;
       meas_q <= '0;
     end else begin
-      meas_valid <= odd_cycle && corrected_slot;
-      if (odd_cycle) begin
-        meas_real <= corrected_real;
-        meas_ovr <= corrected_ovr;
-        meas_i <= corrected_real ? rail_out[0] : '0;
-        meas_q <= corrected_real ? rail_out[1] : '0;
-      end
+      meas_real <= corrected_real;
+      meas_ovr <= corrected_ovr;
+      meas_i <= corrected_real ? rail_out[0] : '0;
+      meas_q <= corrected_real ? rail_out[1] : '0;
     end
   end
 

@@ -62,6 +62,9 @@ module ralt_profile #(
   logic         record_last;
   logic [10:0]  record_base;
   logic         record_buffer;
+  logic         record_clk;
+  logic         completed_clk;
+  logic         reset_active;
 
   logic         lag_power;
   logic [11:0]  bin;
@@ -94,8 +97,20 @@ module ralt_profile #(
   logic [3:0][31:0] pair_word;
   logic [31:0]  returned;
 
+  // The record and completed-buffer gates also open while the reset is
+  // asserted, so that a simulation whose reset starts low without an edge
+  // still loads the reset values
+  assign reset_active = !rst_n;
+
   // record of the windows closing after this boundary
-  always_ff @(posedge clk or negedge rst_n) begin
+  ralt_clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (abort || (frame == 12'd0) || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
       record_first <= 1'b0;
@@ -163,12 +178,19 @@ module ralt_profile #(
 
   // completed buffer
   // After reset buffer A accumulates, so buffer B is the completed one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  ralt_clock_gate u_gate_completed (
+    .clk         (clk),
+    .enable      (swap || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (completed_clk)
+  );
+
+  always_ff @(posedge completed_clk or negedge rst_n) begin
     if (!rst_n) begin
       completed_buffer <= 1'b1;
       completed_lo <= '0;
       completed_hi <= '0;
-    end else if (swap) begin
+    end else begin
       completed_buffer <= !completed_buffer;
       completed_lo <= swap_lo;
       completed_hi <= swap_hi;

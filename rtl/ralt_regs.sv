@@ -403,11 +403,19 @@ module ralt_regs #(
 
   logic        detect_finished;
   logic [7:0]  detect_seq;
+  logic        detect_result_clk;
   logic [24:0] altitude_held;
   logic        altitude_clk;
 
   // DONE and the scanned buffer's SEQ
-  always_ff @(posedge clk or negedge rst_n) begin
+  ralt_clock_gate u_detect_result_gate (
+    .clk         (clk),
+    .enable      (detect_start || detect_done || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (detect_result_clk)
+  );
+
+  always_ff @(posedge detect_result_clk or negedge rst_n) begin
     if (!rst_n) begin
       detect_finished <= 1'b0;
       detect_seq <= '0;
@@ -437,23 +445,41 @@ module ralt_regs #(
   // ---------------------------------------------------------------- profile port
 
   logic [9:0] profile_address;
+  logic       profile_done;
+  logic       profile_address_write;
+  logic       profile_address_clk;
 
   assign readout_addr = profile_address;
+  assign profile_done = readout_req && readout_ack;
+  assign profile_address_write = write && request_address == ADDRESS_PROFILE_ADDR;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_req <= 1'b0;
-      profile_address <= '0;
     end else begin
       if (profile_read) begin
         readout_req <= 1'b1;
       end
-      if (readout_req && readout_ack) begin
+      if (profile_done) begin
         readout_req <= 1'b0;
-        profile_address <= profile_address + 10'd1;
-      end else if (write && request_address == ADDRESS_PROFILE_ADDR) begin
-        profile_address <= request_data[9:0];
       end
+    end
+  end
+
+  ralt_clock_gate u_profile_address_gate (
+    .clk         (clk),
+    .enable      (profile_done || profile_address_write || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (profile_address_clk)
+  );
+
+  always_ff @(posedge profile_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      profile_address <= '0;
+    end else if (profile_done) begin
+      profile_address <= profile_address + 10'd1;
+    end else begin
+      profile_address <= request_data[9:0];
     end
   end
 

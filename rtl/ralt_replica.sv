@@ -12,6 +12,7 @@ module ralt_replica #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
   input  logic [11:0]     frame,
   input  logic [23:0]     nco_rate_next,
   input  logic            loop_clear,
@@ -85,6 +86,10 @@ module ralt_replica #(
   logic [3:0]  jump_index;
   logic        jump_active;
   logic [9:0]  jumped [10];
+  logic        jump_clk;
+  logic        half_clk;
+  logic        lfsr_clk;
+  logic        reset_active;
 
   // jump matrices A^(2^i)
   for (genvar i = 0; i < 10; i++) begin : g_jump
@@ -96,8 +101,20 @@ module ralt_replica #(
 
   assign move_chip = move_half[10:1];
 
+  // The clock gates also open while the reset is asserted, so that a
+  // simulation whose reset starts low without an edge still loads the reset
+  // values
+  assign reset_active = !rst_n;
+
   // move preparation
-  always_ff @(posedge clk or negedge rst_n) begin
+  ralt_clock_gate u_gate_jump (
+    .clk         (clk),
+    .enable      ((frame == PREPARE_FRAME) || jump_active || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (jump_clk)
+  );
+
+  always_ff @(posedge jump_clk or negedge rst_n) begin
     if (!rst_n) begin
       move_half <= '0;
       jump_state <= '1;
@@ -152,18 +169,37 @@ module ralt_replica #(
   // half-chip index and replica LFSR
   assign chip_next = move_now ? jump_state[0] : (half_index[0] ? lfsr[1] : lfsr[0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ralt_clock_gate u_gate_half (
+    .clk         (clk),
+    .enable      (move_now || strobe_generator || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_index <= '0;
-      lfsr <= '1;
     end else if (move_now) begin
       half_index <= move_half;
-      lfsr <= jump_state;
-    end else if (strobe_generator) begin
+    end else begin
       half_index <= (half_index == LAST_HALF) ? '0 : half_index + 11'd1;
-      if (half_index[0]) begin
-        lfsr <= {lfsr[3] ^ lfsr[0], lfsr[9:1]};
-      end
+    end
+  end
+
+  ralt_clock_gate u_gate_lfsr (
+    .clk         (clk),
+    .enable      (move_now || (strobe_generator && half_index[0]) || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (lfsr_clk)
+  );
+
+  always_ff @(posedge lfsr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lfsr <= '1;
+    end else if (move_now) begin
+      lfsr <= jump_state;
+    end else begin
+      lfsr <= {lfsr[3] ^ lfsr[0], lfsr[9:1]};
     end
   end
 
@@ -176,6 +212,7 @@ module ralt_replica #(
     localparam int LAST = (8 * g + 7 < LAGS - 1) ? 8 * g + 7 : LAGS - 1;
 
     logic                 strobe;
+    logic                 tap_clk;
     logic [LAST:FIRST]    tap;
     logic [LAST:FIRST]    tap_in;
 
@@ -196,10 +233,17 @@ module ralt_replica #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ralt_clock_gate u_gate_tap (
+      .clk         (clk),
+      .enable      (strobe || reset_active),
+      .test_enable (test_enable),
+      .gated_clk   (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk or negedge rst_n) begin
       if (!rst_n) begin
         tap <= '0;
-      end else if (strobe) begin
+      end else begin
         tap <= tap_in;
       end
     end

@@ -13,6 +13,7 @@ module ralt_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   output logic [11:0] frame,
 
   // control and settings
@@ -108,6 +109,7 @@ module ralt_sequencer #(
   logic        plan_cycle;
   logic        commit_cycle;
   logic        boundary;
+  logic        reset_active;
 
   // Timebase
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,6 +125,11 @@ module ralt_sequencer #(
   assign plan_cycle = frame == FRAME_PLAN;
   assign commit_cycle = frame == FRAME_LAST;
   assign boundary = frame == 12'd0;
+
+  // The clock gates also open while the reset is asserted, so that a
+  // simulation whose reset starts low without an edge still loads the reset
+  // values
+  assign reset_active = !rst_n;
 
   // ---------------------------------------------------------------- state
 
@@ -249,24 +256,11 @@ module ralt_sequencer #(
       mode <= MODE_IDLE;
       action <= ACTION_NONE;
       sweep_request <= 1'b0;
-      current_periods_minus_1 <= '0;
-      current_positions <= 6'd1;
-      current_shift <= '0;
-      current_lo <= '0;
-      current_hi <= '0;
       run_valid <= 1'b0;
       run_track <= 1'b0;
-      run_period <= '0;
-      run_position <= '0;
-      run_base <= '0;
       move_en <= 1'b0;
-      move_delay <= '0;
       gain_boundary <= 1'b0;
       close_valid <= 1'b0;
-      close_first <= 1'b0;
-      close_last <= 1'b0;
-      close_base <= '0;
-      close_shift <= '0;
       loop_enable <= 1'b0;
       loop_clear <= 1'b0;
       tracking_enable <= 1'b0;
@@ -305,18 +299,12 @@ module ralt_sequencer #(
         // plan
         if (plan_cycle) begin
           action <= plan_action;
-          close_first <= run_period == 4'd0;
-          close_last <= record_last;
-          close_base <= run_base;
-          close_shift <= current_shift;
           case (plan_action)
             ACTION_NEXT_POSITION: begin
               move_en <= 1'b1;
-              move_delay <= run_base + 11'(LAGS);
             end
             ACTION_NEW_SWEEP: begin
               move_en <= 1'b1;
-              move_delay <= 11'(start_bin);
               gain_boundary <= 1'b1;
             end
             ACTION_NEW_BLOCK: begin
@@ -324,7 +312,6 @@ module ralt_sequencer #(
             end
             ACTION_ENTER: begin
               move_en <= 1'b1;
-              move_delay <= entry_delay;
             end
             default: begin
             end
@@ -341,47 +328,20 @@ module ralt_sequencer #(
         if (commit_cycle) begin
           close_valid <= run_valid && action != ACTION_ENTER && !(run_track && action == ACTION_NEW_SWEEP);
           case (action)
-            ACTION_CONTINUE: begin
-              run_period <= run_period + 4'd1;
-            end
-            ACTION_NEXT_POSITION: begin
-              run_position <= run_position + 6'd1;
-              run_period <= '0;
-              run_base <= move_delay;
-            end
             ACTION_NEW_SWEEP: begin
               mode <= MODE_SEARCH;
               run_valid <= 1'b1;
               run_track <= 1'b0;
-              run_position <= '0;
-              run_period <= '0;
-              run_base <= move_delay;
               sweep_request <= 1'b0;
-              current_periods_minus_1 <= periods_minus_1;
-              current_positions <= positions;
-              current_shift <= power_shift;
-              current_lo <= move_delay;
-              current_hi <= (sweep_end > 12'd1024) ? 11'd1024 : 11'(sweep_end);
               if (mode == MODE_TRACK) begin
                 loop_enable <= 1'b0;
                 altitude_enable <= 1'b0;
               end
             end
-            ACTION_NEW_BLOCK: begin
-              run_period <= '0;
-              current_periods_minus_1 <= periods_minus_1;
-              current_shift <= power_shift;
-            end
             ACTION_ENTER: begin
               mode <= MODE_TRACK;
               run_valid <= 1'b1;
               run_track <= 1'b1;
-              run_period <= '0;
-              run_base <= move_delay;
-              current_periods_minus_1 <= periods_minus_1;
-              current_shift <= power_shift;
-              current_lo <= move_delay;
-              current_hi <= (block_end > 12'd1024) ? 11'd1024 : 11'(block_end);
               tracking_enable <= 1'b1;
               altitude_enable <= 1'b1;
               track_entered <= 1'b1;
@@ -413,24 +373,136 @@ module ralt_sequencer #(
     end
   end
 
+  // ---------------------------------------------------------------- plan and commit registers
+
+  logic plan_load;
+  logic plan_clk;
+  logic commit_load;
+  logic commit_clk;
+  logic record_swap;
+
+  assign plan_load = plan_cycle && !abort_accept;
+  assign commit_load = commit_cycle && !abort_accept;
+
+  // A track block that ends while FREEZE is set is not swapped, and the next
+  // block overwrites it
+  assign record_swap = run_valid && record_last && record_kept && !(run_track && freeze);
+
+  ralt_clock_gate u_gate_plan (
+    .clk         (clk),
+    .enable      (plan_load || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_delay <= '0;
+      close_first <= 1'b0;
+      close_last <= 1'b0;
+      close_base <= '0;
+      close_shift <= '0;
+      pending_track <= 1'b0;
+      pending_lo <= '0;
+      pending_hi <= '0;
+    end else begin
+      close_first <= run_period == 4'd0;
+      close_last <= record_last;
+      close_base <= run_base;
+      close_shift <= current_shift;
+      case (plan_action)
+        ACTION_NEXT_POSITION: begin
+          move_delay <= run_base + 11'(LAGS);
+        end
+        ACTION_NEW_SWEEP: begin
+          move_delay <= 11'(start_bin);
+        end
+        ACTION_ENTER: begin
+          move_delay <= entry_delay;
+        end
+        default: begin
+        end
+      endcase
+      if (record_swap) begin
+        pending_track <= run_track;
+        pending_lo <= current_lo;
+        pending_hi <= current_hi;
+      end
+    end
+  end
+
+  ralt_clock_gate u_gate_commit (
+    .clk         (clk),
+    .enable      (commit_load || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_periods_minus_1 <= '0;
+      current_positions <= 6'd1;
+      current_shift <= '0;
+      current_lo <= '0;
+      current_hi <= '0;
+      run_period <= '0;
+      run_position <= '0;
+      run_base <= '0;
+    end else begin
+      case (action)
+        ACTION_CONTINUE: begin
+          run_period <= run_period + 4'd1;
+        end
+        ACTION_NEXT_POSITION: begin
+          run_position <= run_position + 6'd1;
+          run_period <= '0;
+          run_base <= move_delay;
+        end
+        ACTION_NEW_SWEEP: begin
+          run_position <= '0;
+          run_period <= '0;
+          run_base <= move_delay;
+          current_periods_minus_1 <= periods_minus_1;
+          current_positions <= positions;
+          current_shift <= power_shift;
+          current_lo <= move_delay;
+          current_hi <= (sweep_end > 12'd1024) ? 11'd1024 : 11'(sweep_end);
+        end
+        ACTION_NEW_BLOCK: begin
+          run_period <= '0;
+          current_periods_minus_1 <= periods_minus_1;
+          current_shift <= power_shift;
+        end
+        ACTION_ENTER: begin
+          run_period <= '0;
+          run_base <= move_delay;
+          current_periods_minus_1 <= periods_minus_1;
+          current_shift <= power_shift;
+          current_lo <= move_delay;
+          current_hi <= (block_end > 12'd1024) ? 11'd1024 : 11'(block_end);
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   // ---------------------------------------------------------------- swaps
 
   logic acc_buffer;
+  logic swap_now;
+  logic swap_clk;
 
   assign close_buffer = acc_buffer;
+
+  // a sweep that ended under FREEZE waits for its release
+  assign swap_now = !abort_accept && pending_swap && pending_written && !(mode == MODE_WAIT && freeze);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_swap <= 1'b0;
       pending_written <= 1'b0;
-      pending_track <= 1'b0;
-      pending_lo <= '0;
-      pending_hi <= '0;
-      acc_buffer <= 1'b0;
       swap <= 1'b0;
-      swap_lo <= '0;
-      swap_hi <= '0;
-      seq <= '0;
       sweep_done <= 1'b0;
       detect_start <= 1'b0;
       entry_candidate <= 1'b0;
@@ -456,29 +528,19 @@ module ralt_sequencer #(
         pending_written <= 1'b0;
         entry_candidate <= 1'b0;
       end else begin
-        // A track block that ends while FREEZE is set is not swapped, and the
-        // next block overwrites it
-        if (plan_cycle && run_valid && record_last && record_kept && !(run_track && freeze)) begin
+        if (plan_cycle && record_swap) begin
           pending_swap <= 1'b1;
           pending_written <= 1'b0;
-          pending_track <= run_track;
-          pending_lo <= current_lo;
-          pending_hi <= current_hi;
         end
 
         if (pending_swap && record_written) begin
           pending_written <= 1'b1;
         end
 
-        // a sweep that ended under FREEZE waits for its release
-        if (pending_swap && pending_written && !(mode == MODE_WAIT && freeze)) begin
+        if (swap_now) begin
           pending_swap <= 1'b0;
           pending_written <= 1'b0;
-          acc_buffer <= !acc_buffer;
           swap <= 1'b1;
-          swap_lo <= pending_lo;
-          swap_hi <= pending_hi;
-          seq <= seq + 8'd1;
           if (!pending_track) begin
             sweep_done <= 1'b1;
             swap_age <= '0;
@@ -490,31 +552,57 @@ module ralt_sequencer #(
     end
   end
 
+  ralt_clock_gate u_gate_swap (
+    .clk         (clk),
+    .enable      (swap_now || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_buffer <= 1'b0;
+      swap_lo <= '0;
+      swap_hi <= '0;
+      seq <= '0;
+    end else begin
+      acc_buffer <= !acc_buffer;
+      swap_lo <= pending_lo;
+      swap_hi <= pending_hi;
+      seq <= seq + 8'd1;
+    end
+  end
+
   // ---------------------------------------------------------------- lock monitor
 
   logic [16:0] sum_low_half;
   logic [16:0] sum_high_half;
   logic [7:0]  low_count_next;
   logic        sum_low;
+  logic        prompt_take;
+  logic        threshold_load;
+  logic        lock_update;
+  logic        lock_clk;
 
   // The saturating sum takes two cycles, a half word in each
   assign sum_low_half = 17'(prompt_first ? 16'd0 : lock_accumulator[15:0]) + 17'(prompt_power[15:0]);
   assign sum_high_half = 17'(lock_accumulator[31:16]) + 17'(prompt_high) + 17'(add_carry);
   assign sum_low = lock_accumulator < lock_threshold;
   assign low_count_next = (lock_low_count == 8'hff) ? 8'hff : lock_low_count + 8'd1;
+  assign prompt_take = expect_prompt && prompt_valid;
+  assign threshold_load = commit_cycle && action == ACTION_ENTER;
+
+  // The sum's two halves and the compare load a cycle apart, so they share a
+  // gate with the low count
+  assign lock_update = !abort_accept && (threshold_load || prompt_take || add_high_pending || compare_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_prompt <= 1'b0;
       prompt_first <= 1'b0;
       prompt_last <= 1'b0;
-      lock_accumulator <= '0;
       add_high_pending <= 1'b0;
-      add_carry <= 1'b0;
-      prompt_high <= '0;
       compare_pending <= 1'b0;
-      lock_sum <= '0;
-      lock_low_count <= '0;
       lock_lost_pending <= 1'b0;
       lock_lost <= 1'b0;
       alt_valid <= 1'b0;
@@ -534,7 +622,6 @@ module ralt_sequencer #(
           prompt_first <= run_period == 4'd0;
           prompt_last <= run_last_period;
           if (action == ACTION_ENTER) begin
-            lock_low_count <= '0;
             alt_valid <= 1'b1;
           end
           if (action == ACTION_NEW_SWEEP) begin
@@ -542,40 +629,70 @@ module ralt_sequencer #(
           end
         end
 
-        if (expect_prompt && prompt_valid) begin
+        if (prompt_take) begin
           expect_prompt <= 1'b0;
           add_high_pending <= 1'b1;
-          add_carry <= sum_low_half[16];
-          prompt_high <= prompt_power[31:16];
-          lock_accumulator[15:0] <= sum_low_half[15:0];
-          if (prompt_first) begin
-            lock_accumulator[31:16] <= '0;
-          end
         end
 
         if (add_high_pending) begin
           add_high_pending <= 1'b0;
           compare_pending <= prompt_last;
-          if (sum_high_half[16]) begin
-            lock_accumulator <= '1;
-          end else begin
-            lock_accumulator[31:16] <= sum_high_half[15:0];
-          end
         end
 
         if (compare_pending) begin
           compare_pending <= 1'b0;
-          lock_sum <= lock_accumulator;
-          if (sum_low) begin
-            lock_low_count <= low_count_next;
-            if (low_count_next >= lock_blocks) begin
-              lock_lost_pending <= 1'b1;
-              lock_lost <= 1'b1;
-              alt_valid <= 1'b0;
-            end
-          end else begin
-            lock_low_count <= '0;
+          if (sum_low && low_count_next >= lock_blocks) begin
+            lock_lost_pending <= 1'b1;
+            lock_lost <= 1'b1;
+            alt_valid <= 1'b0;
           end
+        end
+      end
+    end
+  end
+
+  ralt_clock_gate u_gate_lock (
+    .clk         (clk),
+    .enable      (lock_update || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (lock_clk)
+  );
+
+  always_ff @(posedge lock_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_accumulator <= '0;
+      add_carry <= 1'b0;
+      prompt_high <= '0;
+      lock_sum <= '0;
+      lock_low_count <= '0;
+    end else begin
+      if (threshold_load) begin
+        lock_low_count <= '0;
+      end
+
+      if (prompt_take) begin
+        add_carry <= sum_low_half[16];
+        prompt_high <= prompt_power[31:16];
+        lock_accumulator[15:0] <= sum_low_half[15:0];
+        if (prompt_first) begin
+          lock_accumulator[31:16] <= '0;
+        end
+      end
+
+      if (add_high_pending) begin
+        if (sum_high_half[16]) begin
+          lock_accumulator <= '1;
+        end else begin
+          lock_accumulator[31:16] <= sum_high_half[15:0];
+        end
+      end
+
+      if (compare_pending) begin
+        lock_sum <= lock_accumulator;
+        if (sum_low) begin
+          lock_low_count <= low_count_next;
+        end else begin
+          lock_low_count <= '0;
         end
       end
     end
@@ -589,58 +706,83 @@ module ralt_sequencer #(
   logic [31:0] scale_addend;
   logic [16:0] scale_low_sum;
   logic [16:0] scale_high_sum;
+  logic        scale_cancel;
+  logic        scale_start;
+  logic        scale_done;
+  logic        scale_update;
+  logic        scale_clk;
 
   assign scale_addend = scale_ratio[0] ? lock_threshold : 32'd0;
   assign scale_low_sum = 17'(scale_product[19:4]) + 17'(scale_addend[15:0]);
   assign scale_high_sum = 17'(scale_product[35:20]) + 17'(scale_addend[31:16]) + 17'(scale_carry);
+  assign scale_cancel = abort_accept || (commit_cycle && mode == MODE_TRACK && action == ACTION_NEW_SWEEP);
+  assign scale_start = scale_pending && !expect_prompt && !add_high_pending && !compare_pending;
+  assign scale_done = scale_busy && scale_count == 4'd12;
+  assign scale_update = !scale_cancel && (threshold_load || scale_start || scale_busy);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lock_threshold <= '0;
       scale_pending <= 1'b0;
       scale_up <= 1'b0;
       scale_busy <= 1'b0;
-      scale_high <= 1'b0;
-      scale_carry <= 1'b0;
-      scale_count <= '0;
-      scale_ratio <= '0;
-      scale_product <= '0;
-    end else if (abort_accept || (commit_cycle && mode == MODE_TRACK && action == ACTION_NEW_SWEEP)) begin
+    end else if (scale_cancel) begin
       scale_pending <= 1'b0;
       scale_busy <= 1'b0;
     end else begin
-      if (commit_cycle && action == ACTION_ENTER) begin
-        lock_threshold <= detect_threshold;
-      end
-
       if (mode == MODE_TRACK && (gain_up || gain_down)) begin
         scale_pending <= 1'b1;
         scale_up <= gain_up;
       end
 
-      if (scale_pending && !expect_prompt && !add_high_pending && !compare_pending) begin
+      if (scale_start) begin
         scale_pending <= 1'b0;
         scale_busy <= 1'b1;
+      end
+
+      if (scale_done) begin
+        scale_busy <= 1'b0;
+      end
+    end
+  end
+
+  ralt_clock_gate u_gate_scale (
+    .clk         (clk),
+    .enable      (scale_update || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_threshold <= '0;
+      scale_high <= 1'b0;
+      scale_carry <= 1'b0;
+      scale_count <= '0;
+      scale_ratio <= '0;
+      scale_product <= '0;
+    end else begin
+      if (threshold_load) begin
+        lock_threshold <= detect_threshold;
+      end
+
+      if (scale_start) begin
         scale_high <= 1'b0;
         scale_count <= '0;
         scale_ratio <= scale_up ? gain_up_ratio : gain_down_ratio;
         scale_product <= '0;
       end
 
-      if (scale_busy) begin
-        if (scale_count == 4'd12) begin
-          scale_busy <= 1'b0;
-          lock_threshold <= (scale_product[35:32] != 4'd0) ? 32'hffff_ffff : scale_product[31:0];
-        end else if (!scale_high) begin
-          scale_high <= 1'b1;
-          scale_carry <= scale_low_sum[16];
-          scale_product[19:4] <= scale_low_sum[15:0];
-        end else begin
-          scale_high <= 1'b0;
-          scale_product <= {scale_high_sum, scale_product[19:1]};
-          scale_ratio <= scale_ratio >> 1;
-          scale_count <= scale_count + 4'd1;
-        end
+      if (scale_done) begin
+        lock_threshold <= (scale_product[35:32] != 4'd0) ? 32'hffff_ffff : scale_product[31:0];
+      end else if (scale_busy && !scale_high) begin
+        scale_high <= 1'b1;
+        scale_carry <= scale_low_sum[16];
+        scale_product[19:4] <= scale_low_sum[15:0];
+      end else if (scale_busy) begin
+        scale_high <= 1'b0;
+        scale_product <= {scale_high_sum, scale_product[19:1]};
+        scale_ratio <= scale_ratio >> 1;
+        scale_count <= scale_count + 4'd1;
       end
     end
   end

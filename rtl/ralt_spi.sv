@@ -11,6 +11,7 @@
 module ralt_spi (
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        test_enable,
 
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
@@ -227,6 +228,8 @@ module ralt_spi (
 
   logic request_toggle_clk;
   logic request_seen;
+  logic response_clk;
+  logic reset_active;
 
   ralt_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
@@ -254,14 +257,31 @@ module ralt_spi (
 
   assign request_data = held_data;
 
+  // The gate also opens while the reset is asserted, so that a simulation
+  // whose reset starts low without an edge still loads the reset values
+  assign reset_active = !core_rst_n;
+
   // Response
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_word <= '0;
       ack_toggle <= 1'b0;
     end else if (response) begin
-      read_word <= response_data;
       ack_toggle <= request_seen;
+    end
+  end
+
+  ralt_clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (response || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_word <= '0;
+    end else begin
+      read_word <= response_data;
     end
   end
 

@@ -13,6 +13,7 @@ module ralt_track #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [11:0] frame,
 
   input  logic        power_valid,
@@ -84,7 +85,11 @@ module ralt_track #(
 
   logic               update_armed;
   logic [31:0]        early;
+  logic               early_arrived;
   logic               late_arrived;
+  logic               update_active;
+  logic               update_clk;
+  logic               reset_active;
 
   logic               error_valid;
   logic signed [32:0] error;
@@ -102,18 +107,12 @@ module ralt_track #(
   logic signed [20:0] offset;
 
   logic signed [11:0] prompt_half;
+  logic               altitude_load;
+  logic               altitude_clk;
 
   // prompt power for the lock monitor
   assign prompt_valid = power_valid && (power_kind == KIND_PROMPT);
   assign prompt_power = power;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      early <= '0;
-    end else if (power_valid && (power_kind == KIND_EARLY)) begin
-      early <= power;
-    end
-  end
 
   // The loop takes only periods whose boundary saw loop_enable.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,10 +125,38 @@ module ralt_track #(
     end
   end
 
+  // The clock gates also open while the reset is asserted, so that a
+  // simulation whose reset starts low without an edge still loads the reset
+  // values
+  assign reset_active = !rst_n;
+
+  assign early_arrived = power_valid && (power_kind == KIND_EARLY);
   assign late_arrived = power_valid && (power_kind == KIND_LATE) && update_armed;
 
+  // update clock
+  // One gate clocks the whole update, since its stages load one cycle apart.
+  // No register on it changes while every term is clear, and each keeps its
+  // own enable.
+  assign update_active = loop_clear || early_arrived || late_arrived || error_valid || step_valid
+    || integrated_valid || bounded_valid || (frame == LOAD_FRAME);
+
+  ralt_clock_gate u_gate_update (
+    .clk         (clk),
+    .enable      (update_active || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early <= '0;
+    end else if (early_arrived) begin
+      early <= power;
+    end
+  end
+
   // discriminator, shifts, integrator, rate
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
       error <= '0;
@@ -186,16 +213,20 @@ module ralt_track #(
   assign offset = clamp_sum(integ, step_proportional, proportional_room);
 
   // rate of the next cycle, and of this one
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_following <= NOMINAL_RATE;
+    end else if (loop_clear) begin
+      rate_following <= NOMINAL_RATE;
+    end else if (rate_ready && (frame == LOAD_FRAME)) begin
+      rate_following <= rate_pending;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       nco_rate <= NOMINAL_RATE;
     end else begin
-      if (loop_clear) begin
-        rate_following <= NOMINAL_RATE;
-      end else if (rate_ready && (frame == LOAD_FRAME)) begin
-        rate_following <= rate_pending;
-      end
       nco_rate <= loop_clear ? NOMINAL_RATE : rate_following;
     end
   end
@@ -207,16 +238,29 @@ module ralt_track #(
   // integer part borrows one whenever the phase is not zero.
   assign prompt_half = 12'(M) - {1'b0, rep_half_index} - {11'd0, (rep_phase != 24'd0)};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign altitude_load = (frame == 12'd0) && altitude_enable;
+
+  ralt_clock_gate u_gate_altitude (
+    .clk         (clk),
+    .enable      (altitude_load || reset_active),
+    .test_enable (test_enable),
+    .gated_clk   (altitude_clk)
+  );
+
+  always_ff @(posedge altitude_clk or negedge rst_n) begin
     if (!rst_n) begin
       altitude <= '0;
+    end else begin
+      altitude[24:14] <= (prompt_half < 0) ? 11'(prompt_half + 12'sd2046) : 11'(prompt_half);
+      altitude[13:0] <= 14'((24'd0 - rep_phase) >> 10);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       altitude_update <= 1'b0;
     end else begin
-      altitude_update <= (frame == 12'd0) && altitude_enable;
-      if ((frame == 12'd0) && altitude_enable) begin
-        altitude[24:14] <= (prompt_half < 0) ? 11'(prompt_half + 12'sd2046) : 11'(prompt_half);
-        altitude[13:0] <= 14'((24'd0 - rep_phase) >> 10);
-      end
+      altitude_update <= altitude_load;
     end
   end
 
