@@ -636,3 +636,85 @@ The function side of release 2.1 was checked as follows.
   On the mutant itself it stays silent, and the mutant survives, because the
   mutant differs from the design only where the assertion would fire. The
   patched design's mutant check gives 26 of 30 and 18 of 20, as release 2.0.
+
+Release 3.0 review
+------------------
+
+Release 3.0 is a full-layer respin in release 2.1's outline that cuts the
+power on the sustained workload with release 2.1's function (specification,
+section Power consumption). The plan's power section was read against the
+requirements, release 2.0's and 2.1's records, the clock tree flow, the
+constraints, the RTL of the gated and enabled units and the power check's
+grouping, by a reader who had no part in it. The reading found two high and
+three medium faults. It also worked out from the kit's tables that resizing the
+leaf buffers alone is worth 5 to 13 mW, against the 8.35 mW that the clock
+network goal needs. RUN30 is the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 24 18 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-22
+     - Balancing by topology alone, without delay cells, breaks skew and the
+       worst setup path: the ``spi_sclk`` MISO flops take the pad's falling
+       edge about 0.55 ns after the rising one, and in ``clk`` the SRAMs sit on
+       ungated branches while their channel registers are gated. No branch
+       topology makes a clock later without a stage.
+     - high
+     - The balancing step and its delay cells stay. The sizing changes the
+       builder's buffers only, and the balancing step runs after it.
+     - the sign-off's clock and slack checks, our own skew, insertion and SRAM
+       clock checks at slow and fast in both modes
+     - DR22RESULT
+   * - DR-23
+     - With the patched bench locked, ``make signoff`` at the commits of
+       releases 2.1 to 1.0 fails ``lock``, and the workload's stimulus, the
+       bench's entry in ``design.json`` and the ``[power]`` settings lie
+       outside the lock, so the power figure could move without a function
+       change.
+     - high
+     - The lock holds the bench and its cases with their generator. The bench
+       entry and the ``[power]`` settings stay as in release 2.1 (no
+       ``[power]`` table, so the check's defaults). The README says that the
+       earlier releases' rebuilds fail ``lock`` unless run without it.
+     - ``lock`` in every run since the fold-in, the run record's settings rows
+     - DR23RESULT
+   * - DR-24
+     - The patched bench expects ``ID[7:0]`` = 0x02, so release 3.0 reads what
+       release 2.1 reads while its chains are new.
+     - medium
+     - ``ID[7:0]`` is the register map's revision and stays 0x02. The
+       interface specification and the integration notes say that ``ID``
+       doesn't tell release 3.0 from 2.1 and that a test program tells them
+       apart by the chains.
+     - ``make handoff-check``, which traces release 3.0's chains against its
+       own chain files
+     - DR24RESULT
+   * - DR-25
+     - A capture reference computed from the netlist alone fails a correct
+       netlist: the flops beside the SRAM outputs capture the macros' read
+       data, and the capture registers on the ADC pins their pin values.
+     - medium
+     - The reference takes the input pins and each SRAM's outputs from the
+       simulation just before the capture edge. The four synchronizer flops
+       off the chains are counted and named as left out.
+     - the capture run in ``make own-checks`` and its planted fault, a gate's
+       test pin on ``test_mode``, in ``make own-checks-faults``
+     - DR25RESULT
+   * - DR-26
+     - The power check groups whole instances, so a register's own clock-pin
+       energy is in ``sequential_power_mw``, and crediting clock gating to
+       ``clock_power_mw`` overstates it about threefold.
+     - medium
+     - The split follows the check's groups. The tree sizing is estimated
+       against ``clock_power_mw`` and the gating mainly against
+       ``sequential_power_mw``, so the 16 mW goal rests on the sizing.
+     - ``make power-split``, whose groups match the report within 0.02 mW, and
+       the before-and-after table by group and clock network part
+     - DR26RESULT

@@ -6,12 +6,39 @@ fill, for a 64-lead QFN. These notes are for the board and package owners, for
 test, and for whoever drives the chip from a host processor. Pins, frames and
 registers are in the interface specification, behaviour in the specification.
 
-The figures below come from the layout of release 2.1, which run 021 built
-with ``make signoff`` from a clean checkout: release 2.0's layout and the
-metal-only ECO on it. The sign-off run on it gave SIGNOFF OPEN: every check
+The figures below come from the layout of release 3.0, which run RUN30 built
+with ``make signoff`` from a clean checkout. The sign-off run on it gave SIGNOFF OPEN: every check
 passes but the routing check's top-layer item, which counts the chip's ports
 on the kit's TopMetal2 bond pads. ``signoff/pending`` lists it. Tables that carry figures are generated include files, so they
 follow the layout when ``make handoff`` runs on a new one.
+
+Changes from release 2.1
+------------------------
+
+Release 3.0 is a new layout from the RTL in release 2.1's outline, with the
+same pins, pad ring, package, clocks, constraints, register map and function.
+It takes less power on the sustained workload (Power below). A host that
+drives release 2.1 drives release 3.0 unchanged. What differs:
+
+- ``ID`` reads 0x5241_1802, as in release 2.1, because ``ID[7:0]`` is the
+  register map's revision and the map has not changed. No register tells the
+  two releases apart. A test program tells them apart by the scan chains: it
+  shifts a pattern through and counts the cycles to ``scan_out``, or it
+  compares the captured response of a pattern with the chain files of each
+  release. The GDS and the chain files of the hand-off belong together.
+- The clock tree's buffers are sized to their loads. Leaf buffers drive their
+  eight clock pins with ``sg13g2_buf_2`` or ``sg13g2_buf_4`` where release 2.1
+  used ``sg13g2_buf_16``, so the insertion delays and skews in Clocks below are
+  new, as are the budgets of the pad timing that follows them.
+- 23 more clock gates (41 in all) stop the clock of 883 flops that load rarely,
+  in the track loop, the sequencer, the offset and replica units, the gain
+  control, the profile and register units, the SPI response and the code
+  generator. Each gate is open while ``scan_en`` (synchronized on ``clk``) is
+  high, so both chains shift through every flop as before.
+- The chains are stitched again on the new placement, so each chain's flops,
+  order and length are new, and a test program needs release 3.0's chain files
+  (Scan test below). Release 2.1's files don't apply.
+- Every spare cell is free again, since release 2.1's change is now in the RTL.
 
 Changes from release 2.0
 ------------------------

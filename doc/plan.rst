@@ -461,7 +461,19 @@ Clock gates with the synchronized scan enable on their test pin gate the trackin
 lanes in search, the squaring pipelines and the accumulate path between dumps,
 the detector and the register groups. The readout port and the completed
 buffer's interface have a gate of their own, open whenever an SPI or detector
-request is pending.
+request is pending. Release 3.0 adds 23 gates for rarely loaded registers
+(Power consumption), 41 in all, each open in shift like the others.
+
+``scripts/scan_capture.sh`` simulates capture on the final netlist. It loads
+16 patterns through both chains, drops ``scan_en`` for one cycle so that one
+``clk`` edge captures with the synchronized scan enable low, unloads, and
+compares every chain flop with a response that a separate evaluator computes
+from the netlist's next-state logic and the cells' Liberty functions. The
+evaluator takes the loaded state, the input pins and each SRAM's outputs just
+before the capture edge, and a flop behind a gate whose functional enable is
+low holds. Besides zeros, ones and random loads, patterns are chosen so that
+every gate is seen open and closed. The four synchronizer flops of ``scan_en``
+and ``test_mode`` are off the chains and are left out.
 
 Floorplan and clocking
 ----------------------
@@ -492,8 +504,9 @@ The ``clk`` tree starts at pin 16 with a trunk of ``sg13g2_buf_16`` buffers
 placed by script every 500 um east along a channel 30 um above the core's south
 edge, below the SRAM column, and then north to the centre of the logic region
 (``flow/clock_tree.tcl``). The tree builder works from the trunk's end with
-clusters of at most eight sinks, and a balancing step then adds delay where a
-group of sinks is early. The ``adc_clk`` and ``spi_sclk`` trees are small and
+clusters of at most eight sinks. Its buffers are then sized to their loads
+(Power consumption), and a balancing step adds delay where a group of sinks is
+early. The ``adc_clk`` and ``spi_sclk`` trees are small and
 local. The ``spi_sclk`` tree is balanced as one tree, because its MISO flops sit
 behind the clock inverter and their latency counts against the rising-edge flops
 (``flow/clock_balance.tcl``). Each test mux gets a clock buffer behind it when the
@@ -580,6 +593,9 @@ island's ``buf_4``. Even a ``buf_1`` stays under 0.595 ns over about 480 um.
 
 Release 2.1 ECO
 ---------------
+
+Release 3.0 carries this change in its RTL, and the ECO's patch, map and
+stages stay at release 2.1's commit.
 
 Release 2.1 adds the interrupt re-arm and reads 0x02 in ``ID[7:0]`` (interface
 specification, sections Interrupt re-arm and Registers). It is made in the
@@ -685,27 +701,116 @@ capture into the three flops, since these now capture logic instead of 0.
 Power consumption
 -----------------
 
-No power target is set. The sign-off's power check runs the sustained workload
-(testbench run ``workload``) on the final netlist with the extracted parasitics
-at the typical corner (1.2 V, 25 C) in ``func``, and splits the result by
-group:
+The sign-off's power check runs the sustained workload (testbench run
+``workload``) on the final netlist with the extracted parasitics at the typical
+corner (1.2 V, 25 C) in ``func``, with the SDC's pad loads, and splits the
+result by group. A cell that drives a clock net counts to the clock network, a
+flop with its own clock pin to the registers, and so on. Release 3.0 sets two
+goals in the sign-off configuration: at most 44.0 mW in all and at most
+16.0 mW in the clock network. The pads (the board's 10 pF loads), the SRAMs
+(the kit's views), the clock period and ``LAGS`` are not levers.
+
+``make power-split`` splits a sign-off run's per-instance power
+(``power/instances.tsv``) in the check's own groups, matches each group's
+total with the report within 0.02 mW, and breaks it down by clock network
+part, by unit, by clock gate with its enable's duty, and by register groups
+with a hold enable on a free clock. Run 022 is the folded design through the
+whole flow with no power change:
 
 =======================  ============  ============  ==============================
-group                    run 015       run 017       notes
+group                    run 021       run 022       notes
 =======================  ============  ============  ==============================
-clock network            24.23 mW      24.35 mW      clock buffers, gates and pins
-registers                20.03 mW      20.28 mW      flops, without their clock pins
-combinational logic      6.00 mW       4.85 mW
+clock network            24.36 mW      24.46 mW      1,421 ``buf_16`` take 20.62 mW
+registers                20.28 mW      20.24 mW      3,020 flops on free clocks take 19.55
+combinational logic      4.85 mW       5.72 mW       1,248 hold buffers take 1.26
 SRAMs                    0.006 mW      0.006 mW      from the kit's SRAM views
-pads                     5.37 mW       5.37 mW       I/O cells with the SDC loads
-total                    55.63 mW      54.86 mW      12 uW of it leakage
+pads                     5.37 mW       5.36 mW       I/O cells with the SDC loads
+total                    54.86 mW      55.78 mW      12 uW of it leakage
 =======================  ============  ============  ==============================
 
-Run 015 is release 1.2 and run 017 the first build of release 2.0, whose
-layout and figures run 018, the release, repeated exactly. Summed by
-instance (the sign-off's ``power/instances.tsv`` of run 017), the clock tree's
-buffers take 24 mW and the correlator bank 11 mW, most of the rest. The
-SRAM figure is what the kit's Liberty views give: they carry about 0.1 pJ a
+Run 022 takes 0.93 mW (1.7%) more than release 2.1 (run 021). Nearly all of it
+is hold buffers: the new layout's repair left 1,248 of them against 664, and
+they take 0.83 mW more on the busy lane paths. The dummy loads of the tree
+builder add 0.13 mW. The function and workload are the same (the bench is
+locked).
+
+===============================  =====  ========  ========
+clock network part, run 022      cells  internal  total
+===============================  =====  ========  ========
+scripted trunk, ``buf_16``           5  0.10 mW   0.16 mW
+tree builder, ``buf_16``         1,421  13.65 mW  20.62 mW
+tree builder's dummy loads         703  1.61 mW   1.61 mW
+balancing buffers                  165  0.64 mW   0.77 mW
+balancing delay cells              160  0.62 mW   0.75 mW
+test muxes and their buffers       142  0.24 mW   0.51 mW
+clock gates                         18  0.04 mW   0.04 mW
+===============================  =====  ========  ========
+
+A scan flop's clock pin takes 5.9 uW at 137.5 MHz (0.043 pJ a cycle), the
+median of the free flops whose data hardly toggle less that of the flops behind
+a mostly closed gate. Of the 6,511 registers, 3,491 sit behind the 18 gates of
+release 2.1 and take 0.69 mW. The 3,020 on free clocks take 19.55 mW, and 1,008
+of them have a hold enable.
+
+**Clock tree sizing.** The tree builder put a ``buf_16`` at every node, though
+a leaf drives at most eight clock pins over about 60 um. After the builder,
+``flow/clock_size.tcl`` gives each of its buffers the smallest size of
+``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16`` that meets the clock transition
+target at the slow corner, leaves first: 0.25 ns at the clock pins and 0.07 ns
+at the inputs of the upper levels, where a buffer may also add at most 20 ps to
+the arrival one stage below its loads. The slews are then checked again from
+the root down. The builder adds no dummy loads. The trunk, the balancing step
+and its delay cells stay, because they carry the ``spi_sclk`` edge asymmetry,
+the gate and test mux delays and the SRAM clocks of the ungated branches. The
+estimate, written before the first run with it (commit 37eeb60), came from the
+clock tree stage on release 2.0's placement with release 2.1's activity: the
+clock network falls from 24.75 to 11.14 mW and the total from 55.22 to
+41.40 mW, against 24.36 and 54.86 mW at sign-off, so about 11 mW of clock
+power.
+
+**Clock gating.** A group of at least eight flops that shares a hold enable
+with a duty below about a half moves behind a clock gate (``ralt_clock_gate``
+with the synchronized scan enable on its test pin). The estimate, written
+before the first run with the gates (commit 0651f2a), is the groups' clock pin
+power times one less the duty: 4.8 mW of register power. The gates open while
+the reset is asserted, as the register unit's gates do, so that the reset
+values load with the gate closed too.
+
+===========================================  ==========================================  =====  ======
+gate                                         enable                                      flops  duty
+===========================================  ==========================================  =====  ======
+``u_track.u_gate_update``                    a loop stage loads, or ``loop_clear``         265  0.0003
+``u_track.u_gate_altitude``                  boundary in track                              25  0.0001
+``u_sequencer.u_gate_plan``                  ``plan_cycle``                                 51  0.0003
+``u_sequencer.u_gate_commit``                ``commit_cycle``                               57  0.0003
+``u_sequencer.u_gate_swap``                  a pending swap is taken                        31  0.0001
+``u_sequencer.u_gate_lock``                  lock monitor loads                             89  0.0001
+``u_sequencer.u_gate_scale``                 scale division runs                            86  0.0001
+``u_offset.g_rail[0..1].u_gate_dc``          estimate update, ``DC_LEAK`` not 0          26 each  0.50
+``u_offset.u_gate_sample``                   odd cycle                                      23  0.50
+``u_replica.u_gate_jump``                    jump prepared or running                       26  0.003
+``u_replica.u_gate_half``                    half-chip step                                 11  0.50
+``u_replica.u_gate_lfsr``                    chip step                                      10  0.25
+``u_replica.g_group[0..2].u_gate_tap``       the group's strobe                           8 each  0.50
+``u_gain.u_gate_last``                       first sample of a period                       34  0.0003
+``u_profile.u_gate_record``                  boundary or abort                              15  0.0003
+``u_profile.u_gate_completed``               buffer swap                                    23  0.0001
+``u_regs.u_profile_address_gate``            profile done or address write                  10  0.0001
+``u_regs.u_detect_result_gate``              detector start or done                          9  0.0001
+``u_spi.u_gate_response``                    response to an SPI request                     32  0.0002
+``u_code_tx.u_gate_lfsr``                    chip end                                       10  0.25
+===========================================  ==========================================  =====  ======
+
+The duties were counted at every ``clk`` edge of the workload run on the new
+RTL. The near-zero ones are mostly the reset cycles, when every gate is open.
+The capture FIFO's words (336 flops on ``adc_clk``) stay ungated, because a gate
+there needs the scan enable synchronized into ``adc_clk``. The NCO and the
+correlator lanes' accumulators load every cycle and stay too. No stage toggles
+without useful work in the split, so no operand is isolated.
+
+RESULTS30
+
+The SRAM figure is what the kit's Liberty views give: they carry about 0.1 pJ a
 clock edge and no access energy to speak of, so the macros' real share will be
 larger than shown. Glitches are not counted, since the activity comes from a
 simulation without cell delays.
@@ -757,7 +862,10 @@ shares the SRAM tie cells and carries spare cells, and starts at 51.92%
 ``ID`` revision, because an edge-triggered host missed events that were still
 pending (interface specification, section Interrupt re-arm). It is a
 metal-only ECO on release 2.0's spare cells (section Release 2.1 ECO), so its
-cells, their places and its starting utilization are release 2.0's.
+cells, their places and its starting utilization are release 2.0's. Release
+3.0 has that change in its RTL and moves 883 rarely loaded flops behind 23 new
+clock gates, because the power split of run 022 showed 3,020 flops on free
+clocks taking 19.55 mW, most of it their clock pins (Power consumption).
 
 **Spare budget.** Release 2.0 has the overrange change in its RTL and shares
 the SRAMs' tie cells, eight neighbouring constant pins a cell (880 tie cells

@@ -34,14 +34,19 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global_route_before
-global_route -start_incremental
+
+# The repair runs on these routes without the router's incremental mode, and
+# the design is routed again afterwards. Incremental rerouting of each new
+# repeater took over 40 minutes in repair_design with the added clock gates
+# (run 025), and failed with GRT-0228 after a buffer removal (run 023).
 set_max_transition $max_data_transition [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
   -sequence $route_repair_moves
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # Antenna repair is left to the routed database. Here, with the channel

@@ -9,7 +9,7 @@ set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 # Setup repair on the global routes removes no buffer. With the sized clock
 # tree, the first buffer it removed made the incremental router fail
 # (GRT-0228, an edge usage of 65535 at gcell 229, 88) on every run of the
-# stage, while the other moves reroute cleanly.
+# stage, while the other moves went through.
 set route_repair_moves "sizeup,swap,clone,split"
 
 # antennas and fill
