@@ -115,6 +115,17 @@ proc repair_sram_inputs {} {
   puts "eco: $count SRAM inputs buffered"
 }
 
+# Hold repair adds buffers and removes none, so the SRAM input buffers need
+# no protection from it. With one of them dont_touch as its driver's only
+# load, the repair stopped (RSZ-3009, no loads to buffer ahead of, run 026).
+proc release_sram_input_buffers {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sram_input_buffer_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+}
+
 # nets and the pins on them, and cells with their master and place
 proc snapshot {} {
   set nets [dict create]
@@ -360,6 +371,7 @@ if {$step eq "func"} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp \
     -sequence $eco_setup_moves
   report_eco_timing "func after setup"
+  release_sram_input_buffers
   repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
   report_eco_timing "func after hold"
 
@@ -373,6 +385,7 @@ if {$step eq "shift"} {
   start_session constraints/shift.sdc
   set before [snapshot]
   report_eco_timing "shift before"
+  release_sram_input_buffers
   repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
   report_eco_timing "shift after hold"
 
