@@ -34,7 +34,7 @@ PICTURE := $(FLOW_BUILD)/$(DESIGN).png
 ROUTING := $(COMMON) flow/settings/placement.tcl flow/settings/routing.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan global_place place clock_tree global_route route eco eco2 final gds \
-	picture picture-final picture-spares signoff check-place ci ci-function ci-place check-faults clean
+	picture picture-final picture-spares picture-gates signoff check-place ci ci-function ci-place check-faults clean
 
 all: global_route picture check-place
 
@@ -175,6 +175,14 @@ picture: place
 picture-final: final
 	@$(STAGE) picture_final "$(FLOW_BUILD)/$(DESIGN)_final.png" "$(FINAL_DB) flow/picture.tcl flow/picture.py" \
 	  env PICTURE_DB=$(FINAL_DB) PICTURE=$(FLOW_BUILD)/$(DESIGN)_final.png flow/picture.sh
+
+# layout picture of the signed-off layout with the clock gates in red
+picture-gates:
+	@mkdir -p $(ECO2_BUILD)
+	env CHECK_DB=$(SIGNED_DB) CHECK_MASTER=sg13g2_slgcp_1 openroad -no_init -no_splash -exit \
+	  scripts/list_cells.tcl | grep -v "^OpenROAD\|^Features\|^\[" > $(ECO2_BUILD)/clock_gates.txt
+	env PICTURE_DB=$(SIGNED_DB) PICTURE=$(ECO2_BUILD)/$(DESIGN)_gates.png PICTURE_CELLS=$(ECO2_BUILD)/clock_gates.txt \
+	  flow/picture.sh
 
 # layout picture of the signed-off layout with the spare cells in red
 picture-spares:

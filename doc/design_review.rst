@@ -648,7 +648,8 @@ constraints, the RTL of the gated and enabled units and the power check's
 grouping, by a reader who had no part in it. The reading found two high and
 three medium faults. It also worked out from the kit's tables that resizing the
 leaf buffers alone is worth 5 to 13 mW, against the 8.35 mW that the clock
-network goal needs. RUN30 is the release.
+network goal needs. Run 024 is release 3.0, with the tree sizing alone, and
+run 027 adds the clock gates after it.
 
 .. list-table::
    :header-rows: 1
@@ -671,7 +672,11 @@ network goal needs. RUN30 is the release.
        builder's buffers only, and the balancing step runs after it.
      - the sign-off's clock and slack checks, our own skew, insertion and SRAM
        clock checks at slow and fast in both modes
-     - DR22RESULT
+     - Run 024: clk skew 0.559 ns and insertion 3.190 ns at slow, 0.290
+       and 1.390 ns at fast, in both modes; spi_sclk skew 0.308 ns; every
+       SRAM clock inside its registers' range; setup +0.120 ns. The
+       balancing step added 147 delay cells and 157 buffers (run 021: 145 and
+       169).
    * - DR-23
      - With the patched bench locked, ``make signoff`` at the commits of
        releases 2.1 to 1.0 fails ``lock``, and the workload's stimulus, the
@@ -684,7 +689,9 @@ network goal needs. RUN30 is the release.
        ``[power]`` table, so the check's defaults). The README says that the
        earlier releases' rebuilds fail ``lock`` unless run without it.
      - ``lock`` in every run since the fold-in, the run record's settings rows
-     - DR23RESULT
+     - ``lock`` passed in runs 022 to 027, CI and release 3.0's release run.
+       The bench entry and the ``[power]`` settings are release 2.1's (run
+       record 022, before-and-after table).
    * - DR-24
      - The patched bench expects ``ID[7:0]`` = 0x02, so release 3.0 reads what
        release 2.1 reads while its chains are new.
@@ -695,7 +702,9 @@ network goal needs. RUN30 is the release.
        apart by the chains.
      - ``make handoff-check``, which traces release 3.0's chains against its
        own chain files
-     - DR24RESULT
+     - ``make handoff-check`` traced run 024's chains (3,254 and 3,253 flops)
+       against its own chain files and failed on a swapped pair of flops
+       (``make handoff-check-faults``, 5 of 5).
    * - DR-25
      - A capture reference computed from the netlist alone fails a correct
        netlist: the flops beside the SRAM outputs capture the macros' read
@@ -706,7 +715,10 @@ network goal needs. RUN30 is the release.
        off the chains are counted and named as left out.
      - the capture run in ``make own-checks`` and its planted fault, a gate's
        test pin on ``test_mode``, in ``make own-checks-faults``
-     - DR25RESULT
+     - Release 3.0 (run 024): 16 patterns, 6,507 flops compared, 4 left out,
+       0 mismatches; with a gate's test pin on ``test_mode`` 1,078
+       mismatches. With the head's 41 gates every gate is seen open and
+       closed (19 patterns on run 025's tree database, 0 mismatches).
    * - DR-26
      - The power check groups whole instances, so a register's own clock-pin
        energy is in ``sequential_power_mw``, and crediting clock gating to
@@ -717,4 +729,7 @@ network goal needs. RUN30 is the release.
        ``sequential_power_mw``, so the 16 mW goal rests on the sizing.
      - ``make power-split``, whose groups match the report within 0.02 mW, and
        the before-and-after table by group and clock network part
-     - DR26RESULT
+     - Every group within 0.0001 mW of the report (runs 022 and 024). The
+       sizing's estimate was about 11 mW of clock power and run 024 measured
+       13.61 mW; the gating's was 4.8 mW of register power and run 027
+       measured 4.47 mW in all.

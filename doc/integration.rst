@@ -6,8 +6,8 @@ fill, for a 64-lead QFN. These notes are for the board and package owners, for
 test, and for whoever drives the chip from a host processor. Pins, frames and
 registers are in the interface specification, behaviour in the specification.
 
-The figures below come from the layout of release 3.0, which run RUN30 built
-with ``make signoff`` from a clean checkout. The sign-off run on it gave SIGNOFF OPEN: every check
+The figures below come from the layout of release 3.0, which run 024 built
+with ``make signoff`` from a clean checkout at commit 2522809. The sign-off run on it gave SIGNOFF OPEN: every check
 passes but the routing check's top-layer item, which counts the chip's ports
 on the kit's TopMetal2 bond pads. ``signoff/pending`` lists it. Tables that carry figures are generated include files, so they
 follow the layout when ``make handoff`` runs on a new one.
@@ -30,11 +30,8 @@ drives release 2.1 drives release 3.0 unchanged. What differs:
   eight clock pins with ``sg13g2_buf_2`` or ``sg13g2_buf_4`` where release 2.1
   used ``sg13g2_buf_16``, so the insertion delays and skews in Clocks below are
   new, as are the budgets of the pad timing that follows them.
-- 23 more clock gates (41 in all) stop the clock of 883 flops that load rarely,
-  in the track loop, the sequencer, the offset and replica units, the gain
-  control, the profile and register units, the SPI response and the code
-  generator. Each gate is open while ``scan_en`` (synchronized on ``clk``) is
-  high, so both chains shift through every flop as before.
+- The clock gates are release 2.1's 18. Gates for 883 more flops are in the
+  sources after release 3.0 and not in its layout.
 - The chains are stitched again on the new placement, so each chain's flops,
   order and length are new, and a test program needs release 3.0's chain files
   (Scan test below). Release 2.1's files don't apply.
@@ -65,8 +62,8 @@ and its place are those of release 2.0. What differs:
   chain files are those of release 2.0. A test program needs new expected
   values wherever a pattern captures into these three flops, since they now
   capture the counter's next state instead of 0.
-- The timing at the pads, the clock tree and the power are as in release 2.0
-  within the figures below, which come from the release 2.1 layout.
+- The timing at the pads, the clock tree and the power were as in release
+  2.0 (run record 020). The figures below are release 3.0's.
 
 Changes from release 1.2
 ------------------------
@@ -212,6 +209,18 @@ count from the falling edge. The limits are 3.5 ns of insertion delay and
 
 .. include:: handoff_clock_tree.rst
 
+Power
+-----
+
+On the sustained workload (the testbench's ``workload`` run, 16 periods a
+position over a sweep) at the typical corner, release 3.0 takes 41.15 mW from
+VDD and the I/O supply together: 10.85 mW in the clock network, 20.07 mW in
+the registers, 4.86 mW in combinational logic and 5.36 mW in the pads with
+the board's 10 pF loads (release 2.1: 54.86 mW in all, 24.36 in the clock
+network). The SRAMs' share is what the kit's views give, a few microwatts, and
+is surely low. The workload sweeps in search, with the tracking lanes'
+gate closed; the power in track was not measured.
+
 Timing at the pads
 ------------------
 
@@ -281,8 +290,10 @@ Scan test
 Every flop but the two synchronizers of ``scan_en`` and ``test_mode`` is on
 one of two chains, chain 0 from ``scan_in[0]`` (pin 8) to ``scan_out[0]``
 (pin 7) and chain 1 from ``scan_in[1]`` (pin 4) to ``scan_out[1]`` (pin 3).
-In release 2.0 both chains have 3,252 flops, the spare flops among them
-(release 1.2: 3,238 and 3,236). Neither chain inverts. The procedure is:
+In release 3.0 chain 0 has 3,254 flops and chain 1 3,253, the spare flops
+among them (releases 2.0 and 2.1: 3,252 each). Neither chain inverts. Every clock
+gate is open while the synchronized ``scan_en`` is high, so the chains shift
+through every flop. The procedure is:
 
 1. Drive ``test_mode`` and ``scan_en`` high and run ``clk`` at 25 MHz.
 2. Pulse ``rst_n`` low. In test mode it resets every flop directly, and the two
@@ -294,8 +305,13 @@ In release 2.0 both chains have 3,252 flops, the spare flops among them
    synchronizer, so the tester must allow for those edges.
 
 The bit shifted in first leaves ``scan_out`` first, after as many rising edges
-as its chain has flops, so loading both chains takes 3,252 cycles, or 130.1
-us at 25 MHz. The
+as its chain has flops, so loading both chains takes 3,254 cycles, or 130.2
+us at 25 MHz. For a capture with one ``clk`` edge, drop ``scan_en`` for one
+cycle two edges before the capture edge: the two edges in between are the last
+two shift edges of the load, and the capture edge is then the only one that
+sees the synchronized ``scan_en`` low. Behind a clock gate a flop captures only
+where the gate's functional enable is high. ``scripts/scan_capture.sh``
+simulates exactly this on the final netlist. The
 chains are stitched by location along horizontal bands, and
 ``scripts/scan_netlist.tcl`` traces the flop order from the netlist. The shift
 budgets are 16 ns of input and output delay against ``clk`` (see the pad
@@ -334,8 +350,8 @@ its name and chain neighbours and changes only its D, so the chain files stay
 as they are and only the capture values of test patterns change. A net from a spare gate that runs more than 200 um, or
 that ends on an SRAM input, should go through the island's buffer to keep its
 slew within the limits. The table lists every spare cell of the layout, with
-the lower-left corner of its cell in die coordinates, and marks the cells that
-release 2.1 claims:
+the lower-left corner of its cell in die coordinates. In release 3.0 every
+spare cell is free:
 
 .. include:: handoff_spares.rst
 
@@ -355,19 +371,16 @@ Further items are added here as they are found.
 - The flat reports and the pad table cover the slow and fast corners. Hold in
   ``shift`` at the typical corner, which the sign-off also reports, is not in
   them.
-- The scan shift simulation (``scripts/scan_shift.sh``) covers shift only. No
-  capture cycle has been simulated, although ``shift.sdc`` times the capture
-  paths at the shift clock.
-- The timing sessions find 909 drivers without parasitics on the release 2.1
-  layout and 922 on release 2.0's. These are the floating outputs of the clock tree's dummy loads and
-  of the free spare gates, and
+- The scan capture run (``scripts/scan_capture.sh``) is a zero-delay
+  simulation of one capture edge, compared with the netlist's next-state logic.
+  The capture paths' timing comes from ``shift.sdc`` at the shift clock.
+- The timing sessions find drivers without parasitics on the layout. These are
+  the floating outputs of the free spare gates (and, before release 3.0, of the
+  clock tree's dummy loads), and
   the short nets between the chip ports and their pad cells, which the router
   does not draw.
 - Every spare flop is on ``clk``, so a fix in the ``adc_clk`` or ``spi_sclk``
   domain that needs a flop still needs all layers. The spare flops are free of
   dont_touch, which the clock tree builder needs, so a later repair step could
   resize or move them.
-- In release 2.1 the island nearest the register and SPI logic, ``main_1_0``,
-  keeps only an inverter pair, a ``buf_4``, a ``nand2`` and a ``nor2``. A
-  further fix there reaches to ``main_0_0`` or ``main_2_0``, 300 um or more
-  away, and needs a ``buf_4`` on each long leg.
+- ``ID`` reads the same in releases 2.1 and 3.0 (Changes from release 2.1).

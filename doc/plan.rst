@@ -461,8 +461,9 @@ Clock gates with the synchronized scan enable on their test pin gate the trackin
 lanes in search, the squaring pipelines and the accumulate path between dumps,
 the detector and the register groups. The readout port and the completed
 buffer's interface have a gate of their own, open whenever an SPI or detector
-request is pending. Release 3.0 adds 23 gates for rarely loaded registers
-(Power consumption), 41 in all, each open in shift like the others.
+request is pending. After release 3.0 the sources add 23 gates for rarely
+loaded registers (Power consumption), 41 in all, each open in shift like the
+others.
 
 ``scripts/scan_capture.sh`` simulates capture on the final netlist. It loads
 16 patterns through both chains, drops ``scan_en`` for one cycle so that one
@@ -768,38 +769,39 @@ clock network falls from 24.75 to 11.14 mW and the total from 55.22 to
 41.40 mW, against 24.36 and 54.86 mW at sign-off, so about 11 mW of clock
 power.
 
-**Clock gating.** A group of at least eight flops that shares a hold enable
-with a duty below about a half moves behind a clock gate (``ralt_clock_gate``
+**Clock gating.** This lever is in the sources after release 3.0 and not in
+release 3.0 itself (below). A group of at least eight flops that shares a hold
+enable with a duty below about a half moves behind a clock gate (``ralt_clock_gate``
 with the synchronized scan enable on its test pin). The estimate, written
 before the first run with the gates (commit 0651f2a), is the groups' clock pin
 power times one less the duty: 4.8 mW of register power. The gates open while
 the reset is asserted, as the register unit's gates do, so that the reset
 values load with the gate closed too.
 
-===========================================  ==========================================  =====  ======
-gate                                         enable                                      flops  duty
-===========================================  ==========================================  =====  ======
-``u_track.u_gate_update``                    a loop stage loads, or ``loop_clear``         265  0.0003
-``u_track.u_gate_altitude``                  boundary in track                              25  0.0001
-``u_sequencer.u_gate_plan``                  ``plan_cycle``                                 51  0.0003
-``u_sequencer.u_gate_commit``                ``commit_cycle``                               57  0.0003
-``u_sequencer.u_gate_swap``                  a pending swap is taken                        31  0.0001
-``u_sequencer.u_gate_lock``                  lock monitor loads                             89  0.0001
-``u_sequencer.u_gate_scale``                 scale division runs                            86  0.0001
+===========================================  ==========================================  =======  ======
+gate                                         enable                                      flops    duty
+===========================================  ==========================================  =======  ======
+``u_track.u_gate_update``                    a loop stage loads, or ``loop_clear``       265      0.0003
+``u_track.u_gate_altitude``                  boundary in track                           25       0.0001
+``u_sequencer.u_gate_plan``                  ``plan_cycle``                              51       0.0003
+``u_sequencer.u_gate_commit``                ``commit_cycle``                            57       0.0003
+``u_sequencer.u_gate_swap``                  a pending swap is taken                     31       0.0001
+``u_sequencer.u_gate_lock``                  lock monitor loads                          89       0.0001
+``u_sequencer.u_gate_scale``                 scale division runs                         86       0.0001
 ``u_offset.g_rail[0..1].u_gate_dc``          estimate update, ``DC_LEAK`` not 0          26 each  0.50
-``u_offset.u_gate_sample``                   odd cycle                                      23  0.50
-``u_replica.u_gate_jump``                    jump prepared or running                       26  0.003
-``u_replica.u_gate_half``                    half-chip step                                 11  0.50
-``u_replica.u_gate_lfsr``                    chip step                                      10  0.25
-``u_replica.g_group[0..2].u_gate_tap``       the group's strobe                           8 each  0.50
-``u_gain.u_gate_last``                       first sample of a period                       34  0.0003
-``u_profile.u_gate_record``                  boundary or abort                              15  0.0003
-``u_profile.u_gate_completed``               buffer swap                                    23  0.0001
-``u_regs.u_profile_address_gate``            profile done or address write                  10  0.0001
-``u_regs.u_detect_result_gate``              detector start or done                          9  0.0001
-``u_spi.u_gate_response``                    response to an SPI request                     32  0.0002
-``u_code_tx.u_gate_lfsr``                    chip end                                       10  0.25
-===========================================  ==========================================  =====  ======
+``u_offset.u_gate_sample``                   odd cycle                                   23       0.50
+``u_replica.u_gate_jump``                    jump prepared or running                    26       0.003
+``u_replica.u_gate_half``                    half-chip step                              11       0.50
+``u_replica.u_gate_lfsr``                    chip step                                   10       0.25
+``u_replica.g_group[0..2].u_gate_tap``       the group's strobe                          8 each   0.50
+``u_gain.u_gate_last``                       first sample of a period                    34       0.0003
+``u_profile.u_gate_record``                  boundary or abort                           15       0.0003
+``u_profile.u_gate_completed``               buffer swap                                 23       0.0001
+``u_regs.u_profile_address_gate``            profile done or address write               10       0.0001
+``u_regs.u_detect_result_gate``              detector start or done                      9        0.0001
+``u_spi.u_gate_response``                    response to an SPI request                  32       0.0002
+``u_code_tx.u_gate_lfsr``                    chip end                                    10       0.25
+===========================================  ==========================================  =======  ======
 
 The duties were counted at every ``clk`` edge of the workload run on the new
 RTL. The near-zero ones are mostly the reset cycles, when every gate is open.
@@ -808,7 +810,29 @@ there needs the scan enable synchronized into ``adc_clk``. The NCO and the
 correlator lanes' accumulators load every cycle and stay too. No stage toggles
 without useful work in the split, so no operand is isolated.
 
-RESULTS30
+Release 3.0 (run 024, commit 2522809) has the tree sizing alone. Run 027
+adds the gates:
+
+=======================  ============  ============  ============
+group                    run 021       run 024       run 027
+=======================  ============  ============  ============
+clock network            24.36 mW      10.85 mW      9.60 mW
+registers                20.28 mW      20.07 mW      15.42 mW
+combinational logic      4.85 mW       4.86 mW       6.29 mW
+SRAMs                    0.006 mW      0.006 mW      0.006 mW
+pads                     5.37 mW       5.36 mW       5.36 mW
+total                    54.86 mW      41.15 mW      36.68 mW
+=======================  ============  ============  ============
+
+The sizing took 13.61 mW off the clock network against the estimate of about
+11 mW, and the hold buffers fell from 1,248 in run 022 to 680. In run 024 the
+builder's buffers are 1,085 ``buf_2``, 10 ``buf_4``, 163 ``buf_8`` and 163
+``buf_16`` and take 8.69 mW, the dummy loads are gone, and the worst clock pin
+slew at typical is 131 ps. The gates took 4.47 mW more off, against the
+estimate of 4.8 mW, but run 027 fails the sign-off's clock slew limit of
+150 ps at typical on one leaf net of the free register tree (302 ps at 9
+pins), and one spare tie net was left open by the router, so the gates wait
+for the next release (run record 022).
 
 The SRAM figure is what the kit's Liberty views give: they carry about 0.1 pJ a
 clock edge and no access energy to speak of, so the macros' real share will be
@@ -863,9 +887,10 @@ shares the SRAM tie cells and carries spare cells, and starts at 51.92%
 pending (interface specification, section Interrupt re-arm). It is a
 metal-only ECO on release 2.0's spare cells (section Release 2.1 ECO), so its
 cells, their places and its starting utilization are release 2.0's. Release
-3.0 has that change in its RTL and moves 883 rarely loaded flops behind 23 new
-clock gates, because the power split of run 022 showed 3,020 flops on free
-clocks taking 19.55 mW, most of it their clock pins (Power consumption).
+3.0 has that change in its RTL, and its layout starts at 51.90% (run 024).
+After release 3.0 the sources move 883 rarely loaded flops behind 23 new clock
+gates, because the power split of run 022 showed 3,020 flops on free clocks
+taking 19.55 mW, most of it their clock pins (Power consumption).
 
 **Spare budget.** Release 2.0 has the overrange change in its RTL and shares
 the SRAMs' tie cells, eight neighbouring constant pins a cell (880 tie cells

@@ -30,6 +30,12 @@ run  what                          stage reached  WNS (ns)  TNS (ns)  hold (ns) 
 019  release 2.0 rebuilt at head   sign-off       +0.131    0.000     +0.057     0         0    787,226
 020  first ECO, release 2.1        sign-off       +0.131    0.000     +0.057     n/a       0    787,226
 021  release 2.1, base and ECO     sign-off       +0.131    0.000     +0.057     n/a       0    787,226
+022  release 3.0 baseline          sign-off       +0.084    0.000     +0.052     0         0    801,870
+023  clock tree sizing             global route   n/a       n/a       n/a        n/a       n/a  n/a
+024  release 3.0, tree sizing      sign-off       +0.120    0.000     +0.046     0         0    738,147
+025  clock gates                   global route   n/a       n/a       n/a        0         n/a  n/a
+026  clock gates, full reroute     first ECO      n/a       n/a       n/a        0         n/a  n/a
+027  clock gates, both levers      sign-off       +0.090    0.000     +0.051     0         0    751,579
 ===  ============================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002's WNS and hold are of the detailed placement; at its global route the
@@ -42,7 +48,7 @@ scripts built; their overflow is that of the global route before detailed
 routing. Run 010 was built from a branch that was not merged,
 and run 011's sign-off was stopped after its electrical check failed, before
 DRC had finished. ``signoff.csv`` holds the figures that the last ``--record`` wrote
-(run 021's for both ``freesia_ralt`` and ``freesia_ralt_eco``). Run 013 stopped in the base flow's second ECO round, run 014's ECO was
+(run 024's, the release; run 021's ``freesia_ralt_eco`` rows stay from release 2.1). Run 013 stopped in the base flow's second ECO round, run 014's ECO was
 built by ``make eco-layout`` on run 012's database, and runs 014 to 016 give
 the ECO layout's figures, whose global route is incremental, so they have no
 overflow figure of their own (runs/014-release-1.2.rst). Run 016 rebuilt
@@ -51,6 +57,16 @@ release 1.2 in one ``make signoff`` with both DEFs identical to run 015's
 RTL with spare cells (runs/017-release-2.0.rst); run 017's ``make signoff``
 stopped at a planted-fault script after its sign-off and own checks had
 passed.
+
+Runs 022 to 027 belong to release 3.0 (runs/022-release-3.0.rst). Run 022
+is the folded design through the release 2.1 flow, whose sign-off failed only
+the new power goals. Runs 023 and 025 stopped in the global route stage (the
+incremental router's failure and its 40-minute repair) and run 026 in the
+first ECO round's shift hold repair, each with a fix in the flow before the
+next run. Run 024 is the tree sizing alone and release 3.0. Run 027 has both
+levers and fails the sign-off's clocks and parasitics checks (one clock net's
+slew, one open spare tie net). Overflow is that of the global route after
+repair.
 
 Runs 019 to 021 belong to release 2.1 (runs/020-release-2.1.rst). Run 019
 rebuilt release 2.0 at the head with a DEF identical to run 018's, run 020 is
