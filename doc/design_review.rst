@@ -512,7 +512,7 @@ below hold for release 2.1.
        of the count goes to ``main_2_0`` with a ``buf_4`` each way. The read
        data need no gate, since two read-multiplexer pins trade nets.
        ``main_1_0`` keeps an inverter pair and a ``buf_4``.
-     - the map's tables (document Release 2.1 spare-cell map), the ECO
+     - the map's tables (document Release 2.1 spare-cell map, at fa1b4ba), the ECO
        sign-off's electrical and slack checks
      - passes: electrical and slack pass on run 020. On its slow extraction
        the map's nets reach at most 0.881 ns, and the paths through the new

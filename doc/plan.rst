@@ -625,7 +625,7 @@ resynthesized patched RTL, so the spare flops must hold exactly this binary
 count. The map below was chosen before the first ECO run, and its generated
 tables (per island, per net, per pin, the antenna runs, the repair reserve and
 the timing of every changed path, all estimated on release 2.0's layout) are
-in the document Release 2.1 spare-cell map.
+in the document Release 2.1 spare-cell map, which stays with its generator at release 2.1's commit fa1b4ba.
 
 The register and SPI logic lies nearest island ``main_1_0``. The write decode's
 driver is 135 um from it and the interrupt OR's 166 um, against 316 and 332 um
