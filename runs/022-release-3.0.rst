@@ -313,9 +313,13 @@ What failed or went unchecked
   judged by the sign-off's figure alone.
 - Run 027 fails the clocks check on one net, the parasitics check on one
   spare tie net and our own clk skew check (0.754 ns, the fanout guard's
-  buffers after balancing). None of the fixes (a buffer for the far sinks or
-  a cluster of their own for the column's spare flops, the tie net's route,
-  the guard ahead of the balancing step) has run.
+  buffers after balancing). Read on run 027's databases after the run: the
+  slow net already missed the leaf target at the tree stage (0.34 ns at slow
+  on placement estimates with its ``buf_16``), so the sizing had no size left
+  and a split of such nets is needed; the guard would have to run ahead of
+  the balancing step; the tie net's eight pins span four rows and none of its
+  cells moved after placement, so the cause of the open is not found. None of
+  these fixes has run.
 - The combinational power of run 027 is 1.43 mW above run 024's; the split
   by instance name was not read for it.
 - Run 022's own checks ran at 7bf0428, before the scan capture run and the
