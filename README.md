@@ -21,7 +21,7 @@ Each release rebuilds from its own commit with an empty `build/`: `git checkout 
 
 ## Targets and results
 
-Every figure in this table comes from run 024: `make signoff` from an empty `build/` in a fresh clone at commit 2522809, which built release 3.0 from synthesis to the filled GDS, ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults, and the power split. CI (`.ci/run`, empty HOME, fresh clone) passed at commit 3cbfb89 in 530 s, with the clock gates of the head. `make handoff`, `make handoff-check` and `make handoff-check-faults` (5 of 5 damaged views caught) ran on run 024's layout with its sign-off parasitics and passed, and `doc/handoff_*.rst` are its tables. Run 021 is release 2.1, and runs/022-release-3.0.rst compares the two.
+Every figure in this table comes from run 024: `make signoff` from an empty `build/` in a fresh clone at commit 2522809, which built release 3.0 from synthesis to the filled GDS, ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults, and the power split. CI (`.ci/run`, empty HOME, fresh clone) passed at commit 3cbfb89 in 530 s and at f9f74a1 in 510 s, both with the clock gates of the head. `make handoff`, `make handoff-check` and `make handoff-check-faults` (5 of 5 damaged views caught) ran on run 024's layout with its sign-off parasitics and passed, and `doc/handoff_*.rst` are its tables. Run 021 is release 2.1, and runs/022-release-3.0.rst compares the two.
 
 | target | limit | result, run 024 (release 3.0) |
 |---|---|---|
