@@ -126,6 +126,42 @@ proc size_clock_buffers {sizes leaf_target upper_target upper_delay} {
     }
   }
   puts "clock size: $raised steps up from the root down"
+
+  # A net whose loads see more than the leaf target even from a buf_16 spans
+  # too far for one buffer. Its farther half moves behind a buffer of its own
+  # at its centre.
+  estimate_parasitics -placement
+  set split 0
+  foreach name [dict keys $height] {
+    set inst [get_cells $name]
+    if {[worst_load_slew $inst] <= $leaf_target} continue
+    lassign [[sta::sta_to_db_pin [get_pins $name/X]] getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+    }
+    if {[llength $loads] < 2} continue
+    set loads [lsort -integer -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $far {
+      lassign $load distance x y pin
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins $pin
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+    insert_buffer -buffer_cell [lindex $sizes end] -load_pins $pins -location $location \
+      -buffer_name clk_split_$split -net_name clk_split_net_$split
+    puts [format "clock size: %s missed %.3f ns with %s, %d of its loads split off" \
+      $name $leaf_target [lindex $sizes end] [llength $far]]
+    incr split
+  }
+  puts "clock size: $split nets split"
   foreach key [lsort [dict keys $counts]] {
     if {[dict get $counts $key] == 0} continue
     lassign $key level size

@@ -140,6 +140,14 @@ puts "clock tree: $index test mux outputs buffered"
 detailed_placement
 estimate_parasitics -placement
 
+# The fanout guard runs ahead of the balancing step too, so that the
+# balancing sees the buffers of any net it splits. In run 027 it split three
+# gated roots after balancing and the clk skew rose to 0.754 ns.
+source flow/clock_fanout.tcl
+repair_clock_fanout $clock_fanout_limit
+detailed_placement
+estimate_parasitics -placement
+
 source flow/clock_balance.tcl
 
 # Port budgets follow the built tree, so the constraints are read again now
@@ -161,7 +169,6 @@ detailed_placement
 
 # The builder once left a root buffer driving 16 loads, and no later stage
 # buffers clock nets, so every clock net over the limit is split here.
-source flow/clock_fanout.tcl
 repair_clock_fanout $clock_fanout_limit
 check_placement -verbose
 global_connect

@@ -22,8 +22,10 @@ set trunk_channel_height 30.0
 set trunk_spacing 500.0
 
 # group balancing after the builder; a delay cell goes in where more than
-# its threshold is missing
-set clock_balance_window 0.2
+# its threshold is missing. With the 41 gates of the head a window of
+# 0.2 ns left 0.754 ns of clk skew at sign-off (run 027), and 0.1 ns takes
+# the tree stage's estimate on run 027's placement from 0.720 to 0.530 ns.
+set clock_balance_window 0.1
 set clock_balance_rounds 8
 set clock_balance_buffer sg13g2_buf_4
 set clock_balance_small sg13g2_buf_2

@@ -55,7 +55,7 @@ Worst setup path: pair 2's `write_power[0]` into its second SRAM's data pins, +0
 - The baseline (run 022, the folded design with release 2.1's flow) took 55.78 mW, 1.7% above release 2.1's 54.86 mW, more than the 1% the plan allows. The split puts 0.83 mW of the difference in hold buffers (1,248 against 664) and 0.13 mW in the tree builder's dummy loads. Why the new placement needed so many more hold buffers was not traced; run 024, with the sized tree, needed 680.
 - The global route stage of the head repairs outside the router's incremental mode and routes the design again, and its setup repair removes no buffer (release 3.0's stage removes no buffer but still repairs incrementally). The incremental router failed with GRT-0228 after a buffer removal (run 023) and took over 40 minutes in `repair_design` with the added gates (run 025); neither cause inside the router was found. The stage's hold margin is then about 0 on the new routes, and the routed ECO rounds repair hold as before.
 - The ECO rounds release the SRAM input buffers' dont_touch before hold repair, after a hold repair stopped on one (RSZ-3009, run 026). Release 3.0 was built before that change.
-- The head's clock gates (23 of them, 883 flops, commit 0651f2a) are not in release 3.0. Run 027 built them at 36.68 mW, 4.47 mW below run 024, and failed three checks: the sign-off's clocks check (9 clock pins at 302 ps of slew at typical against 150 ps, all on `clknet_6_0__leaf_clk_trunk_net_4_regs`, one `buf_16` driving the column's spare flops, `alt_irq`'s flop and a leaf buffer about 800 um apart), its parasitics check (the spare tie net `spare_main_1_0_low_4` left partly unrouted) and our own clk skew check (0.754 ns at slow, from the clock fanout guard's buffers on the sequencer's commit gate after the balancing step). Each needs a fix in the flow and a new run before a release with the gates.
+- The head's clock gates (23 of them, 883 flops, commit 0651f2a) are not in release 3.0. Run 027 built them at 36.68 mW, 4.47 mW below run 024, and failed three checks: the sign-off's clocks check (9 clock pins at 302 ps of slew at typical against 150 ps, all on `clknet_6_0__leaf_clk_trunk_net_4_regs`, one `buf_16` driving the column's spare flops, `alt_irq`'s flop and a leaf buffer about 800 um apart), its parasitics check (the spare tie net `spare_main_1_0_low_4` left partly unrouted) and our own clk skew check (0.754 ns at slow, from the clock fanout guard's buffers on the sequencer's commit gate after the balancing step). Each needs a fix in the flow and a new run before a release with the gates. The head's tree stage now splits a clock net that misses the leaf slew target even from a `buf_16`, runs the fanout guard ahead of the balancing step as well, and balances the groups to 0.1 ns instead of 0.2 ns; on run 027's placement that gives the slow net 0.061 ns and clk skew 0.530 ns at the tree stage (0.720 before), for 0.4 mW more clock power on the stage's estimate. Run 028 builds the head with these changes; it has not finished, and the tie net's open is not addressed.
 - The clock fanout guard repairs after the tree's hold repair and after the balancing step. In release 3.0's tree it found nothing to split; in run 027 it split three gated roots of 16 sinks and so broke the skew (above). It was seen to catch a planted 15-sink net (`make clock-fanout-fault`).
 - In the head, six of the new gates (the offset unit's two estimates and its sample register, the replica's half-chip counter and its three tap groups) load in half the cycles, at the edge of the rule for a gate; the estimate gave them about 0.3 mW together. The capture FIFO's 336 words on `adc_clk` stay on a free clock, since a gate there would need the scan enable synchronized into `adc_clk`.
 - The stage-level power estimate (`scripts/power_estimate.tcl`) can't see clock gating: it takes the clock pins' activity from the earlier sign-off's simulation, so the gates were judged by the sign-off's figure alone.
