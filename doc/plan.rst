@@ -760,7 +760,12 @@ a leaf drives at most eight clock pins over about 60 um. After the builder,
 target at the slow corner, leaves first: 0.25 ns at the clock pins and 0.07 ns
 at the inputs of the upper levels, where a buffer may also add at most 20 ps to
 the arrival one stage below its loads. The slews are then checked again from
-the root down. The builder adds no dummy loads. The trunk, the balancing step
+the root down. The builder adds no dummy loads. After release 3.0, a net that
+misses the leaf target even from a ``buf_16`` has its farther half split
+behind a buffer of its own, the fanout guard runs ahead of the balancing step
+too, and the balancing window is 0.1 ns instead of 0.2 ns, because run 027
+failed the sign-off's clock slew limit on one such net and read 0.754 ns of
+clk skew. The trunk, the balancing step
 and its delay cells stay, because they carry the ``spi_sclk`` edge asymmetry,
 the gate and test mux delays and the SRAM clocks of the ungated branches. The
 estimate, written before the first run with it (commit 37eeb60), came from the
