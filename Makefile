@@ -27,13 +27,14 @@ ROUTE_DB := $(FLOW_BUILD)/5_2_route.odb
 ECO_DB := $(FLOW_BUILD)/5_3_eco.odb
 FINAL_DB := $(FLOW_BUILD)/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
-# the layout that is signed off and handed over: the second ECO round's
-SIGNED_DB := $(FLOW_BUILD)/eco2/6_final.odb
-SIGNED_GDS := $(FLOW_BUILD)/eco2/6_final.gds
+# the layout that is signed off and handed over: the third ECO round's
+SIGNED_BUILD := $(FLOW_BUILD)/eco3
+SIGNED_DB := $(SIGNED_BUILD)/6_final.odb
+SIGNED_GDS := $(SIGNED_BUILD)/6_final.gds
 PICTURE := $(FLOW_BUILD)/$(DESIGN).png
 ROUTING := $(COMMON) flow/settings/placement.tcl flow/settings/routing.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan global_place place clock_tree global_route route eco eco2 final gds \
+.PHONY: all synth floorplan global_place place clock_tree global_route route eco eco2 eco3 final gds \
 	picture picture-final picture-spares picture-gates signoff check-place ci ci-function ci-place check-faults clean
 
 all: global_route picture check-place
@@ -117,6 +118,16 @@ eco_round = \
 eco: route
 	@$(call eco_round,$(FLOW_BUILD),5_3,$(ROUTE_DB),)
 
+# final database and GDS of a later round: $(1) its build folder, $(2) its
+# prefix
+eco_final = \
+	env FLOW_BUILD=$(1) $(STAGE) final "$(1)/6_final.odb $(1)/6_final.def" \
+	  "$(1)/$(2)_eco.odb $(COMMON) constraints/func.sdc flow/final.tcl" \
+	  env FINAL_SOURCE=$(2)_eco $(OPENROAD) flow/final.tcl && \
+	env FLOW_BUILD=$(1) $(STAGE) gds "$(1)/6_final.gds" \
+	  "$(1)/6_final.odb $(1)/6_final.def flow/gds.sh flow/gds.py flow/fill.py" \
+	  flow/gds.sh
+
 # second round, against the parasitics that the sign-off extracted from the
 # first round's layout, then its final database and GDS
 ECO2_BUILD := $(FLOW_BUILD)/eco2
@@ -126,12 +137,19 @@ ECO2_SPEF := $(ECO2_SPEF_DIR)/slow_1p08V_125C.spef $(ECO2_SPEF_DIR)/fast_1p32V_m
 eco2: eco
 	@mkdir -p $(ECO2_BUILD)
 	@$(call eco_round,$(ECO2_BUILD),5_4,$(ECO_DB),$(ECO2_SPEF))
-	@env FLOW_BUILD=$(ECO2_BUILD) $(STAGE) final "$(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.def" \
-	  "$(ECO2_BUILD)/5_4_eco.odb $(COMMON) constraints/func.sdc flow/final.tcl" \
-	  env FINAL_SOURCE=5_4_eco $(OPENROAD) flow/final.tcl
-	@env FLOW_BUILD=$(ECO2_BUILD) $(STAGE) gds "$(ECO2_BUILD)/6_final.gds" \
-	  "$(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.def flow/gds.sh flow/gds.py flow/fill.py" \
-	  flow/gds.sh
+	@$(call eco_final,$(ECO2_BUILD),5_4)
+
+# third round, against the parasitics that the sign-off extracted from the
+# second round's layout: the last violations of a run that the second round
+# left (run 028: one net over its capacitance limit and 12 ps of setup on
+# nets that the second round had rerouted), then the signed-off layout
+ECO3_SPEF_DIR ?= $(SIGNOFF_OUT)/round2/parasitics
+ECO3_SPEF := $(ECO3_SPEF_DIR)/slow_1p08V_125C.spef $(ECO3_SPEF_DIR)/fast_1p32V_m40C.spef
+
+eco3: eco2
+	@mkdir -p $(SIGNED_BUILD)
+	@$(call eco_round,$(SIGNED_BUILD),5_5,$(ECO2_BUILD)/5_4_eco.odb,$(ECO3_SPEF))
+	@$(call eco_final,$(SIGNED_BUILD),5_5)
 
 # final database and DEF, timing on extracted parasitics
 final: eco
@@ -148,23 +166,31 @@ gds: final
 	@grep "stream:\|fill:" $(FLOW_BUILD)/logs/gds.log
 
 # every stage from a clean checkout, then the sign-off command and our own checks.
-# The second ECO round repairs against the parasitics that the sign-off
-# extracts from the first round's layout, so the command runs twice.
+# The second and third ECO rounds repair against the parasitics that the
+# sign-off extracts from the round before, so its parasitics run twice before
+# the whole run.
 signoff:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/full
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT)/round1 $(SIGNOFF_OUT)/round2 $(SIGNOFF_OUT)/full
 	$(MAKE) gds picture-final build/round1/$(DESIGN).toml
 	signoff run build/round1/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/round1 || true
 	test -s $(SIGNOFF_OUT)/round1/parasitics/slow_1p08V_125C.spef
-	$(MAKE) eco2
+	$(MAKE) eco2 build/round2/$(DESIGN).toml
+	signoff run build/round2/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/round2 || true
+	test -s $(SIGNOFF_OUT)/round2/parasitics/slow_1p08V_125C.spef
+	$(MAKE) eco3
 	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/full || status=$$?; \
 	$(MAKE) own-checks own-checks-faults || status=1; \
 	$(MAKE) power-split power-split-faults || status=1; \
 	exit $${status:-0}
 
-# the first round's layout in the sign-off's configuration, for its parasitics
+# an earlier round's layout in the sign-off's configuration, for its parasitics
 build/round1/$(DESIGN).toml: signoff/$(DESIGN).toml
 	mkdir -p build/round1
 	sed -e 's|$(SIGNED_DB)|$(FINAL_DB)|; s|$(SIGNED_GDS)|$(FINAL_GDS)|' $< > $@
+
+build/round2/$(DESIGN).toml: signoff/$(DESIGN).toml
+	mkdir -p build/round2
+	sed -e 's|$(SIGNED_DB)|$(ECO2_BUILD)/6_final.odb|; s|$(SIGNED_GDS)|$(ECO2_BUILD)/6_final.gds|' $< > $@
 
 # layout picture of the latest placement
 picture: place
@@ -178,15 +204,15 @@ picture-final: final
 
 # layout picture of the signed-off layout with the clock gates in red
 picture-gates:
-	@mkdir -p $(ECO2_BUILD)
+	@mkdir -p $(SIGNED_BUILD)
 	env CHECK_DB=$(SIGNED_DB) CHECK_MASTER=sg13g2_slgcp_1 openroad -no_init -no_splash -exit \
-	  scripts/list_cells.tcl | grep -v "^OpenROAD\|^Features\|^\[" > $(ECO2_BUILD)/clock_gates.txt
-	env PICTURE_DB=$(SIGNED_DB) PICTURE=$(ECO2_BUILD)/$(DESIGN)_gates.png PICTURE_CELLS=$(ECO2_BUILD)/clock_gates.txt \
+	  scripts/list_cells.tcl | grep -v "^OpenROAD\|^Features\|^\[" > $(SIGNED_BUILD)/clock_gates.txt
+	env PICTURE_DB=$(SIGNED_DB) PICTURE=$(SIGNED_BUILD)/$(DESIGN)_gates.png PICTURE_CELLS=$(SIGNED_BUILD)/clock_gates.txt \
 	  flow/picture.sh
 
 # layout picture of the signed-off layout with the spare cells in red
 picture-spares:
-	env PICTURE_DB=$(SIGNED_DB) PICTURE=$(ECO2_BUILD)/$(DESIGN)_spares.png PICTURE_MARK=spare_ flow/picture.sh
+	env PICTURE_DB=$(SIGNED_DB) PICTURE=$(SIGNED_BUILD)/$(DESIGN)_spares.png PICTURE_MARK=spare_ flow/picture.sh
 
 # the flow's gates and the floorplan targets on the placed design
 check-place: place

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth/freesia_ralt.v"
-odb = "build/flow/eco2/6_final.odb"
-gds = "build/flow/eco2/6_final.gds"
+odb = "build/flow/eco3/6_final.odb"
+gds = "build/flow/eco3/6_final.gds"
 
 # Release 3.0 power recovery: the sustained workload's power at typical, as
 # the sign-off's power check measures it (the specification's section

@@ -8,11 +8,15 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 300
 
 # builder buffers sized to their loads at the slow corner, leaves first: the
-# clock transition target is 0.25 ns at a leaf's clock pins and 0.07 ns at
+# clock transition target is 0.21 ns at a leaf's clock pins and 0.07 ns at
 # the inputs of the upper levels, and an upper buffer may add at most
-# clock_upper_delay one stage below its loads
+# clock_upper_delay one stage below its loads. The sign-off's clock pin limit
+# is 150 ps at the typical corner, and the kit's buffers slew 1.54 times
+# slower at the slow corner than at typical (Liberty output transition
+# tables of buf_2, buf_4 and buf_8), so the limit is 0.231 ns at slow. A
+# target of 0.25 ns left one pin at 150.27 ps in run 028; 0.21 ns leaves 9%.
 set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_leaf_slew 0.25
+set clock_leaf_slew 0.21
 set clock_upper_slew 0.07
 set clock_upper_delay 0.02
 
