@@ -645,11 +645,12 @@ power on the sustained workload with release 2.1's function (specification,
 section Power consumption). The plan's power section was read against the
 requirements, release 2.0's and 2.1's records, the clock tree flow, the
 constraints, the RTL of the gated and enabled units and the power check's
-grouping, by a reader who had no part in it. The reading found two high and
-three medium faults. It also worked out from the kit's tables that resizing the
-leaf buffers alone is worth 5 to 13 mW, against the 8.35 mW that the clock
+grouping, in a reading apart from the writing of the plan. The reading found
+two high and three medium faults. It also worked out from the kit's tables
+that resizing the leaf buffers alone is worth 5 to 13 mW, against the 8.35 mW that the clock
 network goal needs. Run 024 is release 3.0, with the tree sizing alone, and
-run 027 adds the clock gates after it.
+run 029 is release 3.1, which adds the clock gates (run 027 first built them
+and failed the clock slew limit).
 
 .. list-table::
    :header-rows: 1
@@ -676,7 +677,10 @@ run 027 adds the clock gates after it.
        and 1.390 ns at fast, in both modes; spi_sclk skew 0.308 ns; every
        SRAM clock inside its registers' range; setup +0.120 ns. The
        balancing step added 147 delay cells and 157 buffers (run 021: 145 and
-       169).
+       169). Release 3.1 (run 029), with 41 gates: clk skew 0.588 ns and
+       insertion 3.254 ns at slow, 0.305 and 1.446 ns at fast; spi_sclk skew
+       0.181 ns; every SRAM clock inside its registers' range; setup
+       +0.029 ns.
    * - DR-23
      - With the patched bench locked, ``make signoff`` at the commits of
        releases 2.1 to 1.0 fails ``lock``, and the workload's stimulus, the
@@ -689,12 +693,13 @@ run 027 adds the clock gates after it.
        ``[power]`` table, so the check's defaults). The README says that the
        earlier releases' rebuilds fail ``lock`` unless run without it.
      - ``lock`` in every run since the fold-in, the run record's settings rows
-     - ``lock`` passed in runs 022 to 027, CI and release 3.0's release run.
+     - ``lock`` passed in runs 022 to 029, CI and the release runs of
+       releases 3.0 and 3.1.
        The bench entry and the ``[power]`` settings are release 2.1's (run
        record 022, before-and-after table).
    * - DR-24
      - The patched bench expects ``ID[7:0]`` = 0x02, so release 3.0 reads what
-       release 2.1 reads while its chains are new.
+       release 2.1 reads while its chains are new (and so does release 3.1).
      - medium
      - ``ID[7:0]`` is the register map's revision and stays 0x02. The
        interface specification and the integration notes say that ``ID``
@@ -704,7 +709,9 @@ run 027 adds the clock gates after it.
        own chain files
      - ``make handoff-check`` traced run 024's chains (3,254 and 3,253 flops)
        against its own chain files and failed on a swapped pair of flops
-       (``make handoff-check-faults``, 5 of 5).
+       (``make handoff-check-faults``, 5 of 5); the same on run 029's chains
+       for release 3.1, whose lengths are release 3.0's and whose order is
+       new.
    * - DR-25
      - A capture reference computed from the netlist alone fails a correct
        netlist: the flops beside the SRAM outputs capture the macros' read
@@ -717,8 +724,9 @@ run 027 adds the clock gates after it.
        test pin on ``test_mode``, in ``make own-checks-faults``
      - Release 3.0 (run 024): 16 patterns, 6,507 flops compared, 4 left out,
        0 mismatches; with a gate's test pin on ``test_mode`` 1,078
-       mismatches. With the head's 41 gates every gate is seen open and
-       closed (19 patterns on run 025's tree database, 0 mismatches).
+       mismatches. Release 3.1 (run 029), with 41 gates: 19 patterns, every
+       gate seen open and closed, 6,507 flops compared, 4 left out, 0
+       mismatches; with a gate's test pin on ``test_mode`` 1,075 mismatches.
    * - DR-26
      - The power check groups whole instances, so a register's own clock-pin
        energy is in ``sequential_power_mw``, and crediting clock gating to
@@ -729,7 +737,8 @@ run 027 adds the clock gates after it.
        ``sequential_power_mw``, so the 16 mW goal rests on the sizing.
      - ``make power-split``, whose groups match the report within 0.02 mW, and
        the before-and-after table by group and clock network part
-     - Every group within 0.0001 mW of the report (runs 022 and 024). The
-       sizing's estimate was about 11 mW of clock power and run 024 measured
-       13.61 mW; the gating's was 4.8 mW of register power and run 027
-       measured 4.47 mW in all.
+     - Every group within 0.0001 mW of the report (runs 022, 024 and 029).
+       The sizing's estimate was about 11 mW of clock power and run 024
+       measured 13.61 mW; the gating's was 4.8 mW of register power
+       and run 027 measured 4.47 mW in all, release 3.1 (run 029) 4.60 mW of
+       register power and 4.33 mW in all.

@@ -6,11 +6,43 @@ fill, for a 64-lead QFN. These notes are for the board and package owners, for
 test, and for whoever drives the chip from a host processor. Pins, frames and
 registers are in the interface specification, behaviour in the specification.
 
-The figures below come from the layout of release 3.0, which run 024 built
-with ``make signoff`` from a clean checkout at commit 2522809. The sign-off run on it gave SIGNOFF OPEN: every check
+The figures below come from the layout of release 3.1, which run 029 built
+with ``make signoff`` from a clean checkout at commit b5445bf. The sign-off run on it gave SIGNOFF OPEN: every check
 passes but the routing check's top-layer item, which counts the chip's ports
 on the kit's TopMetal2 bond pads. ``signoff/pending`` lists it. Tables that carry figures are generated include files, so they
 follow the layout when ``make handoff`` runs on a new one.
+
+Changes from release 3.0
+------------------------
+
+Release 3.1 is a new layout from the RTL in release 3.0's outline, with the
+same pins, pad ring, package, clocks, constraints, register map and function.
+It takes less power on the sustained workload again (Power below). A host that
+drives release 3.0 or 2.1 drives release 3.1 unchanged. What differs:
+
+- 23 more clock gates hold 883 flops that load rarely or in part of the cycles
+  (the specification's gate list, section Power consumption): the track loop's
+  stages, the sequencer's plan, commit, swap, lock and scale registers, the
+  offset unit's estimates and sample register, the replica's jump, half-chip,
+  code and tap registers, the gain unit's last-sample registers, the profile
+  unit's record and completed registers, the register unit's profile address
+  and detector result, the SPI response and the code transmitter's LFSR.
+  Release 3.1 has 41 gates. Each gate's test pin takes the synchronized
+  ``scan_en``, so the chains still shift through every flop, and in a capture
+  a flop behind a gate captures only where the gate's functional enable is
+  high.
+- ``ID`` reads 0x5241_1802, as in releases 3.0 and 2.1. The chains have the
+  same lengths as release 3.0's (3,254 and 3,253 flops) but another flop order,
+  so a test program tells the two apart only by the captured response of a
+  pattern, checked against each release's chain files. The GDS and the chain
+  files of the hand-off belong together.
+- The clock tree's leaf buffers are sized to a 0.21 ns transition at the slow
+  corner instead of 0.25 ns, and the gated branches change the tree, so the
+  insertion delays and skews in Clocks below are new, as are the budgets of the
+  pad timing that follows them.
+- Every spare cell is free, as in release 3.0. The islands and their cells are
+  release 3.0's, and the cells' places inside each island moved by a few
+  micrometres with the new placement (the spare table).
 
 Changes from release 2.1
 ------------------------
@@ -30,8 +62,8 @@ drives release 2.1 drives release 3.0 unchanged. What differs:
   eight clock pins with ``sg13g2_buf_2`` or ``sg13g2_buf_4`` where release 2.1
   used ``sg13g2_buf_16``, so the insertion delays and skews in Clocks below are
   new, as are the budgets of the pad timing that follows them.
-- The clock gates are release 2.1's 18. Gates for 883 more flops are in the
-  sources after release 3.0 and not in its layout.
+- The clock gates are release 2.1's 18. Release 3.1 adds gates for 883 more
+  flops (above).
 - The chains are stitched again on the new placement, so each chain's flops,
   order and length are new, and a test program needs release 3.0's chain files
   (Scan test below). Release 2.1's files don't apply.
@@ -213,10 +245,11 @@ Power
 -----
 
 On the sustained workload (the testbench's ``workload`` run, 16 periods a
-position over a sweep) at the typical corner, release 3.0 takes 41.15 mW from
-VDD and the I/O supply together: 10.85 mW in the clock network, 20.07 mW in
-the registers, 4.86 mW in combinational logic and 5.36 mW in the pads with
-the board's 10 pF loads (release 2.1: 54.86 mW in all, 24.36 in the clock
+position over a sweep) at the typical corner, release 3.1 takes 36.82 mW from
+VDD and the I/O supply together: 10.09 mW in the clock network, 15.47 mW in
+the registers, 5.90 mW in combinational logic and 5.36 mW in the pads with
+the board's 10 pF loads (release 3.0: 41.15 mW in all, 10.85 in the clock
+network and 20.07 in the registers; release 2.1: 54.86 mW, 24.36 in the clock
 network). The SRAMs' share is what the kit's views give, a few microwatts, and
 is surely low. The workload sweeps in search, with the tracking lanes'
 gate closed; the power in track was not measured.
@@ -232,7 +265,7 @@ then the full paths. The totals are these:
 
 .. include:: handoff_timing.rst
 
-``runs/excerpts/018-handoff-timing.txt`` holds a short excerpt of the four
+``runs/excerpts/029-handoff-timing.txt`` holds a short excerpt of the four
 reports.
 
 Reset
@@ -290,8 +323,9 @@ Scan test
 Every flop but the two synchronizers of ``scan_en`` and ``test_mode`` is on
 one of two chains, chain 0 from ``scan_in[0]`` (pin 8) to ``scan_out[0]``
 (pin 7) and chain 1 from ``scan_in[1]`` (pin 4) to ``scan_out[1]`` (pin 3).
-In release 3.0 chain 0 has 3,254 flops and chain 1 3,253, the spare flops
-among them (releases 2.0 and 2.1: 3,252 each). Neither chain inverts. Every clock
+In releases 3.0 and 3.1 chain 0 has 3,254 flops and chain 1 3,253, the spare
+flops among them, in another order in each release (releases 2.0 and 2.1:
+3,252 each). Neither chain inverts. Every clock
 gate is open while the synchronized ``scan_en`` is high, so the chains shift
 through every flop. The procedure is:
 

@@ -519,8 +519,12 @@ The read-modify-write adder of each pair channel sits between the SRAM read
 data and the SRAM write data. Synthesis maps it with ABC's delay script and the
 rest of the design with the area script, which had turned its prefix tree into
 a ripple chain of 30 gates. Setup and hold are repaired again on the global
-routes, and after routing an ECO round keeps every wire except those of the nets
-it changes (``flow/eco.tcl``).
+routes, and after routing three ECO rounds each keep every wire except those of
+the nets they change (``flow/eco.tcl``). The first repairs against the flow's
+own extraction, the second and third against the parasitics that the sign-off
+extracts from the round before; the third round came with release 3.1, after
+run 028 ended with one net over its capacitance limit and 12 ps of setup on
+nets that the second round had routed again.
 
 Two scan chains of about 3,250 flops each are stitched by location after global
 placement, along a serpentine of horizontal bands (``flow/scan_stitch.tcl``).
@@ -757,10 +761,14 @@ of them have a hold enable.
 a leaf drives at most eight clock pins over about 60 um. After the builder,
 ``flow/clock_size.tcl`` gives each of its buffers the smallest size of
 ``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16`` that meets the clock transition
-target at the slow corner, leaves first: 0.25 ns at the clock pins and 0.07 ns
-at the inputs of the upper levels, where a buffer may also add at most 20 ps to
-the arrival one stage below its loads. The slews are then checked again from
-the root down. The builder adds no dummy loads. After release 3.0, a net that
+target at the slow corner, leaves first: 0.25 ns at the clock pins in release
+3.0 and 0.21 ns from release 3.1, and 0.07 ns at the inputs of the upper
+levels, where a buffer may also add at most 20 ps to the arrival one stage
+below its loads. The slews are then checked again from the root down. The
+sign-off's clock pin limit is 150 ps at typical, and the kit's buffers slew
+1.54 times slower at slow than at typical (their Liberty output transition
+tables), so the limit is 0.231 ns at slow; run 028, with the 0.25 ns target,
+left one pin at 150.27 ps. The builder adds no dummy loads. After release 3.0, a net that
 misses the leaf target even from a ``buf_16`` has its farther half split
 behind a buffer of its own, the fanout guard runs ahead of the balancing step
 too, and the balancing window is 0.1 ns instead of 0.2 ns, because run 027
@@ -774,8 +782,8 @@ clock network falls from 24.75 to 11.14 mW and the total from 55.22 to
 41.40 mW, against 24.36 and 54.86 mW at sign-off, so about 11 mW of clock
 power.
 
-**Clock gating.** This lever is in the sources after release 3.0 and not in
-release 3.0 itself (below). A group of at least eight flops that shares a hold
+**Clock gating.** This lever is in release 3.1 and not in release 3.0
+(below). A group of at least eight flops that shares a hold
 enable with a duty below about a half moves behind a clock gate (``ralt_clock_gate``
 with the synchronized scan enable on its test pin). The estimate, written
 before the first run with the gates (commit 0651f2a), is the groups' clock pin
@@ -816,18 +824,19 @@ correlator lanes' accumulators load every cycle and stay too. No stage toggles
 without useful work in the split, so no operand is isolated.
 
 Release 3.0 (run 024, commit 2522809) has the tree sizing alone. Run 027
-adds the gates:
+added the gates and failed the clock slew limit, and release 3.1 (run 029,
+commit b5445bf) has both levers:
 
-=======================  ============  ============  ============
-group                    run 021       run 024       run 027
-=======================  ============  ============  ============
-clock network            24.36 mW      10.85 mW      9.60 mW
-registers                20.28 mW      20.07 mW      15.42 mW
-combinational logic      4.85 mW       4.86 mW       6.29 mW
-SRAMs                    0.006 mW      0.006 mW      0.006 mW
-pads                     5.37 mW       5.36 mW       5.36 mW
-total                    54.86 mW      41.15 mW      36.68 mW
-=======================  ============  ============  ============
+=======================  ============  ============  ============  ============
+group                    run 021       run 024       run 027       run 029
+=======================  ============  ============  ============  ============
+clock network            24.36 mW      10.85 mW      9.60 mW       10.09 mW
+registers                20.28 mW      20.07 mW      15.42 mW      15.47 mW
+combinational logic      4.85 mW       4.86 mW       6.29 mW       5.90 mW
+SRAMs                    0.006 mW      0.006 mW      0.006 mW      0.006 mW
+pads                     5.37 mW       5.36 mW       5.36 mW       5.36 mW
+total                    54.86 mW      41.15 mW      36.68 mW      36.82 mW
+=======================  ============  ============  ============  ============
 
 The sizing took 13.61 mW off the clock network against the estimate of about
 11 mW, and the hold buffers fell from 1,248 in run 022 to 680. In run 024 the
@@ -836,8 +845,10 @@ builder's buffers are 1,085 ``buf_2``, 10 ``buf_4``, 163 ``buf_8`` and 163
 slew at typical is 131 ps. The gates took 4.47 mW more off, against the
 estimate of 4.8 mW, but run 027 fails the sign-off's clock slew limit of
 150 ps at typical on one leaf net of the free register tree (302 ps at 9
-pins), and one spare tie net was left open by the router, so the gates wait
-for the next release (run record 022).
+pins), and one spare tie net was left open by the router. Release 3.1 builds
+the gates with the tree changes above, the 0.21 ns leaf target and a third ECO
+round: 4.33 mW below release 3.0 in all, 4.60 mW of it in the registers, and
+the worst clock pin at 146.6 ps (run record 022).
 
 The SRAM figure is what the kit's Liberty views give: they carry about 0.1 pJ a
 clock edge and no access energy to speak of, so the macros' real share will be

@@ -36,6 +36,8 @@ run  what                          stage reached  WNS (ns)  TNS (ns)  hold (ns) 
 025  clock gates                   global route   n/a       n/a       n/a        0         n/a  n/a
 026  clock gates, full reroute     first ECO      n/a       n/a       n/a        0         n/a  n/a
 027  clock gates, both levers      sign-off       +0.090    0.000     +0.051     0         0    751,579
+028  split, balance window 0.1    sign-off       -0.012    n/a       n/a        n/a       n/a  n/a
+029  release 3.1, third ECO round sign-off       +0.029    0.000     +0.053     0         0    750,086
 ===  ============================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002's WNS and hold are of the detailed placement; at its global route the
@@ -48,7 +50,7 @@ scripts built; their overflow is that of the global route before detailed
 routing. Run 010 was built from a branch that was not merged,
 and run 011's sign-off was stopped after its electrical check failed, before
 DRC had finished. ``signoff.csv`` holds the figures that the last ``--record`` wrote
-(run 024's, the release; run 021's ``freesia_ralt_eco`` rows stay from release 2.1). Run 013 stopped in the base flow's second ECO round, run 014's ECO was
+(run 029's, release 3.1; run 021's ``freesia_ralt_eco`` rows stay from release 2.1). Run 013 stopped in the base flow's second ECO round, run 014's ECO was
 built by ``make eco-layout`` on run 012's database, and runs 014 to 016 give
 the ECO layout's figures, whose global route is incremental, so they have no
 overflow figure of their own (runs/014-release-1.2.rst). Run 016 rebuilt
@@ -66,7 +68,11 @@ first ECO round's shift hold repair, each with a fix in the flow before the
 next run. Run 024 is the tree sizing alone and release 3.0. Run 027 has both
 levers and fails the sign-off's clocks and parasitics checks (one clock net's
 slew, one open spare tie net). Overflow is that of the global route after
-repair.
+repair. Runs 028 and 029 belong to release 3.1 (same record). Run 028 failed
+three small items (one net's capacitance, 12 ps of setup, one clock pin at
+150.27 ps); its build folder was lost with the machine, so its row holds only
+the sign-off's setup figure read at the time. Run 029 is release 3.1, with a
+third ECO round and a 0.21 ns leaf slew target.
 
 Runs 019 to 021 belong to release 2.1 (runs/020-release-2.1.rst). Run 019
 rebuilt release 2.0 at the head with a DEF identical to run 018's, run 020 is
