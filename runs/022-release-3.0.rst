@@ -439,7 +439,7 @@ What failed or went unchecked
 - The sign-off's DRC took 3,873 s in run 029 against about 1,700 s in run
   024, mostly one KLayout process on the extra rules deck; not looked into.
 - The combinational power of run 027 is 1.43 mW above run 024's and run
-  029's 1.04 mW; in run 029, 1,576 hold cells (``dlygate4sd3_1``) take 1.59 mW, against 680 hold buffers and 0.41 mW in run 024, which is more than the whole difference. The first ECO round's shift hold repair added 518 cells; why the hold repair needed so many more cells than in run 024 was not traced, and run 027's split by instance name was not read.
+  029's 1.04 mW; in run 029, 1,576 hold cells (``dlygate4sd3_1``) take 1.59 mW, against 680 hold buffers and 0.41 mW in run 024, which is more than the whole difference. The repair logs report 728 hold insertions (``RSZ-0032``: 626 at the tree stage, 14 at global route, 88 in the ECO rounds) against the 1,576 cells named ``hold*`` in the power table, which was not reconciled; why the hold repair needed so many more cells than in run 024 was not traced, and run 027's split by instance name was not read.
 - Run 022's own checks ran at 7bf0428, before the scan capture run and the
   power split existed. The split was run on its output afterwards.
 - The layout picture is runs/024-gates.png, with release 3.0's 18 clock gates
