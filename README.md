@@ -52,6 +52,7 @@ Worst setup path: pair 1's `word[0]` into its second SRAM's `A_DIN[31]`, +0.029 
 
 - Routing `top_layer` (`tool:` row in `signoff/pending`): the locked limit is Metal5 and the check counts the 44 chip ports, which the kit's pad cells put on their TopMetal2 bond pads, so no padded chip can pass it. It was tried again with signoff 1.6d in runs 005 to 029, the latest at commit b5445bf (run 029 and its release run), with the same 44 ports. No signal wire is drawn above Metal5, and `scripts/check_signal_layers.py`, run by `make own-checks` and seen to fail on a moved segment, stands in.
 - Thin margins in release 3.1, each passing: setup +0.029 ns at slow (release 3.0: +0.120), clk skew 0.588 ns at slow against 0.6, and the worst clock pin slew 146.6 ps at typical against 150. That pin, `u_core.u_profile.g_pair[1].u_pair.word[41]`, and one other flop hang on a `buf_16` of the profile unit's data gate tree that also drives three leaf buffers, over about 400 um; the sizing has no larger buffer for it, and the split of slow nets handles leaf nets only. The third ECO round's timer read +0.119 ns of setup on the second round's sign-off parasitics, and the sign-off read +0.029 ns on the final layout; the difference was not traced to its nets.
+- Combinational power rose by 1.04 mW from release 3.0 to 3.1: in run 029, 1,576 cells named `hold*` take 1.59 mW, against 680 and 0.41 mW in run 024, while the repair logs report 728 hold insertions. Neither the count nor the reason for the extra hold cells was traced (runs/022-release-3.0.rst).
 - The sign-off's DRC took 3,873 s in run 029, against about 1,700 s in run 024; most of it was one KLayout process on the extra rules deck. The cause was not looked into.
 - Run 028 (commit 3c31599) failed three items, which the third ECO round and the leaf slew target of release 3.1 address (runs/022-release-3.0.rst); its build folder was lost with the machine before its own checks were read.
 - `ID` reads 0x5241_1802 in releases 2.1, 3.0 and 3.1, since `ID[7:0]` is the register map's revision and the locked bench fixes it. A host can't tell them apart by any register. Releases 3.0 and 3.1 also have chains of the same lengths (3,254 and 3,253 flops), so a test program tells them apart by the captured response of a pattern against each release's chain files (integration notes, section Changes from release 3.0).
