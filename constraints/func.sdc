@@ -143,9 +143,11 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_core.u_spi.request_t
 # Toggle into a synchronizer: no hold relation.
 set_false_path -hold -from [get_cells {u_core.u_spi.request_toggle*}] -to [get_clocks clk]
 
-# The held command and write data are stable for at least 32 SCLK periods
-# after the request toggles, and clk takes them two cycles after it. The
-# bound keeps the capture within one clk period.
+# The held command and write data stay put until the next request, at least
+# 8.5 SCLK periods (425 ns at 20 MHz) and six clk cycles after the toggle by
+# the stated request spacing. clk takes the command within four cycles of the
+# toggle and the data a cycle later. The bound keeps the capture within one
+# clk period.
 set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_core.u_spi.held_command* u_core.u_spi.g_data*}] -to [get_clocks clk]
 # Held words: no hold relation.
 set_false_path -hold -from [get_cells {u_core.u_spi.held_command* u_core.u_spi.g_data*}] -to [get_clocks clk]

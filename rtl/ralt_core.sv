@@ -538,6 +538,10 @@ module ralt_core #(
     .response_data   (response_data)
   );
 
+  // STATUS.COMPLETED and PROFILE_RANGE come from the sequencer, which changes
+  // them with SEQ. The profile's copies follow a cycle later, and a readout
+  // starts a cycle after its request, so PROFILE_DATA changes in the same
+  // request cycle as the status fields.
   ralt_regs #(.LAGS(LAGS)) u_regs (
     .clk                  (clk),
     .rst_n                (core_rst_n),
@@ -574,7 +578,7 @@ module ralt_core #(
     .gain_down_ratio      (gain_down_ratio),
     .mode                 (mode),
     .alt_valid            (alt_valid),
-    .completed_buffer     (completed_buffer),
+    .completed_buffer     (!close_buffer),
     .detect_busy          (detect_busy),
     .fifo_running         (fifo_running),
     .fifo_level           (fifo_level),
@@ -598,8 +602,8 @@ module ralt_core #(
     .slip_inserted        (slip_inserted),
     .slip_dropped         (slip_dropped),
     .slip_overflow        (slip_overflow),
-    .completed_lo         (completed_lo),
-    .completed_hi         (completed_hi),
+    .completed_lo         (swap_lo),
+    .completed_hi         (swap_hi),
     .sweep_done           (sweep_done),
     .track_entered        (track_entered),
     .lock_lost            (lock_lost),

@@ -32,6 +32,7 @@ module ralt_offset (
   logic        corrected_ovr;
   logic        odd_cycle;
   logic [3:0]  leak;
+  logic [3:0]  corrected_leak;
   logic [9:0]  rail_in [2];
   logic [10:0] rail_out [2];
 
@@ -49,6 +50,7 @@ module ralt_offset (
       corrected_slot <= 1'b0;
       corrected_real <= 1'b0;
       corrected_ovr <= 1'b0;
+      corrected_leak <= '0;
     end else begin
       leak <= dc_leak;
       word_slot <= fifo_slot;
@@ -57,6 +59,7 @@ module ralt_offset (
       corrected_slot <= word_slot;
       corrected_real <= word_real;
       corrected_ovr <= word_real && word_ovr;
+      corrected_leak <= leak;
     end
   end
 
@@ -75,18 +78,19 @@ module ralt_offset (
         error <= '0;
       end else begin
         word <= rail_in[r];
-        corrected <= {word[9], word} - {dc[25], dc[25:16]};
+        corrected <= {word[9], word} - ((leak == 4'd0) ? 11'd0 : {dc[25], dc[25:16]});
         error <= {word[9], word, 16'd0} - {dc[25], dc};
       end
     end
 
     // The synthesis settings pick the two subtractions above by their line
-    // numbers (78 and 79) for Brent-Kung carry trees, so any line added or
+    // numbers (81 and 82) for Brent-Kung carry trees, so any line added or
     // removed above them must be made up for
 
     // estimate update
-    // DC_LEAK = 0 holds the estimate, which stays at zero from reset.
-    assign step = 26'($signed(error) >>> leak);
+    // A word's correction and its update take one DC_LEAK, and DC_LEAK = 0
+    // clears the estimate.
+    assign step = 26'($signed(error) >>> corrected_leak);
 
     logic dc_clk;
 
@@ -94,7 +98,7 @@ module ralt_offset (
     // whose reset starts low without an edge still loads the reset value
     ralt_clock_gate u_gate_dc (
       .clk         (clk),
-      .enable      ((corrected_real && (leak != 4'd0)) || !rst_n),
+      .enable      (corrected_real || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (dc_clk)
     );
@@ -103,7 +107,7 @@ module ralt_offset (
       if (!rst_n) begin
         dc <= '0;
       end else begin
-        dc <= dc + step;
+        dc <= (corrected_leak == 4'd0) ? 26'd0 : dc + step;
       end
     end
 

@@ -5,7 +5,10 @@
 // delay line. We compute the carry one cycle ahead and register it once per
 // group of eight taps, so no strobe net has to cross the bank in the cycle that
 // uses it. A move to delay D is built from ten stored jump matrices in frames
-// 4081 to 4090 and replaces the update at the end of frame 4091.
+// 4081 to 4090 and replaces the update at the end of frame 4091. The lanes see
+// the delay line through a dither: in an I cycle they take the line one half
+// chip ahead with a probability equal to the NCO phase, so their sums follow
+// the fractional delay as well.
 
 module ralt_replica #(
   parameter int LAGS = 24
@@ -90,6 +93,11 @@ module ralt_replica #(
   logic        half_clk;
   logic        lfsr_clk;
   logic        reset_active;
+
+  logic [LAGS-1:0] line;
+  logic [22:0]     dither;
+  logic            lead_next;
+  logic            lead_chip;
 
   // jump matrices A^(2^i)
   for (genvar i = 0; i < 10; i++) begin : g_jump
@@ -206,12 +214,27 @@ module ralt_replica #(
   assign rep_half_index = half_index;
   assign rep_phase = phase;
 
-  // delay line, one strobe copy per group of eight taps
+  // dither
+  // The lanes latch in I cycles only, so the lead is kept low in Q cycles and
+  // stays low throughout search, where the phase of every I cycle is zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dither <= '1;
+    end else begin
+      dither <= {dither[21:0], dither[22] ^ dither[17]};
+    end
+  end
+
+  assign lead_next = frame[0] && (dither[11:0] < phase_ahead[23:12]);
+  assign lead_chip = half_index[0] ? lfsr[1] : lfsr[0];
+
+  // delay line, one strobe and one lead copy per group of eight taps
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int FIRST = 8 * g;
     localparam int LAST = (8 * g + 7 < LAGS - 1) ? 8 * g + 7 : LAGS - 1;
 
     logic                 strobe;
+    logic                 lead;
     logic                 tap_clk;
     logic [LAST:FIRST]    tap;
     logic [LAST:FIRST]    tap_in;
@@ -220,16 +243,20 @@ module ralt_replica #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         strobe <= 1'b0;
+        lead <= 1'b0;
       end else begin
         strobe <= strobe_next;
+        lead <= lead_next;
       end
     end
 
     for (genvar k = FIRST; k <= LAST; k++) begin : g_tap
       if (k == 0) begin : g_head
         assign tap_in[k] = chip_next;
+        assign taps[k] = lead ? lead_chip : line[k];
       end else begin : g_follow
-        assign tap_in[k] = taps[k-1];
+        assign tap_in[k] = line[k-1];
+        assign taps[k] = lead ? line[k-1] : line[k];
       end
     end
 
@@ -248,7 +275,7 @@ module ralt_replica #(
       end
     end
 
-    assign taps[LAST:FIRST] = tap;
+    assign line[LAST:FIRST] = tap;
   end
 
 endmodule

@@ -3,8 +3,8 @@
 // The frame counter defines every boundary. Eighteen cycles before each
 // boundary (frame 4,074) the sequencer plans it: the record of the windows that
 // close there, the move of the replica, and what the next period belongs to.
-// The plan is committed at frame 4,091, where a new sweep or block also reads
-// its settings, and the record is presented in the boundary cycle. Swaps,
+// The plan, with the settings of a new sweep or block, is committed at frame
+// 4,091, and the record is presented in the boundary cycle. Swaps,
 // detection, track entry and the lock monitor follow the events that the
 // profile, detector and track units report back.
 
@@ -136,6 +136,13 @@ module ralt_sequencer #(
   action_t     action;
   logic        sweep_request;
   logic        abort_accept;
+  logic        freeze_wait;
+  logic        freeze_drop;
+
+  // settings taken at the plan
+  logic [3:0]  plan_periods_minus_1;
+  logic [5:0]  plan_positions;
+  logic [3:0]  plan_shift;
 
   // current sweep or block
   logic [3:0]  current_periods_minus_1;
@@ -201,7 +208,7 @@ module ralt_sequencer #(
   // Entry puts the prompt lane (tap M) on the detected bin
   assign entry_delay = (detect_bin >= 10'(M)) ? 11'(detect_bin - 10'(M)) : 11'(detect_bin) + 11'(2046 - M);
 
-  assign sweep_end = 12'(move_delay) + 12'(positions) * 12'(LAGS);
+  assign sweep_end = 12'(move_delay) + 12'(plan_positions) * 12'(LAGS);
   assign block_end = 12'(move_delay) + 12'(LAGS);
 
   always_comb begin
@@ -365,6 +372,12 @@ module ralt_sequencer #(
             loop_enable <= 1'b1;
           end
         end
+
+        // FREEZE set after the plan of a finished sweep
+        if (freeze_wait) begin
+          mode <= MODE_WAIT;
+          run_valid <= 1'b0;
+        end
       end
 
       if (frame == FRAME_TRACKING_OFF && mode != MODE_TRACK) begin
@@ -405,7 +418,13 @@ module ralt_sequencer #(
       pending_track <= 1'b0;
       pending_lo <= '0;
       pending_hi <= '0;
+      plan_periods_minus_1 <= '0;
+      plan_positions <= 6'd1;
+      plan_shift <= '0;
     end else begin
+      plan_periods_minus_1 <= periods_minus_1;
+      plan_positions <= positions;
+      plan_shift <= power_shift;
       close_first <= run_period == 4'd0;
       close_last <= record_last;
       close_base <= run_base;
@@ -462,22 +481,22 @@ module ralt_sequencer #(
           run_position <= '0;
           run_period <= '0;
           run_base <= move_delay;
-          current_periods_minus_1 <= periods_minus_1;
-          current_positions <= positions;
-          current_shift <= power_shift;
+          current_periods_minus_1 <= plan_periods_minus_1;
+          current_positions <= plan_positions;
+          current_shift <= plan_shift;
           current_lo <= move_delay;
           current_hi <= (sweep_end > 12'd1024) ? 11'd1024 : 11'(sweep_end);
         end
         ACTION_NEW_BLOCK: begin
           run_period <= '0;
-          current_periods_minus_1 <= periods_minus_1;
-          current_shift <= power_shift;
+          current_periods_minus_1 <= plan_periods_minus_1;
+          current_shift <= plan_shift;
         end
         ACTION_ENTER: begin
           run_period <= '0;
           run_base <= move_delay;
-          current_periods_minus_1 <= periods_minus_1;
-          current_shift <= power_shift;
+          current_periods_minus_1 <= plan_periods_minus_1;
+          current_shift <= plan_shift;
           current_lo <= move_delay;
           current_hi <= (block_end > 12'd1024) ? 11'd1024 : 11'(block_end);
         end
@@ -495,8 +514,13 @@ module ralt_sequencer #(
 
   assign close_buffer = acc_buffer;
 
-  // a sweep that ended under FREEZE waits for its release
-  assign swap_now = !abort_accept && pending_swap && pending_written && !(mode == MODE_WAIT && freeze);
+  // No swap while FREEZE is set. A finished sweep then waits and the sweep
+  // that has started after it is given up, and a finished track block is
+  // dropped, so the next block overwrites it.
+  assign swap_now = !abort_accept && pending_swap && pending_written && !freeze;
+  assign freeze_wait = !abort_accept && mode == MODE_SEARCH && action == ACTION_NONE
+    && pending_swap && !pending_track && freeze;
+  assign freeze_drop = !abort_accept && pending_swap && pending_track && freeze;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -535,6 +559,11 @@ module ralt_sequencer #(
 
         if (pending_swap && record_written) begin
           pending_written <= 1'b1;
+        end
+
+        if (freeze_drop) begin
+          pending_swap <= 1'b0;
+          pending_written <= 1'b0;
         end
 
         if (swap_now) begin

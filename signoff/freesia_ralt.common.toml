@@ -59,7 +59,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func"]
-reason = "the SPI flops leave reset directly, because spi_sclk is stopped between frames and a frame starts only after rst_n is high"
+reason = "the SPI flops leave reset directly: between frames spi_sclk is stopped, and a frame that runs through a reset counts again from the release, where an edge close to it can only leave the count one short and cannot move the request toggle, and the host ends that frame with spi_cs_n before it uses the chip"
 
 [[crossing]]
 scheme = "reset"
@@ -110,7 +110,7 @@ reason = "the request and acknowledge handshakes are toggles"
 scheme = "qualified"
 from = ["u_core.u_spi.held_command", "u_core.u_spi.g_data*"]
 modes = ["func"]
-reason = "the held command and write data are stable for 32 SCLK periods after the request toggles, and clk takes them after the synchronized toggle"
+reason = "the held command and write data stay put until the next request, at least 8.5 SCLK periods (425 ns at 20 MHz) and six clk cycles after the toggle by the stated request spacing, and clk takes the command within four cycles of the toggle and the data a cycle later"
 
 [[crossing]]
 scheme = "qualified"

@@ -3,8 +3,7 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
-# Buffering moves rebuild Steiner trees from the global routes, which failed on
-# routed databases (RSZ-0074), so the ECO sizes, swaps and clones only.
+# Setup moves of the ECO rounds
 set eco_setup_moves "unbuffer,sizeup,swap,buffer,clone,split"
 set eco_antenna_margin 25
 set eco_antenna_rounds 3

@@ -14,7 +14,7 @@ set abc_period_ps 7272
 # 4,900 um2 more cells.
 set brent_kung_adders {
   {t:$alu a:src=*/ralt_corr_lane.sv:36.* %i w:u_core.u_bank.g_lane* %ci1 %i}
-  {a:src=*/ralt_offset.sv:78.* a:src=*/ralt_offset.sv:79.*}
+  {a:src=*/ralt_offset.sv:81.* a:src=*/ralt_offset.sv:82.*}
   {a:src=*/ralt_spi.sv:* a:src=*/ralt_regs.sv:* a:src=*/ralt_sequencer.sv:*}
   {a:src=*/ralt_sample_fifo.sv:* a:src=*/ralt_capture.sv:* a:src=*/ralt_gain.sv:*}
   {a:src=*/ralt_code_tx.sv:* a:src=*/ralt_corr_bank.sv:* a:src=*/ralt_profile.sv:*}
