@@ -300,6 +300,9 @@ register           search only       search, track     search, track, gain
 bench case         ``full_sweep``    ``track_even``    ``loss_gain_rising``
 =================  ================  ================  ======================
 
+The cases' ``LOOP`` values suit their weak echoes only. In flight keep the reset
+``LOOP``, or set it for the echo (specification, Track loop and altitude).
+
 In words, the track setup sweeps 2 positions of one period from bin 192,
 takes the noise floor over 8 bins from bin 232 with a threshold factor of
 12.0, and tracks with ``KP_SHIFT`` 11, ``KI_SHIFT`` 14 and ``LOCK_BLOCKS`` 8. The

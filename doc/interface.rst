@@ -113,7 +113,11 @@ A request crosses into ``clk`` through a two-flop synchronizer. The core takes i
 in the third core cycle after the one in which its rising edge (8 or 40)
 arrives, or in the fourth when the edge comes just ahead of a ``clk`` edge. A
 request made while ``clk`` is stopped outside reset is taken in the third cycle
-after the one in which ``clk`` stopped.
+after the one in which ``clk`` stopped. Two requests (rising edges 8, 17 + 32i
+and 40) must come at least six core cycles apart, so at 20 MHz SCLK ``clk`` must
+run above 15 MHz. While ``clk`` is stopped the chip holds one request: the host
+starts no further frame until ``clk`` has run six cycles, and a read made while
+``clk`` is stopped returns 0 in its data bits.
 
 Registers
 ---------
@@ -132,7 +136,8 @@ addr   name                acc   fields (reset value)
 0x02   ``STATUS``          RO    [1:0] MODE (0 idle, 1 search, 2 track, 3 waiting on FREEZE),
                                  [2] ALT_VALID, [3] COMPLETED (0 = buffer A, 1 = B),
                                  [4] DETECTOR_BUSY, [5] CAPTURE_RUNNING,
-                                 [12:8] FIFO_LEVEL, [23:16] SEQ
+                                 [12:8] FIFO_LEVEL, [23:16] SEQ.
+                                 FIFO_LEVEL is the read side's level L, one cycle late
 0x03   ``IRQ_STATUS``      W1C   [0] SWEEP_DONE, [1] DETECT_DONE, [2] TRACK_ENTERED,
                                  [3] ALT_UPDATE, [4] LOCK_LOST, [5] FIFO_SLIP,
                                  [6] OVERRANGE
@@ -150,7 +155,10 @@ addr   name                acc   fields (reset value)
 0x0C   ``GAIN_RATIO``      RW    [11:0] GAIN_UP_RATIO (0x195), [27:16] GAIN_DOWN_RATIO (0x0A1),
                                  8 fraction bits each
 0x10   ``DET_RESULT``      RO    [9:0] BIN, [16] FOUND, [17] NOISE_INVALID, [18] DONE,
-                                 [31:24] SEQ of the buffer scanned
+                                 [31:24] SEQ of the buffer scanned. From a run's start SEQ
+                                 is that of the buffer being scanned. While DONE is 0 the
+                                 other fields, DET_FLOOR, DET_THRESHOLD and DET_PEAK are
+                                 free
 0x11   ``DET_FLOOR``       RO    noise floor
 0x12   ``DET_THRESHOLD``   RO    threshold
 0x13   ``DET_PEAK``        RO    power of the crossing bin, 0 without a crossing
@@ -194,8 +202,9 @@ instead. ``ALT_UPDATE`` is set at each altitude update,
 ``TRACK_ENTERED`` at each entry, ``LOCK_LOST`` when lock is lost, ``SWEEP_DONE``
 at each swap in search, ``DETECT_DONE`` when the detector finishes,
 ``FIFO_SLIP`` whenever a slip counter counts, and ``OVERRANGE`` when a period ends
-with more overranged samples than ``OVR_LIMIT``. A bit that is set by an event in
-the cycle of a clearing write stays set.
+with more overranged samples than ``OVR_LIMIT``. ``DETECT_DONE`` is set up to one
+cycle after ``DETECTOR_BUSY`` falls. A bit that is set by an event in the cycle
+of a clearing write stays set.
 
 Interrupt re-arm
 ----------------
@@ -227,8 +236,9 @@ and enabled sees ``alt_irq`` fall in t + 1 and rise again in t + 9. Another writ
 to ``IRQ_STATUS`` during the hold restarts it, so ``alt_irq`` stays low until 8
 cycles after the last write. Writes to other registers leave the hold alone, and
 ``rst_n`` ends it. At the nominal clocks two SPI writes are at least 2.05 us
-(about 280 core cycles) apart, so a second write meets a hold only while
-``clk`` runs slow or is stopped between the two.
+(about 280 core cycles) apart. Within the request spacing of section SPI frames
+a second write therefore meets a hold only when ``clk`` stops between the two and
+the second is the one request held over the stop.
 
 Overrange count
 ---------------
@@ -284,7 +294,8 @@ a count changes from cycle n, ``FIFO_SLIP`` reads 1 from cycle n + 1, and a W1C
 taken in cycle n leaves it set. A slip whose count already stands at 255 sets
 ``FIFO_SLIP`` all the same, so the bit goes on reporting slips after a count has
 saturated. During the hold of a ``CAPTURE_RESTART`` the counts read 0 and no slip
-sets the bit.
+sets the bit. A slip in the cycle in which the ``CAPTURE_RESTART`` is taken, or in
+the next, still sets ``FIFO_SLIP``.
 
 When requests meet
 ------------------
@@ -294,14 +305,17 @@ case                                       outcome
 =========================================  ==============================================================
 detector and SPI read the completed        both get the stored words; the SPI read goes first and the
 buffer in the same cycle                   detector waits a cycle, so the order is free to the host
-swap during an SPI profile readout,        each word comes from the buffer that is completed when the
-``FREEZE`` clear                           core serves its request; ``STATUS.SEQ`` before and after the
-                                           readout tells the host whether a swap came between
+swap during an SPI profile readout,        each word comes from the buffer that ``STATUS.COMPLETED``
+``FREEZE`` clear                           shows in the cycle in which the core takes its request;
+                                           ``STATUS.SEQ`` before and after the readout tells the host
+                                           whether a swap came between
 swap due during a readout, ``FREEZE`` set  no swap; a finished sweep waits (``MODE`` = 3) until ``FREEZE``
                                            is cleared, a track block is overwritten by the next one
-register write while a sweep runs          ``SWEEP`` and ``POWER_SHIFT`` take effect at the next sweep,
-                                           ``DETECT`` at the next detector run, ``LOOP`` and gain settings
-                                           at their next use, ``CTRL`` at once
+register write while a sweep runs          ``SWEEP`` and ``POWER_SHIFT`` take effect at the next sweep or
+                                           block planned after the write (frame 4,074), ``DETECT`` at the
+                                           next detector run that starts after it, ``LOOP`` and gain
+                                           settings at their next use, ``CTRL`` at once (specification,
+                                           sections Sequencer, Track loop and altitude and Gain control)
 SPI frame cut short                        no write; a read has no effect but the ``PROFILE_ADDR`` advance
                                            of a ``PROFILE_DATA`` word already requested
 a read in the first frame after ``rst_n``  reset values; the frame may start as soon as ``rst_n`` is high
@@ -319,7 +333,10 @@ sets it (frame cycle 1)
                                            boundary, so a write that the core takes in frame cycle 4,089 or
                                            earlier applies to the step and one taken in 4,090 or 4,091 does
                                            not. A write between frame cycles 1 and 4,089 can therefore step
-                                           the gain without the interrupt, or the reverse
+                                           the gain without the interrupt, or the reverse. ``MAG_LOW`` and
+                                           ``MAG_HIGH`` are those in force in frame cycle 4,090 as well,
+                                           and ``GAIN_CTRL.GAIN_MANUAL`` and ``CTRL.GAIN_AUTO`` those in
+                                           force in frame cycle 4,091
 ``rst_n`` in mid-period                    ``OVERRANGES``, ``OVERRANGE`` and its enable read 0 at once, and
                                            the partial count is lost. The first period after the release,
                                            cycles 0 to 4,091, is counted whole and shown from cycle 4,094

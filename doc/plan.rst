@@ -81,7 +81,9 @@ in cycles 0 to 3 of every frame. ``code_clk`` is high in frame cycles 4c and 4c+
 and ``gain_stb`` change only at the start of frame cycles 4c+1. So each output
 changes one core cycle after a rising edge of ``code_clk`` and holds for four
 cycles. ``code_out`` shows chip ``c`` in cycles 4c+1 to 4c+4. ``tr_gate`` follows
-``CTRL.TX_EN`` and changes only at frame cycle 1.
+``CTRL.TX_EN`` and changes only at frame cycle 1. In reset and in cycle 0,
+``code_clk`` and ``code_out`` read 1 (chip 0). ``tr_gate`` takes the ``TX_EN`` in
+force in frame cycle 0.
 
 A chip value of 0 multiplies a sample by +1 and a chip value of 1 by -1.
 
@@ -93,8 +95,10 @@ Sample path
 rising edge the captured word is written into the FIFO, unless the capture domain
 is in reset or the FIFO is full, in which case the word is dropped and the
 overflow counter counts it. A drop toggles a flag that crosses into ``clk``
-through two flops, so two drops between the same two ``clk`` edges count as
-one. That takes an ``adc_clk`` at more than twice its nominal rate.
+through two flops, so two drops between the same two ``clk`` edges leave the
+flag as it was and are not counted. That takes an ``adc_clk`` at more than twice
+its nominal rate. Which ``adc_clk`` edge after the release of the capture domain
+gives the first word written is free.
 
 **FIFO.** The FIFO holds 16 words of 21 bits (I, Q, overrange). The write pointer
 is a 5-bit Gray count, updated with the write, and passes through two flops on
@@ -111,6 +115,7 @@ level ``L``    action                                        counted as
 6 to 16        pop two words, the second is the sample       dropped
 =============  ============================================  ===================
 
+A drop frees its second word for the write side one cycle after the first.
 The regulation keeps the latency within one sample of its value at the start, so
 a slow or fast ``adc_clk`` costs an occasional slip and never shifts the measured
 delay. The read side never pops below three words, so once it runs the level stays at
@@ -128,7 +133,10 @@ estimate unchanged.
 and 16 fraction bits, two's complement), cleared by reset. For a popped value
 ``x`` the corrected sample is ``x - (dc >>> 16)``, which always fits 11 bits, and
 the estimate then moves by ``((x << 16) - dc) >>> DC_LEAK``. With ``DC_LEAK = 0``
-the estimate is held at zero and nothing is removed. Shifts are arithmetic, rounding toward minus infinity.
+nothing is removed and each word clears the estimate, so a later nonzero
+``DC_LEAK`` starts again from zero. A word popped in cycle ``p`` is corrected,
+and moves the estimate, with the ``DC_LEAK`` in force in cycle ``p + 1``. Shifts
+are arithmetic, rounding toward minus infinity.
 
 **Alignment.** A word popped in I cycle ``p`` is correlated as I in cycle ``p+4``
 and as Q in cycle ``p+5``. We call ``t = p+4`` the sample's cycle. The RTL may
@@ -194,6 +202,22 @@ the lag chain holds the lag values that lose a cycle, and their order is kept.
 The strobe is computed one cycle ahead and registered in one copy for each group
 of eight lanes, placed with its group.
 
+**Dither.** A lane samples the replica only in I cycles, one sample a half chip,
+so on its own it would see every replica delay between ``n - 1`` and ``n`` half
+chips as ``n``, and the loop could not tell the NCO phase. We therefore let each
+I cycle see the replica one half chip early with a probability equal to the
+phase. A 23-bit LFSR ``dither``, all ones after reset, steps in every cycle with
+``dither <= {dither[21:0], dither[22] ^ dither[17]}``. A flag *lead* is 1 in I
+cycle ``t`` when bits 11 to 0 of ``dither`` in cycle ``t-1`` are below bits 23 to
+12 of the NCO phase in cycle ``t``, and 0 in every Q cycle. With lead set, lane
+``k`` latches ``tap[k-1]`` in place of ``tap[k]``, and lane 0 the chip of half
+chip ``H + 1``. The early, prompt and late lanes do the same on their taps. Over
+a window the sums are then those of a replica at the mean delay, which is the
+replica's true delay, and the early-late difference follows the phase. The lead
+is registered in one copy for each group of eight lanes, as the strobe is. In
+search the phase of every I cycle is zero, so the lead is never set and search
+profiles are those of whole half chips.
+
 **Bins.** If the closing window of lane ``k`` belongs to a replica at delay ``D``,
 its power belongs to bin ``D + k``. An echo of delay ``d`` half chips (counted
 from the transmit code in the core to the sample's cycle) peaks in bin ``d``. The
@@ -230,34 +254,58 @@ profile port read only the completed buffer. After reset buffer A accumulates.
 When a sweep or track block is complete (its last write done), the buffers
 *swap*: the accumulating buffer becomes the completed one, ``STATUS.SEQ``
 increments and the next sweep accumulates in the other buffer. A swap comes at
-most 128 cycles after the sweep's last boundary. While ``CTRL.FREEZE`` is set no
-swap happens, so the completed buffer stays put for the host.
+most 128 cycles after the sweep's last boundary. No swap happens in a cycle in
+which ``CTRL.FREEZE`` is set, so the completed buffer stays put for the host
+(see Sequencer for what then waits and what is dropped).
+
+For a swap in cycle ``S`` (``B + 60`` after a sweep's last boundary ``B`` with
+``LAGS`` = 24), ``STATUS.SEQ``, ``STATUS.COMPLETED`` and ``PROFILE_RANGE`` change
+at the end of ``S``. A read that the core takes in ``S`` or earlier sees all
+three from before the swap, and one taken from ``S + 1`` on sees them from after
+it. A ``PROFILE_DATA`` word comes from the buffer that ``STATUS.COMPLETED`` shows
+in the cycle in which the core takes its request. ``SWEEP_DONE`` is set a cycle
+later, so a read of ``IRQ_STATUS`` taken from ``S + 2`` on sees it.
 
 Sequencer
 ---------
 
 The sequencer is idle after reset. ``CTRL.START`` starts a search at the first
-boundary ``B0`` at least 16 cycles after the write reaches the core, and
+boundary ``B0`` at least 20 cycles after the write reaches the core, and
 ``STATUS.MODE`` reads idle until ``B0``. An ``ABORT`` before ``B0`` is ignored,
 like any ``ABORT`` while idle. ``CTRL.ABORT``
 returns it to idle at once: the rate returns to nominal, the partial sweep or block
 is abandoned without a swap, altitude valid is cleared, and no register changes.
-A sweep that is finished and waiting on ``FREEZE`` is dropped too, so no swap
-follows when ``FREEZE`` is cleared.
+A finished sweep or block whose swap is still due and a lock test not yet made
+are dropped too. A detector run that has started finishes and sets
+``DET_RESULT`` and ``DETECT_DONE``, and no entry follows. An ``ABORT`` taken in
+the cycle before an entry boundary ends the track that the entry starts: the
+chip is idle from the boundary, and ``TRACK_ENTERED``, ``ALT_UPDATE``,
+``ALTITUDE`` and ``LOCK_THRESHOLD`` still report the entry. An ``ABORT`` acts in
+the cycle after the core takes it. So one taken in the cycle before a swap
+stops the swap, and one taken in the cycle of a search swap lets the swap,
+``SEQ`` and ``SWEEP_DONE`` stand and stops its detector run before it starts.
 
 **Search.** A sweep reads ``SWEEP`` and ``POWER_SHIFT`` for its first boundary,
 and a track block reads ``PERIODS_MINUS_1`` and ``POWER_SHIFT`` for its own. The
 settings and ``FREEZE`` are sampled at frame 4,074 before that boundary, 18
-cycles ahead, because the move must be set up 16 cycles ahead. It
+cycles ahead, because the move must be set up 16 cycles ahead. So a write that
+the core takes in frame 4,073 or earlier applies to that sweep or block, and one
+taken later applies to the next, for every field alike. A sweep
 has ``N`` positions with ``P`` periods each (``N`` from 1 to ceil(1024/``LAGS``),
 ``P`` from 1 to 16). Position ``p`` starts with a move to
 ``D = START_BIN + p * LAGS`` at boundary ``B0 + p*P*4092``, and the windows that
 close in the ``P`` periods after it are its periods 0 to ``P-1``. At the sweep's
 last boundary ``BN = B0 + N*P*4092`` the next sweep starts with a move back to
 ``START_BIN`` (it reads ``SWEEP`` again), and the finished sweep swaps when its
-last write is done. If ``FREEZE`` is set at ``BN``, the sequencer waits instead:
-no move, no windows used. When ``FREEZE`` is cleared, the swap happens and the
-next sweep starts at the first boundary at least 16 cycles later. At 16 periods a
+last write is done. If ``FREEZE`` is set at frame 4,074 before ``BN``, the
+sequencer waits instead (``MODE`` = 3): no move, no windows used. If ``FREEZE`` is
+set later but before the swap, the next sweep has already started at ``BN``. It
+is given up, and the sequencer waits from the first cycle after frame 0 in which
+``FREEZE`` is set. While it waits, the finished sweep keeps its swap. When
+``FREEZE`` is cleared, the swap happens in the first cycle in which ``FREEZE`` is
+0 and the sweep's last write is done. ``MODE`` reads 1 from the third cycle after
+the clearing write is taken, although no sweep runs until the next one starts at
+the first boundary at least 21 cycles after the clear. At 16 periods a
 32-position sweep takes 32 × 16 × 4,092 = 2,095,104 cycles, plus at most 128
 cycles of tail before its swap.
 
@@ -265,7 +313,12 @@ cycles of tail before its swap.
 (see Detector). If it finds a crossing at bin ``b`` and ``CTRL.TRACK_EN`` is set,
 the chip enters track at the first boundary at least 3,072 cycles after the swap
 (normally the first boundary after the sweep's last one), abandoning the sweep in
-progress.
+progress. A sweep whose last windows close at the entry boundary is abandoned
+too, without a swap. ``TRACK_EN`` is looked at in the cycle in which the detector
+finishes, and a later change neither cancels nor makes that entry. For a swap in
+cycle ``S`` the detector starts in ``S + 2`` with the ``DETECT`` in force in that
+cycle, so a ``DETECT`` write that the core takes in ``S + 1`` or earlier applies
+to that run and one taken later to the next.
 
 **Track.** Entry takes precedence over a sweep that would start at the same
 boundary. It is a move to ``D = (b - m) mod 2046``, so that the prompt lane
@@ -274,7 +327,10 @@ Altitude valid is set, and the lock threshold is the detector's threshold. Track
 runs in blocks of ``P`` periods from the entry boundary. The lag lanes keep
 running, and each block writes bins ``D + k`` into the accumulating buffer as a
 one-position sweep (labels stay those of the entry delay while the loop moves the
-replica), then swaps unless frozen. The detector does not run in track.
+replica), then swaps. A block swaps only if ``FREEZE`` is 0 in every cycle from
+frame 4,074 before its end boundary to its swap, so a ``FREEZE`` write that the
+core takes up to the cycle before the swap stops it. The block is then dropped,
+and the next block overwrites it. The detector does not run in track.
 
 **Lock monitor.** At the end of each block the prompt powers of its ``P`` windows
 are summed (saturated to 32 bits) and compared with the lock threshold, which was
@@ -282,7 +338,8 @@ built from the same number of periods. A sum below the threshold counts a low
 block, and any other sum clears the count. When the count reaches
 ``LOCK_BLOCKS``, altitude valid is cleared and the chip returns to search at the
 next boundary with a move to ``START_BIN``, which also clears the NCO phase and
-the half-chip parity.
+the half-chip parity. The block in progress at the return is dropped without a
+swap.
 
 Detector
 --------
@@ -315,11 +372,19 @@ The clamp is 2^23/11 rounded down. The new rate is used by the NCO from cycle
 ``B + 2(m+1) + 12`` on, exactly 12 cycles after the late dump, in the RTL and in
 the model alike. The RTL computes it in at most 10 cycles and holds it until that
 cycle. A rate that applied on a chip edge instead would move by a cycle with the
-rate, because the dump is counted in cycles and the chips in strobes.
+rate, because the dump is counted in cycles and the chips in strobes. The update
+uses the ``KP_SHIFT`` and ``KI_SHIFT`` in force in cycle ``B + 2(m+1) + 6``, so a
+``LOOP`` write that the core takes in ``B + 2(m+1) + 5`` or earlier applies to it.
 
 **Loop gains.** Near lock the early and late lanes sit one half chip either side
 of the echo on a correlation triangle one chip wide, so ``e`` changes by about
 ``P0`` for each half chip of error, where ``P0`` is the prompt power on the peak.
+The dither (section Correlator bank) gives the lanes the sums of the replica's
+true delay, so this holds at every NCO phase. An echo band-limited to one
+sample, as the ADC's aperture gives it, has its peak rounded over the middle
+half chip, and its prompt power on the peak is (7/8)^2 = 0.77 times the ``P0``
+that its amplitude gives below. The early and late lanes stay on the straight
+flanks, where ``e`` still changes by ``P0`` for each half chip.
 A rate offset ``r`` moves the replica by ``r * 4092 / 2^24``, or 2.44e-4 half chips
 a period. Per period the loop therefore has a proportional gain
 ``a = 2.44e-4 * P0 / 2^KP_SHIFT`` and an integral gain
@@ -360,7 +425,9 @@ at a fixed gain.
 
 In each boundary cycle ``B`` in track, ``ALTITUDE`` takes the prompt delay,
 ``((m - H) * 2^24 - phase) mod (2046 * 2^24)``, shifted right by 10, so it has 11
-integer and 14 fraction bits of half chips.
+integer and 14 fraction bits of half chips. The value of cycle ``B`` is loaded
+into ``ALTITUDE`` at the end of ``B + 1``, where ``IRQ_STATUS.ALT_UPDATE`` is set
+too, so a read that the core takes in ``B + 2`` or later sees both.
 
 Gain control
 ------------
@@ -371,7 +438,10 @@ samples whose cycle lies in the period. At a *gain boundary* it compares the
 counts of the period that ended one period earlier (``[B - 8184, B - 4092)``),
 because the last period's counts are not ready at ``B``. More overranges than
 ``OVR_LIMIT`` or a sum above ``MAG_HIGH`` steps the gain down by one, a sum below
-``MAG_LOW`` steps it up by one, within 0 to 31.
+``MAG_LOW`` steps it up by one, within 0 to 31. ``MAG_LOW`` and ``MAG_HIGH`` are
+those in force in frame cycle 4,090 before the gain boundary, as ``OVR_LIMIT``
+is. The gain that holds from a boundary is set from ``GAIN_CTRL`` and
+``CTRL.GAIN_AUTO`` in force in frame cycle 4,091 before it.
 
 In search the gain boundaries are the first boundaries of the sweeps, so every bin
 of a profile and its noise floor come from one gain. In track they are the first
@@ -379,7 +449,10 @@ boundaries of the blocks after the entry block, so a lock test never mixes two
 gains, and at each step the lock threshold is multiplied by ``GAIN_UP_RATIO`` or
 ``GAIN_DOWN_RATIO`` (8 fraction bits) and saturated, to follow the noise power.
 The product is formed by a short sequential multiply and is in force within 128
-cycles of the gain boundary, long before the block's lock test. A
+cycles of the gain boundary, long before the block's lock test. The multiply
+takes the ``GAIN_RATIO`` in force when it starts, after the last prompt of the
+block before the step has been summed (``B + 32`` with ``LAGS`` = 24), and uses
+one ratio whole. A
 changed gain appears on ``gain`` at frame cycle 1 of the gain boundary with
 ``gain_stb`` high for one ``code_clk`` period. Lanes whose windows start a few
 cycles after the boundary take some samples at the old gain, and the model does
@@ -406,7 +479,9 @@ its frames in the interface specification. Requests cross into ``clk`` by a togg
 with the command and data held beside it. ``spi_cs_n`` high clears only the bit
 counter and the shift register, so a frame that ends 25 ns after its last edge
 still delivers its request, and in test mode it clears nothing. The held command
-and data stay valid until the next request, at least 32 SCLK periods later. Read
+and data stay valid until the next request, at least 8.5 SCLK periods later (425
+ns at 20 MHz), and the core takes them within five cycles (interface
+specification, section SPI frames). Read
 data come back in a held register with its own acknowledge toggle, synchronized
 on ``spi_sclk`` during the dummy byte.
 
@@ -414,8 +489,8 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously everywhere. Every flop has an asynchronous
-reset, so the minimum low time of ``rst_n`` is 30 ns, two ``adc_clk`` half-periods
-and far more than any reset tree needs. The release passes through a two-stage
+reset, so the minimum low time of ``rst_n`` is 30 ns, about two ``adc_clk``
+periods, and far more than any reset tree needs. The release passes through a two-stage
 synchronizer on ``clk`` and another on ``adc_clk``. The SPI flops are released
 directly, because ``spi_sclk`` is stopped between frames, and a frame may start as
 soon as ``rst_n`` is high. If ``spi_sclk`` keeps running through a reset, the bit
@@ -431,16 +506,19 @@ reset                       effect
 ``CTRL.CAPTURE_RESTART``    capture domain and FIFO only: the ``adc_clk`` reset is held for
                             8 ``clk`` cycles, the FIFO empties and its slip counters clear, the
                             read side gives uncounted zero samples until it sees 4 words again;
-                            the sequencer, replica and profile keep running
+                            the sequencer, replica and profile keep running. For a
+                            ``CAPTURE_RESTART`` taken in cycle t the hold covers cycles t + 2
+                            to t + 9
 ``spi_cs_n`` high           SPI bit counter and shift register only (not in test mode)
 ``CTRL.ABORT``              sequencer only, as above
 ==========================  ====================================================================
 
 No interface accepts a transfer while the logic behind it is in reset: the FIFO
 takes no word while the capture domain is in reset, and the SPI request is held
-until the core can take it. A write frame that ends while the core is still in
+until the core can take it. One write frame that ends while the core is still in
 reset, or while ``clk`` is stopped, therefore takes effect whole in the first
-cycles after ``clk`` runs out of reset.
+cycles after ``clk`` runs out of reset. A request made before cycle 0 is taken
+in one of cycles 1 to 3 (free).
 
 Test
 ----

@@ -69,7 +69,7 @@ Worst setup path: pair 1's `word[0]` into its second SRAM's `A_DIN[31]`, +0.029 
 - The Liberty models of the hand-off cover the functional mode only.
 - Spare cells: all 372 are free. Every spare flop is on `clk`, so a fix in the `adc_clk` or `spi_sclk` domain that needs a flop still needs all layers.
 - The tree builder's tap buffer `clk_trunk_4` ends about 207 um west of its scripted point in every build since release 1.1 (run 029: 206.9 um), moved by a legalization after the builder. Insertion and skew meet their limits with it.
-- Two FIFO overflows between the same two `clk` edges count as one, which takes an `adc_clk` at more than twice its nominal rate.
+- Two FIFO overflows between the same two `clk` edges leave the overflow flag as it was and are not counted, which takes an `adc_clk` at more than twice its nominal rate.
 - The pair channels' logic is placed by the timing-driven placer, mostly at the mouths of the channels east of the SRAM column, not inside them. Placement regions per channel were tried (runs/006-new-flow.rst) and overflowed the global route.
 - The SRAMs could not share a clock leaf with their gated channel flops; the balancing step keeps each SRAM clock inside its channel registers' latency range instead (checked by `scripts/sram_clock.tcl`). Metal5 carries signals over the SRAMs.
 - The tracking lanes compute what lag lanes m-1 to m+1 compute (about 1,200 cells); the plan requires them. The skid buffer never holds more than two entries.
