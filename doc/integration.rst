@@ -318,7 +318,10 @@ write ``PROFILE_ADDR`` and read ``PROFILE_DATA`` in one burst, then clear
 ``FREEZE``. An echo of zero delay at the pins lands in bin 8 (see the
 specification, section Sizes and margins), so a bin ``b`` stands for a
 round-trip delay of ``b - 8`` half chips at 14.545 ns each, or about 2.18 m of
-altitude per bin.
+altitude per bin. In track, ``ALTITUDE - 8`` is the round-trip delay in half
+chips less a quarter half chip when ``adc_clk`` rises half a ``clk`` period after
+``clk``. That offset follows the phase of the two clocks, so the host calibrates
+it once for its board (specification, Sizes and margins).
 
 Scan test
 ---------

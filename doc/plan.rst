@@ -411,10 +411,23 @@ values (``KP_SHIFT`` 19, ``KI_SHIFT`` 21) the loop behaves as follows:
 ===================  =======  =====  ======  =====================================================
 echo                 P0       a      b       behaviour
 ===================  =======  =====  ======  =====================================================
-weakest, 9 N         4.4e6    0.002  0.0005  slow, prompt 0.24 half chip beyond the echo
-nominal, 0 dB        4.2e8    0.20   0.049   damping 0.42, settles in about 10 periods
+weakest, 9 N         4.4e6    0.002  0.0005  slow, rings over about 280 periods and barely damps,
+                                             prompt up to 0.24 half chip beyond the echo
+nominal, 0 dB        4.2e8    0.20   0.049   damping 0.42, rings with a period of 28 periods,
+                                             within 5% of a step after 29 periods
 strongest            2.7e9    1.26   0.31    rings with a period of 5 periods, decays 10% a period
 ===================  =======  =====  ======  =====================================================
+
+The figures come from the loop's poles with the one period of delay above. The
+reference model, which follows the RTL and its dither bit for bit, confirms them
+on the nominal echo. Over periods 33 to 64 of track, with three noise seeds
+each, the mean ``ALTITUDE`` lies within 0.035 half chip of the echo at fractions
+0, 0.25, 0.5, 0.75 and 0.85 of a half chip (echo centred on its bin, see Sizes
+and margins), with a standard deviation of at most 0.065 within a run. The
+weakest echo, over periods 301 to 400 of track, sits 0.06 to 0.21 half chip
+beyond the echo with a standard deviation of 0.18 to 0.31, so its offset is
+below the bound but not measured well. The testbench checks the mean of 20
+periods on the nominal echo at three fractions within 0.3 half chip (run track).
 
 19 is the smallest ``KP_SHIFT`` that keeps the strongest echo below the ringing
 point, and 21 the largest ``KI_SHIFT`` that keeps the weakest echo's offset under
@@ -1051,3 +1064,12 @@ four-cycle read pipeline. Since ``code_out`` lags the core's transmit code by on
 cycle, an echo of zero delay at the pins peaks in bin 8, and an echo delayed by
 ``2d`` core cycles peaks in bin ``8 + d``. The regulation keeps this within one
 sample when ``adc_clk`` drifts.
+
+Every pin delay from ``2d - 0.5`` to ``2d + 1.5`` core cycles gives the samples of
+bin ``8 + d`` exactly, because the ADC samples in the middle of a core cycle and
+only I cycles carry samples. The track loop puts the prompt on the middle of that
+range, so an echo delayed by ``2d + 0.5`` cycles reads ``ALTITUDE = 8 + d``, and
+in general ``ALTITUDE - 8`` is the pin delay in half chips less 0.25. That quarter
+half chip belongs to this phase of ``adc_clk`` against ``clk`` (rising edges half
+a ``clk`` period apart, as in the testbench). Another phase moves it by up to a
+half chip, so a host calibrates the offset once for its board.

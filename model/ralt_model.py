@@ -33,6 +33,20 @@ WINDOW_SETTLE = 2
 SWAP_LIMIT = 128
 DETECT_LIMIT = 3000
 
+# The sequencer plans each boundary in frame 4,074, 18 cycles ahead, on the
+# registers of that cycle. A register trace here changes in the cycle in which
+# the core takes the write, one cycle before the register shows it, so the
+# plan reads the traces one cycle earlier still.
+PLAN_LEAD = 18
+
+# START reaches the plan of a boundary at least this many cycles after the core
+# takes it
+START_LEAD = 20
+
+# The loop takes the LOOP shifts of the cycle this far after the late dump, in
+# the model's write timing
+LOOP_LEAD = 5
+
 # A CAPTURE_RESTART pulse holds the capture domain for this many clk cycles
 RESTART_HOLD = 8
 
@@ -119,6 +133,45 @@ CODE = transmit_code()
 def code_out_chip(cycle):
     """Chip on code_out in core cycle `cycle` (array or int, cycle >= 1)."""
     return CODE[((np.asarray(cycle) - 1) % PERIOD) // 4]
+
+
+# Replica dither LFSR, x^23 + x^18 + 1 from all ones at cycle 0
+DITHER_BITS = 23
+DITHER_TAP = 18
+DITHER_COMPARE_BITS = 12
+_dither_cache = np.zeros(0, dtype=np.int64)
+
+
+def dither_low(count):
+    """dither[11:0] in core cycles 0 to count - 1."""
+    global _dither_cache
+    if len(_dither_cache) >= count:
+        return _dither_cache[:count]
+
+    # bits[j] is the bit that enters dither[0] at step j - 22, so bits 0 to 22
+    # are the reset state. bits[j] = bits[j - 23] ^ bits[j - 18] holds for
+    # every power-of-two stretch of both lags too, which lets numpy fill
+    # blocks of up to 18 * 2^k bits at once.
+    total = count + DITHER_BITS
+    bits = np.ones(total, dtype=np.uint8)
+    length = DITHER_BITS
+    power = 0
+    while length < total:
+        while DITHER_BITS << (power + 1) <= length:
+            power += 1
+        far = DITHER_BITS << power
+        near = DITHER_TAP << power
+        block = min(near, total - length)
+        bits[length:length + block] = (bits[length - far:length - far + block]
+                                       ^ bits[length - near:length - near + block])
+        length += block
+
+    low = np.zeros(count, dtype=np.int64)
+    for bit in range(DITHER_COMPARE_BITS):
+        start = DITHER_BITS - 1 - bit
+        low |= bits[start:start + count].astype(np.int64) << bit
+    _dither_cache = low
+    return low
 
 
 def gray(value):
@@ -597,6 +650,8 @@ class Chip:
         self.history_length = lags + 2
         self.tap_index = np.zeros(cycles + 2, dtype=np.int64)
         self.tap_index[0] = self.history_length - 1
+        self.phase_at = np.zeros(cycles + 2, dtype=np.int64)
+        self.half_chip_at = np.zeros(cycles + 2, dtype=np.int64)
         self.move = {}
 
         # Samples by sample cycle t (index t // 2)
@@ -620,6 +675,7 @@ class Chip:
         self.job = None
         self.open_set = None
         self.start_at = None
+        self.last_abort = None
         self.entry = None
         self.return_at = None
         self.waiting_job = None
@@ -651,7 +707,7 @@ class Chip:
             if was_frozen and not freeze and self.mode == MODE_WAIT:
                 self._freeze_released(cycle)
             if data & 1 and self.mode == MODE_IDLE and self.start_at is None:
-                self.start_at = self._boundary_after(cycle + 16)
+                self.start_at = self._boundary_after(cycle + START_LEAD)
             if data & 2 and self.mode != MODE_IDLE:
                 self._abort(cycle)
         elif address == REG_IRQ_STATUS:
@@ -842,24 +898,42 @@ class Chip:
         word = self.harness.pop_word[slot]
         if word >= self.words_made:
             raise RuntimeError("word %d popped before the channel made it" % word)
+        # The correction and the estimate update of a word take one DC_LEAK
         leak = self.reg["dc_leak"].at(cycle)
         value_i = int(self.adc_i[word])
         value_q = int(self.adc_q[word])
-        self.sample_i[target] = value_i - (self.dc_i >> 16)
-        self.sample_q[target] = value_q - (self.dc_q >> 16)
         self.sample_ovr[target] = self.adc_ovr[word]
         if leak:
+            self.sample_i[target] = value_i - (self.dc_i >> 16)
+            self.sample_q[target] = value_q - (self.dc_q >> 16)
             self.dc_i += ((value_i << 16) - self.dc_i) >> leak
             self.dc_q += ((value_q << 16) - self.dc_q) >> leak
+        else:
+            self.sample_i[target] = value_i
+            self.sample_q[target] = value_q
+            self.dc_i = 0
+            self.dc_q = 0
 
     # Correlator
+    def _lead(self, cycles):
+        """Dither choice of I cycles `cycles`: 1 where the lanes take the tap one half chip earlier."""
+        previous = dither_low(self.cycles + 2)[np.maximum(cycles - 1, 0)]
+        ahead = self.phase_at[cycles] >> (PHASE_BITS - DITHER_COMPARE_BITS)
+        return ((previous < ahead) & (cycles > 0)).astype(np.int64)
+
     def _lane_sums(self, lanes, close):
         """I and Q sums of lanes `lanes` for windows closing at close + 2k."""
         results = []
         for lane in lanes:
             end = close + 2 * lane
             cycles = np.arange(end - PERIOD, end, 2)
-            chips = self.history[self.tap_index[cycles] - lane].astype(np.int64)
+            lead = self._lead(cycles)
+            chips = self.history[self.tap_index[cycles] - lane + lead].astype(np.int64)
+
+            # Lane 0 has no tap before it and takes the chip of the next half chip
+            if lane == 0:
+                following = (self.half_chip_at[cycles] + 1) % HALF_CHIPS
+                chips = np.where(lead == 1, CODE[following >> 1], chips)
             sign = 1 - 2 * chips
             slots = cycles // 2
             results.append((int(np.dot(sign, self.sample_i[slots])),
@@ -875,7 +949,7 @@ class Chip:
     # Sequencer
     def _new_sweep(self, boundary):
         reg = self.reg
-        cycle = boundary - 1
+        cycle = boundary - PLAN_LEAD - 1
         job = Job("search", boundary, reg["periods_m1"].at(cycle) + 1,
                   reg["positions"].at(cycle), reg["start_bin"].at(cycle),
                   reg["power_shift"].at(cycle), self.lags)
@@ -888,7 +962,7 @@ class Chip:
 
     def _new_block(self, boundary, label, entry):
         reg = self.reg
-        cycle = boundary - 1
+        cycle = boundary - PLAN_LEAD - 1
         job = Job("track", boundary, reg["periods_m1"].at(cycle) + 1, 1, 0,
                   reg["power_shift"].at(cycle), self.lags, label)
         job.entry = entry
@@ -927,13 +1001,17 @@ class Chip:
 
         elif self.mode == MODE_SEARCH:
             if boundary == job.end:
-                if self.reg["freeze"].at(boundary - 1):
+                if self.reg["freeze"].at(boundary - PLAN_LEAD - 1):
                     self.mode = MODE_WAIT
                     self.state["mode"].set(boundary, MODE_WAIT)
                     self.waiting_job = job
                     self.job = None
+
+                    # FREEZE cleared after the plan
+                    if not self.reg["freeze"].at(boundary - 1):
+                        self._freeze_released(boundary - 1)
                 else:
-                    self._at(boundary + SWAP_LATENCY, self._swap, job)
+                    self._at(boundary + SWAP_LATENCY, self._swap_due, job)
                     move = self._new_sweep(boundary)
             elif (boundary - job.first) % (job.periods * PERIOD) == 0:
                 position = (boundary - job.first) // (job.periods * PERIOD)
@@ -948,11 +1026,12 @@ class Chip:
                 move = self._new_sweep(boundary)
             else:
                 if boundary == job.end:
-                    if not self.reg["freeze"].at(boundary - 1):
-                        self._at(boundary + SWAP_LATENCY, self._swap, job)
+                    self._at(boundary + SWAP_LATENCY, self._swap_due, job)
                     job = self._new_block(boundary, job.label, False)
-                self._at(boundary + 2 * (self.middle + 1) + 1, self._loop_update,
-                         boundary, self.track_generation)
+                # The early and late powers take the POWER_SHIFT of the block
+                # whose windows close here, which is the one before at a new block
+                self._at(boundary + 2 * (self.middle + 1) + LOOP_LEAD, self._loop_update,
+                         boundary, self.track_generation, closing[0].shift)
 
         job = self.job
         if job is not None and self.mode in (MODE_SEARCH, MODE_TRACK):
@@ -1034,13 +1113,54 @@ class Chip:
             self._irq(cycle, IRQ_SWEEP_DONE, cycle - SWAP_LIMIT, cycle + SWAP_LIMIT)
             self._detect(cycle)
 
+    def _frozen_from(self, first, last):
+        """First cycle in first..last with FREEZE set, or None."""
+        trace = self.reg["freeze"]
+        if trace.at(first):
+            return first
+        for cycle, value in trace.changes(first, last):
+            if value:
+                return cycle
+        return None
+
+    # The swap itself waits for FREEZE. A track block that meets FREEZE from
+    # its plan on is dropped. A search sweep that meets it after its last
+    # boundary waits, and the sweep that started there is given up, with MODE
+    # at 3 from the second cycle after the one that showed FREEZE.
+    def _swap_due(self, cycle, job):
+        if self.last_abort is not None and self.last_abort >= job.end:
+            return
+        if job.kind == "track":
+            if self._frozen_from(job.end - PLAN_LEAD - 1, cycle - 2) is None:
+                self._swap(cycle, job)
+            return
+        frozen = self._frozen_from(job.end, cycle - 2)
+        if frozen is None or self.mode != MODE_SEARCH:
+            self._swap(cycle, job)
+            return
+        self.mode = MODE_WAIT
+        self.state["mode"].set(frozen + 2, MODE_WAIT)
+        if self.job is not None:
+            self.job.abandoned = True
+        self.job = None
+        self.waiting_job = job
+
+    # A sweep whose last write is still to come swaps once it is done
     def _freeze_released(self, cycle):
         job = self.waiting_job
         self.waiting_job = None
-        self._at(cycle + FREEZE_SWAP_LATENCY, self._swap, job)
-        self.start_at = self._boundary_after(cycle + 16)
+        swap = max(cycle + FREEZE_SWAP_LATENCY, job.end + SWAP_LATENCY)
+        self._at(swap, self._waiting_swap, job)
+
+    # MODE returns to search a cycle after the swap, and the next sweep starts
+    # at the first boundary that can be planned from then on
+    def _waiting_swap(self, cycle, job):
+        if self.mode != MODE_WAIT:
+            return
+        self._swap(cycle, job)
         self.mode = MODE_SEARCH
-        self.state["mode"].set(cycle, MODE_SEARCH)
+        self.state["mode"].set(cycle + 1, MODE_SEARCH)
+        self.start_at = self._boundary_after(cycle + 1 + PLAN_LEAD)
 
     def _detect(self, cycle):
         reg = self.reg
@@ -1091,6 +1211,7 @@ class Chip:
         self.entry = (entry, crossing, threshold)
 
     def _abort(self, cycle):
+        self.last_abort = cycle
         self.mode = MODE_IDLE
         self.state["mode"].set(cycle, MODE_IDLE)
         self.state["alt_valid"].set(cycle, 0)
@@ -1113,10 +1234,9 @@ class Chip:
         self.rate = rate
         self.state["nco_rate"].set(cycle, rate)
 
-    def _loop_update(self, cycle, boundary, generation):
+    def _loop_update(self, cycle, boundary, generation, shift):
         if generation != self.track_generation or self.mode != MODE_TRACK:
             return
-        shift = self.job.shift
         early, late = self._lane_powers([self.middle - 1, self.middle + 1], boundary, shift)
         error = early - late
         ki = self.reg["ki_shift"].at(cycle)
@@ -1226,6 +1346,8 @@ class Chip:
                     self.history_length += 1
                 self.phase = total & PHASE_MASK
             self.tap_index[cycle + 1] = self.history_length - 1
+            self.phase_at[cycle + 1] = self.phase
+            self.half_chip_at[cycle + 1] = self.half_chip
         return self
 
     def _boundary_cycle(self, boundary):

@@ -480,6 +480,44 @@ module freesia_ralt_tb;
   // events.txt holds one event a line, "kind cycle address mask value", with
   // the cycle in decimal and the rest in hex. Frames start 1 ns after the clk
   // edge that opens their cycle, as the generator assumes.
+  //
+  // Kind 7 is the altitude check, "7 last first bound bin". The bench takes
+  // the ALTITUDE values that it read in frames from cycle first to cycle
+  // last, and fails when their mean lies more than bound from bin, both in
+  // ALTITUDE's units of 2^-14 half chip.
+  longint altitude_cycles [$];
+  real    altitude_values [$];
+
+  task automatic altitude_check(input string name, input longint first, input longint last,
+                                input logic [31:0] bound, input logic [31:0] bin);
+    real total;
+    real mean;
+    real target;
+    real limit;
+    int  count;
+    total = 0.0;
+    count = 0;
+    foreach (altitude_cycles[i]) begin
+      if (altitude_cycles[i] >= first && altitude_cycles[i] <= last) begin
+        total += altitude_values[i];
+        count++;
+      end
+    end
+    target = real'(bin) / 16384.0;
+    limit = real'(bound) / 16384.0;
+    checks = checks + 1;
+    if (count == 0) begin
+      fail($sformatf("%s: no ALTITUDE read in cycles %0d to %0d", name, first, last));
+      return;
+    end
+    mean = total / count;
+    $display("case %s: mean ALTITUDE %.4f over %0d reads in cycles %0d to %0d, bin %.4f, error %.4f",
+             name, mean, count, first, last, target, mean - target);
+    if (mean - target > limit || target - mean > limit)
+      fail($sformatf("%s: mean ALTITUDE %.4f is more than %.3f half chip from bin %.4f",
+                     name, mean, limit, target));
+  endtask
+
   task automatic frame_at(input longint cycle, input string what);
     if (core_cycle > cycle)
       fail($sformatf("%s due in cycle %0d starts late", what, cycle));
@@ -532,6 +570,8 @@ module freesia_ralt_tb;
     end
     $display("case %s: %0d ADC words", name, adc_word_count);
     case_failures = failures;
+    altitude_cycles = {};
+    altitude_values = {};
     adc_schedule_load(folder);
 
     // Reset with the player driving word 0 at the release
@@ -558,6 +598,10 @@ module freesia_ralt_tb;
           spi_read(address[6:0], data);
           check_value($sformatf("%s %s read in cycle %0d", name, register_name(address[6:0]), cycle),
                       value & mask, data & mask);
+          if (address[6:0] == 7'h14) begin
+            altitude_cycles.push_back(cycle);
+            altitude_values.push_back(real'(data[24:0]) / 16384.0);
+          end
         end
         2: begin
           frame_at(cycle, "profile burst");
@@ -587,6 +631,7 @@ module freesia_ralt_tb;
           end
         end
         6: wait_cycle(cycle);
+        7: altitude_check(name, longint'(address), cycle, mask, value);
         8: begin
           wait_cycle(cycle);
           @(posedge clk);
@@ -676,7 +721,8 @@ module freesia_ralt_tb;
     case (test_name)
       "profile":   play_cases('{"profile_p2n2", "stale_echo", "full_sweep"});
       "workload":  play_cases('{"workload_p16n2"});
-      "track":     play_cases('{"track_odd", "track_even"});
+      "track":     play_cases('{"track_odd", "track_even", "altitude_quarter", "altitude_half",
+                                "altitude_three_quarters"});
       "lock":      play_cases('{"hold_p1", "hold_p16", "defaults_nominal"});
       "lock_loss": play_cases('{"loss_fixed_gain", "loss_gain_rising"});
       "sweeps":    play_cases('{"sweep_wrap", "gain_step"});

@@ -75,6 +75,15 @@ def echo_delay(bin_position):
     return 2.0 * (bin_position - 8)
 
 
+def centred_delay(bin_position):
+    """Channel delay in cycles that centres an echo on a fractional bin."""
+    # Only I cycles carry samples and the ADC takes code_out in mid-cycle, so
+    # the pin delays whose samples match the replica of bin b exactly run from
+    # 2(b - 8) - 0.5 to 2(b - 8) + 1.5 cycles. Their middle lies half a cycle
+    # beyond echo_delay(b), and that is where the track loop puts the prompt.
+    return echo_delay(bin_position) + 0.5
+
+
 def positions_max():
     return -(-1024 // LAGS)
 
@@ -97,6 +106,7 @@ class Case:
         self.cursor = 100
         self.frame_end = 0
         self.figure = None
+        self.altitude_means = []
         self.models = []
         self.checks = []
 
@@ -132,6 +142,10 @@ class Case:
 
     def measure(self, first, count, earliest, latest):
         self.figure = (first, count, earliest, latest)
+
+    def altitude_mean(self, first, last, bin_position, bound):
+        """The bench's mean of the ALTITUDE reads in cycles first..last against a bin."""
+        self.altitude_means.append((first, last, bin_position, bound))
 
     def writes(self):
         return [(item[1], item[2], item[3]) for item in self.items if item[0] == "write"]
@@ -261,6 +275,9 @@ class Case:
                     raise RuntimeError("%s: gain pins at %d depend on the variant" % (self.name, cycle))
                 gain, strobe = values.pop()
                 events.append((cycle, ["8 %d 0 3f %x" % (cycle, gain | (strobe << 5))]))
+        for first, last, bin_position, bound in self.altitude_means:
+            events.append((last + 1, ["7 %d %x %x %x" % (last, first, round(bound * (1 << 14)),
+                                                        round(bin_position * (1 << 14)))]))
         if self.figure is not None:
             first, count, earliest, latest = self.figure
             events.append((earliest, ["4 %d %x %x %x" % (first, count, latest, earliest)]))
@@ -546,6 +563,50 @@ def check_track_even(case, chip):
     check_track(case, chip, 0)
 
 
+# Mean ALTITUDE on the nominal echo. From the entry bin, up to two half chips
+# short, the loop rings with a period of about 30 periods, so the mean starts
+# 16 periods after the entry and takes 20.
+ALTITUDE_ENTRY = 4 * PERIOD
+ALTITUDE_SETTLE = 16
+ALTITUDE_SPAN = 20
+ALTITUDE_BOUND = 0.3
+
+
+def altitude_case(name, bin_position, seed):
+    """Nominal echo on a fractional bin, the mean ALTITUDE in track against the bin."""
+    entry = ALTITUDE_ENTRY
+    periods = ALTITUDE_SETTLE + ALTITUDE_SPAN
+    targets = [Target(centred_delay(bin_position), 160.0, phase=0.8)]
+    channel = Channel(targets, noise=113.0, seed=seed)
+    end = entry + periods * PERIOD + 1200
+    case = Case(name, end, channel, end,
+                "nominal echo on bin %.2f, mean ALTITUDE of periods %d to %d in track within %.1f half chip"
+                % (bin_position, ALTITUDE_SETTLE + 1, periods, ALTITUDE_BOUND))
+    case.write(REG_SWEEP, sweep(1, 2, 290))
+    case.write(REG_DETECT, detect(320, 3, 0xC0))
+    case.write(REG_LOOP, loop(rm.RESET_KP_SHIFT, rm.RESET_KI_SHIFT, 200))
+    case.write(REG_CTRL, ctrl(start=1, track=1))
+    case.read(REG_DET_RESULT, at=entry - 800, mask=DET_RESULT_FOUND_MASK)
+    for index in range(1, periods + 1):
+        case.read(REG_ALTITUDE, at=entry + index * PERIOD + 600)
+        if index % 4 == 0:
+            case.read(REG_NCO_RATE)
+    case.altitude_mean(entry + (ALTITUDE_SETTLE + 1) * PERIOD, entry + periods * PERIOD + 1000,
+                       bin_position, ALTITUDE_BOUND)
+    return case
+
+
+def check_altitude(case, chip, bin_position):
+    assert [entry[0] for entry in chip.entries] == [ALTITUDE_ENTRY], chip.entries
+    assert chip.mode == rm.MODE_TRACK, "lock lost"
+    first, last = case.altitude_means[0][:2]
+    held = [value / float(1 << 14) for cycle, name, value in case.checks
+            if name == "ALTITUDE" and first <= cycle <= last]
+    assert len(held) == ALTITUDE_SPAN, held
+    mean = sum(held) / len(held)
+    assert abs(mean - bin_position) <= ALTITUDE_BOUND, "mean ALTITUDE %.3f on bin %.2f" % (mean, bin_position)
+
+
 def case_hold_p1():
     """Track held at P = 1 (DR-6)."""
     entry = 4 * PERIOD
@@ -825,7 +886,8 @@ def case_defaults_nominal():
     case.write(REG_IRQ_STATUS, 1 << rm.IRQ_ALT_UPDATE)
     case.read(REG_IRQ_STATUS)
     case.read(REG_LOOP, expect=loop(rm.RESET_KP_SHIFT, rm.RESET_KI_SHIFT, 4))
-    case.write(REG_CTRL, ctrl(abort=1, track=1, gain_auto=1))
+    # The ABORT comes well after the block's swap, whose cycle is free
+    case.write(REG_CTRL, ctrl(abort=1, track=1, gain_auto=1), at=entry + (periods + 1) * PERIOD + 200)
     case.read(REG_STATUS, mask=STATUS_MASK)
     return case
 
@@ -977,6 +1039,12 @@ CASES = {
     "workload_p16n2": (case_workload, check_workload),
     "track_odd": (case_track_odd, check_track_odd),
     "track_even": (case_track_even, check_track_even),
+    "altitude_quarter": (lambda: altitude_case("altitude_quarter", 300.25, 41),
+                         lambda case, chip: check_altitude(case, chip, 300.25)),
+    "altitude_half": (lambda: altitude_case("altitude_half", 300.5, 42),
+                      lambda case, chip: check_altitude(case, chip, 300.5)),
+    "altitude_three_quarters": (lambda: altitude_case("altitude_three_quarters", 300.75, 43),
+                                lambda case, chip: check_altitude(case, chip, 300.75)),
     "hold_p1": (case_hold_p1, lambda case, chip: check_hold(case, chip, 8)),
     "hold_p16": (case_hold_p16, check_hold_p16),
     "loss_fixed_gain": (case_loss_fixed, lambda case, chip: check_lock_loss(case, chip, 0)),
