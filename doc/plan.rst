@@ -258,7 +258,7 @@ most 128 cycles after the sweep's last boundary. No swap happens in a cycle in
 which ``CTRL.FREEZE`` is set, so the completed buffer stays put for the host
 (see Sequencer for what then waits and what is dropped).
 
-For a swap in cycle ``S`` (``B + 60`` after a sweep's last boundary ``B`` with
+For a swap in cycle ``S`` (``B + 61`` after a sweep's last boundary ``B`` with
 ``LAGS`` = 24), ``STATUS.SEQ``, ``STATUS.COMPLETED`` and ``PROFILE_RANGE`` change
 at the end of ``S``. A read that the core takes in ``S`` or earlier sees all
 three from before the swap, and one taken from ``S + 1`` on sees them from after

@@ -138,6 +138,7 @@ module ralt_sequencer #(
   logic        abort_accept;
   logic        freeze_wait;
   logic        freeze_drop;
+  logic        record_seen;
 
   // settings taken at the plan
   logic [3:0]  plan_periods_minus_1;
@@ -526,12 +527,14 @@ module ralt_sequencer #(
     if (!rst_n) begin
       pending_swap <= 1'b0;
       pending_written <= 1'b0;
+      record_seen <= 1'b0;
       swap <= 1'b0;
       sweep_done <= 1'b0;
       detect_start <= 1'b0;
       entry_candidate <= 1'b0;
       swap_age <= '0;
     end else begin
+      record_seen <= record_written;
       swap <= 1'b0;
       sweep_done <= 1'b0;
       detect_start <= sweep_done && !abort_accept;
@@ -557,7 +560,9 @@ module ralt_sequencer #(
           pending_written <= 1'b0;
         end
 
-        if (pending_swap && record_written) begin
+        // The swap comes two cycles after the last write, so a FREEZE write
+        // that the core takes in the cycle after that write still stops it.
+        if (pending_swap && record_seen) begin
           pending_written <= 1'b1;
         end
 
