@@ -693,6 +693,7 @@ module freesia_ralt_tb;
   `include "ralt_tb_coverage.svh"
   `include "ralt_tb_mutants.svh"
   `include "ralt_tb_overrange.svh"
+  `include "ralt_tb_mend.svh"
 
   // Run dispatch
   initial begin
@@ -731,12 +732,16 @@ module freesia_ralt_tb;
       "reset_sweep": begin
         directed_reset_sweep();
         held_request_checks();
+        settings_at_plan();
       end
       "spi_regs": begin
         directed_spi_regs();
         overrange_checks();
       end
-      "fifo_slip":     directed_fifo_slip();
+      "fifo_slip": begin
+        directed_fifo_slip();
+        offset_leak_zero();
+      end
       "freeze_swap":   directed_freeze_swap();
       default:     fail($sformatf("unknown run '%s'", test_name));
     endcase

@@ -1922,4 +1922,7 @@
     sweep_shape(3, 3, 500, sequence_number);
     sweep_shape(9, 1, 1000, sequence_number);
     sweep_shape(1, 9, 0, sequence_number);
+
+    // FREEZE and reads against the swap
+    freeze_swap_meetings(crossing);
   endtask
