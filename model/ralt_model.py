@@ -1205,6 +1205,9 @@ class Chip:
     def _detected(self, cycle, crossing, threshold, swap):
         if self.mode != MODE_SEARCH or not self.reg["track_en"].at(cycle):
             return
+        # a run under way at an ABORT makes no entry
+        if self.last_abort is not None and self.last_abort >= swap:
+            return
         entry = self._boundary_after(swap + 3072)
         if self.job is not None and self.job.end == entry:
             raise RuntimeError("track entry at %d meets the end of a sweep" % entry)

@@ -139,6 +139,7 @@ module ralt_sequencer #(
   logic        freeze_wait;
   logic        freeze_drop;
   logic        record_seen;
+  logic        detect_dropped;
 
   // settings taken at the plan
   logic [3:0]  plan_periods_minus_1;
@@ -528,6 +529,7 @@ module ralt_sequencer #(
       pending_swap <= 1'b0;
       pending_written <= 1'b0;
       record_seen <= 1'b0;
+      detect_dropped <= 1'b0;
       swap <= 1'b0;
       sweep_done <= 1'b0;
       detect_start <= 1'b0;
@@ -543,7 +545,15 @@ module ralt_sequencer #(
         swap_age <= swap_age + 12'd1;
       end
 
-      if (detect_done && detect_found && track_en && mode == MODE_SEARCH) begin
+      // A run that was under way at an ABORT makes no entry, even if a new
+      // START has put the chip back in search before it finishes.
+      if (abort_accept) begin
+        detect_dropped <= 1'b1;
+      end else if (detect_start) begin
+        detect_dropped <= 1'b0;
+      end
+
+      if (detect_done && detect_found && track_en && mode == MODE_SEARCH && !detect_dropped) begin
         entry_candidate <= 1'b1;
       end
       if (plan_cycle && mode == MODE_SEARCH && entry_ready) begin
