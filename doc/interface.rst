@@ -310,7 +310,10 @@ swap during an SPI profile readout,        each word comes from the buffer that 
                                            ``STATUS.SEQ`` before and after the readout tells the host
                                            whether a swap came between
 swap due during a readout, ``FREEZE`` set  no swap; a finished sweep waits (``MODE`` = 3) until ``FREEZE``
-                                           is cleared, a track block is overwritten by the next one
+                                           is cleared, a track block is overwritten by the next one. A
+                                           ``FREEZE`` write that the core takes up to the cycle before the
+                                           swap (``B + 60`` after the last boundary with ``LAGS`` = 24)
+                                           stops it
 register write while a sweep runs          ``SWEEP`` and ``POWER_SHIFT`` take effect at the next sweep or
                                            block planned after the write (frame 4,074), ``DETECT`` at the
                                            next detector run that starts after it, ``LOOP`` and gain

@@ -303,9 +303,12 @@ set later but before the swap, the next sweep has already started at ``BN``. It
 is given up, and the sequencer waits from the first cycle after frame 0 in which
 ``FREEZE`` is set. While it waits, the finished sweep keeps its swap. When
 ``FREEZE`` is cleared, the swap happens in the first cycle in which ``FREEZE`` is
-0 and the sweep's last write is done. ``MODE`` reads 1 from the third cycle after
-the clearing write is taken, although no sweep runs until the next one starts at
-the first boundary at least 21 cycles after the clear. At 16 periods a
+0 and the sweep's last write is done. A ``FREEZE`` write that the core takes up
+to the cycle before the swap (``B + 60`` with ``LAGS`` = 24, see Profile) thus
+stops it, and one taken in the swap's cycle comes after it. ``MODE`` reads 1 from
+the second cycle after the swap (the third after the clearing write is taken,
+once the last write is done), although no sweep runs until the next one starts
+at the first boundary at least 21 cycles after the clear. At 16 periods a
 32-position sweep takes 32 × 16 × 4,092 = 2,095,104 cycles, plus at most 128
 cycles of tail before its swap.
 
@@ -384,7 +387,10 @@ true delay, so this holds at every NCO phase. An echo band-limited to one
 sample, as the ADC's aperture gives it, has its peak rounded over the middle
 half chip, and its prompt power on the peak is (7/8)^2 = 0.77 times the ``P0``
 that its amplitude gives below. The early and late lanes stay on the straight
-flanks, where ``e`` still changes by ``P0`` for each half chip.
+flanks, where ``e`` still changes by ``P0`` for each half chip. Midway between two half
+chips the prompt's amplitude is 0.75 of the unrounded peak, against 0.875 on a
+whole half chip, so its power is 0.73 of that on the peak and the lock test's
+margin on the weakest echo depends on the echo's fraction.
 A rate offset ``r`` moves the replica by ``r * 4092 / 2^24``, or 2.44e-4 half chips
 a period. Per period the loop therefore has a proportional gain
 ``a = 2.44e-4 * P0 / 2^KP_SHIFT`` and an integral gain
@@ -887,12 +893,12 @@ gate                                         enable                             
 ===========================================  ==========================================  =======  ======
 ``u_track.u_gate_update``                    a loop stage loads, or ``loop_clear``       265      0.0003
 ``u_track.u_gate_altitude``                  boundary in track                           25       0.0001
-``u_sequencer.u_gate_plan``                  ``plan_cycle``                              51       0.0003
+``u_sequencer.u_gate_plan``                  ``plan_cycle``                              65       0.0003
 ``u_sequencer.u_gate_commit``                ``commit_cycle``                            57       0.0003
 ``u_sequencer.u_gate_swap``                  a pending swap is taken                     31       0.0001
 ``u_sequencer.u_gate_lock``                  lock monitor loads                          89       0.0001
 ``u_sequencer.u_gate_scale``                 scale division runs                         86       0.0001
-``u_offset.g_rail[0..1].u_gate_dc``          estimate update, ``DC_LEAK`` not 0          26 each  0.50
+``u_offset.g_rail[0..1].u_gate_dc``          estimate update, every popped word          26 each  0.50
 ``u_offset.u_gate_sample``                   odd cycle                                   23       0.50
 ``u_replica.u_gate_jump``                    jump prepared or running                    26       0.003
 ``u_replica.u_gate_half``                    half-chip step                              11       0.50
@@ -1065,11 +1071,15 @@ cycle, an echo of zero delay at the pins peaks in bin 8, and an echo delayed by
 ``2d`` core cycles peaks in bin ``8 + d``. The regulation keeps this within one
 sample when ``adc_clk`` drifts.
 
-Every pin delay from ``2d - 0.5`` to ``2d + 1.5`` core cycles gives the samples of
-bin ``8 + d`` exactly, because the ADC samples in the middle of a core cycle and
-only I cycles carry samples. The track loop puts the prompt on the middle of that
-range, so an echo delayed by ``2d + 0.5`` cycles reads ``ALTITUDE = 8 + d``, and
-in general ``ALTITUDE - 8`` is the pin delay in half chips less 0.25. That quarter
-half chip belongs to this phase of ``adc_clk`` against ``clk`` (rising edges half
-a ``clk`` period apart, as in the testbench). Another phase moves it by up to a
-half chip, so a host calibrates the offset once for its board.
+For an echo without a band limit, every pin delay from ``2d - 0.5`` to
+``2d + 1.5`` core cycles gives the samples of bin ``8 + d`` exactly, because the
+ADC samples in the middle of a core cycle and only I cycles carry samples. The
+loop cannot tell such delays apart, and ``ALTITUDE`` then steps by whole half
+chips. The receiver's band limit of about one sample (an ADC that averages its
+input over the sample period, as the testbench's channel does) makes the samples
+follow the delay between those steps. The track loop then puts the prompt on the
+echo, so an echo delayed by ``2d + 0.5`` cycles reads ``ALTITUDE = 8 + d``, and
+``ALTITUDE - 8`` is the pin delay in half chips less 0.25. That quarter half chip
+belongs to this phase of ``adc_clk`` against ``clk`` (rising edges half a ``clk``
+period apart, as in the testbench). Another phase moves it by up to a half chip,
+so a host calibrates the offset once for its board.

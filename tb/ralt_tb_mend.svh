@@ -315,11 +315,54 @@
     spi_write(REGISTER_LOOP, reset_value(REGISTER_LOOP));
   endtask
 
+  // A sweep that waits on FREEZE is released in frame 3,400, so its detector
+  // run is still under way at the next boundary. An ABORT during the run and a
+  // START before that boundary put the chip back in search while the run goes
+  // on, and the run's crossing must not enter track. The sweep covers every
+  // bin and the noise window all 1,024, so the run lasts well past the
+  // boundary.
+  task automatic abort_during_detection(input int crossing);
+    longint      first_boundary;
+    longint      boundary;
+    longint      clear;
+    logic [31:0] value;
+
+    directed_step = "freeze_swap ABORT and START during a detector run";
+    abort_now();
+    directed_echo_on = 1'b1;
+    spi_write(REGISTER_IRQ_STATUS, 32'h7F);
+    spi_write(REGISTER_SWEEP, sweep_word(1, directed_positions_max, 0));
+    spi_write(REGISTER_DETECT, detect_word(0, 10, 8'h40));
+    directed_ctrl = CTRL_TRACK_EN | CTRL_TX_EN | CTRL_FREEZE;
+    start_search(first_boundary);
+    boundary = first_boundary + (directed_positions_max + 1) * FRAME_CYCLES;
+    read_at(boundary - 1000, REGISTER_STATUS, value);
+    directed_check("sweep waits on FREEZE", 32'h3, value, 32'h3);
+
+    clear = boundary + 3400;
+    directed_ctrl = CTRL_TRACK_EN | CTRL_TX_EN;
+    write_taken(clear, REGISTER_CTRL, directed_ctrl);
+    write_taken(clear + 300, REGISTER_CTRL, directed_ctrl | CTRL_ABORT);
+    write_taken(clear + 600, REGISTER_CTRL, directed_ctrl | CTRL_START);
+    read_taken(boundary + FRAME_CYCLES, REGISTER_STATUS, value);
+    directed_check("search again at the boundary, with the detector still busy", 32'h11, value, 32'h13);
+
+    // Later runs find no noise window, so only the old run could enter track
+    spi_write(REGISTER_DETECT, detect_word(1000, 3, 8'h40));
+    read_at(boundary + 2 * FRAME_CYCLES + 600, REGISTER_STATUS, value);
+    directed_check("no entry from the run under way at the ABORT", 32'h1, value, 32'h3);
+    expect_register("no TRACK_ENTERED", REGISTER_IRQ_STATUS, 32'h0, 32'h4);
+    abort_now();
+    spi_write(REGISTER_DETECT, reset_value(REGISTER_DETECT));
+    spi_write(REGISTER_SWEEP, reset_value(REGISTER_SWEEP));
+  endtask
+
   task automatic freeze_swap_meetings(input int crossing);
     int new_seq_take;
     swap_consistency(new_seq_take);
     freeze_after_plan(new_seq_take);
     freeze_after_plan_track(crossing);
+    abort_during_detection(crossing);
   endtask
 
   // ---------------------------------------------------------------------
