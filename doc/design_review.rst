@@ -742,3 +742,85 @@ and failed the clock slew limit).
        measured 13.61 mW; the gating's was 4.8 mW of register power
        and run 027 measured 4.47 mW in all, release 3.1 (run 029) 4.60 mW of
        register power and 4.33 mW in all.
+
+Release 4.0 review
+------------------
+
+Release 4.0 mends the chip's function: a dither in the lanes' view of the
+replica lets the track loop and ``ALTITUDE`` follow the echo's fractional
+delay, and the sequencer, offset and profile units keep their stated cycles
+for ``FREEZE``, the settings, ``DC_LEAK`` = 0 and the status of a swap
+(specification, sections Correlator bank, Track loop and altitude, Sequencer,
+Profile and Sample path). The changed plan was read against the requirements
+and both specifications, in a reading apart from the writing of the change,
+with RTL simulations of the core to confirm each case. The reading found one
+moderate and three minor faults, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 24 18 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-27
+     - A finished sweep waits on ``FREEZE``, which is cleared late in a
+       frame (frame 4,040), so the swap's detector run is still under way at
+       the next boundary. An ``ABORT`` during the run and a ``START`` before
+       the boundary put the chip back in search, and the old run's crossing
+       then enters track, where the specification says that no entry follows
+       a run under way at an ``ABORT``. The model did the same.
+     - moderate
+     - An ``ABORT`` marks the run under way, the next detector start clears
+       the mark, and a marked run makes no entry, in the RTL and the model.
+     - the freeze_swap run (``ABORT`` and ``START`` during a detector run)
+     - Fails on the sequencer without the mend (``MODE`` 2 and
+       ``TRACK_ENTERED`` set), passes with it.
+   * - DR-28
+     - A ``FREEZE`` clear taken a few cycles after a sweep's last boundary,
+       before its last write: ``MODE`` reads 1 only two cycles after the
+       swap at ``B + 61``, not from the third cycle after the clear, as the
+       specification said.
+     - minor
+     - The specification counts the cycles from the swap.
+     - reading
+     - Specification, section Sequencer.
+   * - DR-29
+     - The gate table of section Power consumption gave the offset
+       estimate's gate as open only for ``DC_LEAK`` other than 0, while the
+       estimate must now clear on every word at ``DC_LEAK`` = 0.
+     - minor
+     - The table gives the RTL's enable, every popped word.
+     - reading
+     - Specification, section Power consumption.
+   * - DR-30
+     - The echo latency paragraph said both that every pin delay within a
+       half chip gives the same samples and that ``ALTITUDE`` follows the
+       pin delay linearly. The first holds for an echo without a band limit,
+       for which ``ALTITUDE`` then steps by whole half chips; the second
+       needs the receiver's band limit of about one sample.
+     - minor
+     - The paragraph separates the two cases.
+     - the altitude cases of the track run, whose channel has that band limit
+     - Specification, section Sizes and margins.
+
+The reading also confirmed, each by derivation or simulation: the dither's
+mean delay, lane 0's chip at ``H`` = 2,045, the lead held low in Q cycles and
+wherever the phase is zero (search, after a move, after a return from track
+or an ``ABORT``), at most one strobe a cycle at the rate clamp, a bias of at
+most 2.4e-4 half chip from the 12-bit compare, the loop table's figures from
+the poles, and the stated cycles of ``START`` (20), a ``FREEZE`` clear (21),
+the swap (``B + 61``), the detector start (``S + 2``), the ``LOOP`` shifts
+(``B + 2(m+1) + 6``), the ``DC_LEAK`` of a word (``p + 1``) and an ``ABORT``
+around a swap. It put the dither's own noise at 0.19 to 0.61 times the
+thermal noise of a lane's sum for the nominal echo and 0.003 times for the
+weakest. Two remarks stand as known weaknesses: the prompt's power midway
+between two half chips is 0.73 of that on a whole half chip, so the lock
+test's margin on the weakest echo depends on the echo's fraction (the
+specification now says so), and the model refuses a case in which an entry
+meets the end of a one-period sweep, which the RTL abandons as specified, so
+no case covers it. The timing of the lead flag's paths was read, not timed;
+the sign-off's timing covers it.

@@ -12,6 +12,39 @@ passes but the routing check's top-layer item, which counts the chip's ports
 on the kit's TopMetal2 bond pads. ``signoff/pending`` lists it. Tables that carry figures are generated include files, so they
 follow the layout when ``make handoff`` runs on a new one.
 
+Changes from release 3.1
+------------------------
+
+Release 4.0 is a new layout from mended RTL in release 3.1's outline, with the
+same pins, pad ring, package, clocks, constraints and register map. A host
+that drives release 3.1 drives release 4.0 unchanged, and sees these
+differences in function (specification, sections Correlator bank, Track loop
+and altitude, Profile, Sequencer and Sample path):
+
+- ``ALTITUDE`` follows the echo's fractional delay. The lanes see the replica
+  through a dither, so the loop settles on the echo and not on whole half
+  chips. With the nominal echo the mean ``ALTITUDE`` lies within a few
+  hundredths of a half chip of the echo at every fraction (release 3.1: up to
+  1.3 half chips off). Programming below gives the offset between
+  ``ALTITUDE`` and the delay at the pins.
+- No swap happens in a cycle in which ``FREEZE`` is set, also after frame
+  4,074 of a sweep's or block's last period. A finished sweep then waits with
+  ``MODE`` = 3, and a track block is dropped.
+- Every field of ``SWEEP`` and ``PROCESS.POWER_SHIFT`` is taken in frame 4,074
+  before the boundary of the sweep or block, with ``START_BIN`` and
+  ``FREEZE``.
+- ``DC_LEAK`` = 0 removes nothing and clears the DC estimate.
+- ``STATUS.SEQ``, ``STATUS.COMPLETED``, ``PROFILE_RANGE`` and ``PROFILE_DATA``
+  change in the same request cycle at a swap, which comes one cycle later than
+  in release 3.1 (``B + 61`` with ``LAGS`` = 24).
+- A detector run under way at an ``ABORT`` makes no entry, even after a new
+  ``START``.
+- ``ID`` reads 0x5241_1802, as in releases 2.1, 3.0 and 3.1. The chains have
+  CHAIN_TEXT
+- The clock tree, its insertion delays and skews in Clocks below, and the
+  places of the spare cells inside their islands are new with the new
+  placement.
+
 Changes from release 3.0
 ------------------------
 

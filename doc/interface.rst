@@ -186,10 +186,12 @@ enables the interrupt. Release 2.1 adds the interrupt re-arm (below) and reads
 0x02 in ``ID[7:0]``, where release 2.0 and every earlier release read 0x01, so
 the host tells release 2.1 apart by ``ID`` alone. ``ID[31:8]`` is unchanged, and
 with ``LAGS`` = 24 release 2.1 reads 0x5241_1802. Releases 3.0 and 3.1 have
-release 2.1's register map and function and read the same ``ID``, since
-``ID[7:0]`` is the register map's revision. No register tells the three apart.
-A test program tells them apart by the scan chains (integration notes, sections
-Changes from release 3.0 and Changes from release 2.1).
+release 2.1's register map and function, and release 4.0 has that register map
+with the mended function of the specification. All four read the same ``ID``,
+since ``ID[7:0]`` is the register map's revision, and no register tells them
+apart. A test program tells them apart by the scan chains (integration notes,
+sections Changes from release 3.1, Changes from release 3.0 and Changes from
+release 2.1).
 
 Writes of ``POSITIONS`` are clamped to 1 to ceil(1024/``LAGS``), of
 ``NOISE_LOG2`` to at most 10, and of ``LOCK_BLOCKS`` to at least 1, and read back
