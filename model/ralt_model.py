@@ -135,9 +135,9 @@ def code_out_chip(cycle):
     return CODE[((np.asarray(cycle) - 1) % PERIOD) // 4]
 
 
-# Replica dither LFSR, x^23 + x^18 + 1 from all ones at cycle 0
-DITHER_BITS = 23
-DITHER_TAP = 18
+# Replica dither LFSR, x^17 + x^14 + 1 from all ones at cycle 0
+DITHER_BITS = 17
+DITHER_TAP = 14
 DITHER_COMPARE_BITS = 12
 _dither_cache = np.zeros(0, dtype=np.int64)
 
@@ -148,10 +148,11 @@ def dither_low(count):
     if len(_dither_cache) >= count:
         return _dither_cache[:count]
 
-    # bits[j] is the bit that enters dither[0] at step j - 22, so bits 0 to 22
-    # are the reset state. bits[j] = bits[j - 23] ^ bits[j - 18] holds for
-    # every power-of-two stretch of both lags too, which lets numpy fill
-    # blocks of up to 18 * 2^k bits at once.
+    # bits[j] is the bit that enters dither[0] at step j - (DITHER_BITS - 1),
+    # so the first DITHER_BITS bits are the reset state. The recurrence
+    # bits[j] = bits[j - DITHER_BITS] ^ bits[j - DITHER_TAP] holds for every
+    # power-of-two stretch of both lags too, which lets numpy fill blocks of
+    # up to DITHER_TAP * 2^k bits at once.
     total = count + DITHER_BITS
     bits = np.ones(total, dtype=np.uint8)
     length = DITHER_BITS

@@ -95,7 +95,7 @@ module ralt_replica #(
   logic        reset_active;
 
   logic [LAGS-1:0] line;
-  logic [22:0]     dither;
+  logic [16:0]     dither;
   logic            lead_next;
   logic            lead_chip;
 
@@ -221,7 +221,7 @@ module ralt_replica #(
     if (!rst_n) begin
       dither <= '1;
     end else begin
-      dither <= {dither[21:0], dither[22] ^ dither[17]};
+      dither <= {dither[15:0], dither[16] ^ dither[13]};
     end
   end
 

@@ -3,8 +3,8 @@
 // The frame counter defines every boundary. Eighteen cycles before each
 // boundary (frame 4,074) the sequencer plans it: the record of the windows that
 // close there, the move of the replica, and what the next period belongs to.
-// The plan, with the settings of a new sweep or block, is committed at frame
-// 4,091, and the record is presented in the boundary cycle. Swaps,
+// The plan takes the settings of a new sweep or block, it is committed at
+// frame 4,091, and the record is presented in the boundary cycle. Swaps,
 // detection, track entry and the lock monitor follow the events that the
 // profile, detector and track units report back.
 
@@ -141,11 +141,6 @@ module ralt_sequencer #(
   logic        record_seen;
   logic        detect_dropped;
 
-  // settings taken at the plan
-  logic [3:0]  plan_periods_minus_1;
-  logic [5:0]  plan_positions;
-  logic [3:0]  plan_shift;
-
   // current sweep or block
   logic [3:0]  current_periods_minus_1;
   logic [5:0]  current_positions;
@@ -210,7 +205,7 @@ module ralt_sequencer #(
   // Entry puts the prompt lane (tap M) on the detected bin
   assign entry_delay = (detect_bin >= 10'(M)) ? 11'(detect_bin - 10'(M)) : 11'(detect_bin) + 11'(2046 - M);
 
-  assign sweep_end = 12'(move_delay) + 12'(plan_positions) * 12'(LAGS);
+  assign sweep_end = 12'(move_delay) + 12'(current_positions) * 12'(LAGS);
   assign block_end = 12'(move_delay) + 12'(LAGS);
 
   always_comb begin
@@ -420,26 +415,34 @@ module ralt_sequencer #(
       pending_track <= 1'b0;
       pending_lo <= '0;
       pending_hi <= '0;
-      plan_periods_minus_1 <= '0;
-      plan_positions <= 6'd1;
-      plan_shift <= '0;
+      current_periods_minus_1 <= '0;
+      current_positions <= 6'd1;
+      current_shift <= '0;
     end else begin
-      plan_periods_minus_1 <= periods_minus_1;
-      plan_positions <= positions;
-      plan_shift <= power_shift;
       close_first <= run_period == 4'd0;
       close_last <= record_last;
       close_base <= run_base;
       close_shift <= current_shift;
+      // The plan and the commit's range alone read the current settings, so
+      // they take the new ones here.
       case (plan_action)
         ACTION_NEXT_POSITION: begin
           move_delay <= run_base + 11'(LAGS);
         end
         ACTION_NEW_SWEEP: begin
           move_delay <= 11'(start_bin);
+          current_periods_minus_1 <= periods_minus_1;
+          current_positions <= positions;
+          current_shift <= power_shift;
+        end
+        ACTION_NEW_BLOCK: begin
+          current_periods_minus_1 <= periods_minus_1;
+          current_shift <= power_shift;
         end
         ACTION_ENTER: begin
           move_delay <= entry_delay;
+          current_periods_minus_1 <= periods_minus_1;
+          current_shift <= power_shift;
         end
         default: begin
         end
@@ -461,9 +464,6 @@ module ralt_sequencer #(
 
   always_ff @(posedge commit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_periods_minus_1 <= '0;
-      current_positions <= 6'd1;
-      current_shift <= '0;
       current_lo <= '0;
       current_hi <= '0;
       run_period <= '0;
@@ -483,22 +483,15 @@ module ralt_sequencer #(
           run_position <= '0;
           run_period <= '0;
           run_base <= move_delay;
-          current_periods_minus_1 <= plan_periods_minus_1;
-          current_positions <= plan_positions;
-          current_shift <= plan_shift;
           current_lo <= move_delay;
           current_hi <= (sweep_end > 12'd1024) ? 11'd1024 : 11'(sweep_end);
         end
         ACTION_NEW_BLOCK: begin
           run_period <= '0;
-          current_periods_minus_1 <= plan_periods_minus_1;
-          current_shift <= plan_shift;
         end
         ACTION_ENTER: begin
           run_period <= '0;
           run_base <= move_delay;
-          current_periods_minus_1 <= plan_periods_minus_1;
-          current_shift <= plan_shift;
           current_lo <= move_delay;
           current_hi <= (block_end > 12'd1024) ? 11'd1024 : 11'(block_end);
         end
@@ -664,7 +657,7 @@ module ralt_sequencer #(
         if (commit_cycle) begin
           expect_prompt <= run_valid && run_track && action != ACTION_NEW_SWEEP;
           prompt_first <= run_period == 4'd0;
-          prompt_last <= run_last_period;
+          prompt_last <= close_last;
           if (action == ACTION_ENTER) begin
             alt_valid <= 1'b1;
           end
