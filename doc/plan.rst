@@ -206,8 +206,8 @@ of eight lanes, placed with its group.
 so on its own it would see every replica delay between ``n - 1`` and ``n`` half
 chips as ``n``, and the loop could not tell the NCO phase. We therefore let each
 I cycle see the replica one half chip early with a probability equal to the
-phase. A 23-bit LFSR ``dither``, all ones after reset, steps in every cycle with
-``dither <= {dither[21:0], dither[22] ^ dither[17]}``. A flag *lead* is 1 in I
+phase. A 17-bit LFSR ``dither``, all ones after reset, steps in every cycle with
+``dither <= {dither[15:0], dither[16] ^ dither[13]}`` (period 131,071 cycles). A flag *lead* is 1 in I
 cycle ``t`` when bits 11 to 0 of ``dither`` in cycle ``t-1`` are below bits 23 to
 12 of the NCO phase in cycle ``t``, and 0 in every Q cycle. With lead set, lane
 ``k`` latches ``tap[k-1]`` in place of ``tap[k]``, and lane 0 the chip of half
@@ -894,7 +894,7 @@ gate                                         enable                             
 ``u_track.u_gate_update``                    a loop stage loads, or ``loop_clear``       265      0.0003
 ``u_track.u_gate_altitude``                  boundary in track                           25       0.0001
 ``u_sequencer.u_gate_plan``                  ``plan_cycle``                              65       0.0003
-``u_sequencer.u_gate_commit``                ``commit_cycle``                            57       0.0003
+``u_sequencer.u_gate_commit``                ``commit_cycle``                            43       0.0003
 ``u_sequencer.u_gate_swap``                  a pending swap is taken                     31       0.0001
 ``u_sequencer.u_gate_lock``                  lock monitor loads                          89       0.0001
 ``u_sequencer.u_gate_scale``                 scale division runs                         86       0.0001
