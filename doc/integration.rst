@@ -6,10 +6,11 @@ fill, for a 64-lead QFN. These notes are for the board and package owners, for
 test, and for whoever drives the chip from a host processor. Pins, frames and
 registers are in the interface specification, behaviour in the specification.
 
-The figures below come from the layout of release 3.1, which run 029 built
-with ``make signoff`` from a clean checkout at commit b5445bf. The sign-off run on it gave SIGNOFF OPEN: every check
-passes but the routing check's top-layer item, which counts the chip's ports
-on the kit's TopMetal2 bond pads. ``signoff/pending`` lists it. Tables that carry figures are generated include files, so they
+The figures below come from the layout of release 4.0, which run 031 built
+with the steps of ``make signoff`` from a clean checkout (commit c355308). The
+sign-off run on it gave SIGNOFF OPEN: every check passes but the routing
+check's top-layer item, which counts the chip's ports on the kit's TopMetal2
+bond pads. ``signoff/pending`` lists it. Tables that carry figures are generated include files, so they
 follow the layout when ``make handoff`` runs on a new one.
 
 Changes from release 3.1
@@ -40,7 +41,9 @@ and altitude, Profile, Sequencer and Sample path):
 - A detector run under way at an ``ABORT`` makes no entry, even after a new
   ``START``.
 - ``ID`` reads 0x5241_1802, as in releases 2.1, 3.0 and 3.1. The chains have
-  CHAIN_TEXT
+  3,267 and 3,266 flops (release 3.1: 3,254 and 3,253), so a test program
+  tells release 4.0 from the earlier ones by their lengths. The GDS and the
+  chain files of the hand-off belong together.
 - The clock tree, its insertion delays and skews in Clocks below, and the
   places of the spare cells inside their islands are new with the new
   placement.
@@ -278,11 +281,11 @@ Power
 -----
 
 On the sustained workload (the testbench's ``workload`` run, 16 periods a
-position over a sweep) at the typical corner, release 3.1 takes 36.82 mW from
-VDD and the I/O supply together: 10.09 mW in the clock network, 15.47 mW in
-the registers, 5.90 mW in combinational logic and 5.36 mW in the pads with
-the board's 10 pF loads (release 3.0: 41.15 mW in all, 10.85 in the clock
-network and 20.07 in the registers; release 2.1: 54.86 mW, 24.36 in the clock
+position over a sweep) at the typical corner, release 4.0 takes 37.56 mW from
+VDD and the I/O supply together: 10.28 mW in the clock network, 15.66 mW in
+the registers, 6.25 mW in combinational logic and 5.36 mW in the pads with
+the board's 10 pF loads (release 3.1: 36.82 mW in all; release 3.0: 41.15 mW,
+10.85 in the clock network; release 2.1: 54.86 mW, 24.36 in the clock
 network). The SRAMs' share is what the kit's views give, a few microwatts, and
 is surely low. The workload sweeps in search, with the tracking lanes'
 gate closed; the power in track was not measured.
@@ -298,7 +301,7 @@ then the full paths. The totals are these:
 
 .. include:: handoff_timing.rst
 
-``runs/excerpts/029-handoff-timing.txt`` holds a short excerpt of the four
+``runs/excerpts/031-handoff-timing.txt`` holds a short excerpt of the four
 reports.
 
 Reset
@@ -362,9 +365,9 @@ Scan test
 Every flop but the two synchronizers of ``scan_en`` and ``test_mode`` is on
 one of two chains, chain 0 from ``scan_in[0]`` (pin 8) to ``scan_out[0]``
 (pin 7) and chain 1 from ``scan_in[1]`` (pin 4) to ``scan_out[1]`` (pin 3).
-In releases 3.0 and 3.1 chain 0 has 3,254 flops and chain 1 3,253, the spare
-flops among them, in another order in each release (releases 2.0 and 2.1:
-3,252 each). Neither chain inverts. Every clock
+In release 4.0 chain 0 has 3,267 flops and chain 1 3,266, the spare flops
+among them (releases 3.0 and 3.1: 3,254 and 3,253, in another order in each;
+releases 2.0 and 2.1: 3,252 each). Neither chain inverts. Every clock
 gate is open while the synchronized ``scan_en`` is high, so the chains shift
 through every flop. The procedure is:
 
@@ -378,7 +381,7 @@ through every flop. The procedure is:
    synchronizer, so the tester must allow for those edges.
 
 The bit shifted in first leaves ``scan_out`` first, after as many rising edges
-as its chain has flops, so loading both chains takes 3,254 cycles, or 130.2
+as its chain has flops, so loading both chains takes 3,267 cycles, or 130.7
 us at 25 MHz. For a capture with one ``clk`` edge, drop ``scan_en`` for one
 cycle two edges before the capture edge: the two edges in between are the last
 two shift edges of the load, and the capture edge is then the only one that
@@ -423,7 +426,7 @@ its name and chain neighbours and changes only its D, so the chain files stay
 as they are and only the capture values of test patterns change. A net from a spare gate that runs more than 200 um, or
 that ends on an SRAM input, should go through the island's buffer to keep its
 slew within the limits. The table lists every spare cell of the layout, with
-the lower-left corner of its cell in die coordinates. In release 3.0 every
+the lower-left corner of its cell in die coordinates. In release 4.0 every
 spare cell is free:
 
 .. include:: handoff_spares.rst
@@ -456,4 +459,11 @@ Further items are added here as they are found.
   domain that needs a flop still needs all layers. The spare flops are free of
   dont_touch, which the clock tree builder needs, so a later repair step could
   resize or move them.
-- ``ID`` reads the same in releases 2.1 and 3.0 (Changes from release 2.1).
+- ``ID`` reads the same in releases 2.1, 3.0, 3.1 and 4.0 (Changes from release
+  3.1), and only the chain lengths tell release 4.0 apart.
+- One spare tie cell, ``spare_main_0_3_tie_0``, lies 40.7 um from its island's
+  point, 0.7 um beyond the island's radius, after the legalization of the
+  global route stage moved it. It still ties the island's spare gates.
+- The offset between ``ALTITUDE`` and the delay at the pins depends on the
+  phase of ``adc_clk`` against ``clk`` (Programming), so the host calibrates it
+  once for its board.

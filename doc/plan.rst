@@ -424,16 +424,18 @@ nominal, 0 dB        4.2e8    0.20   0.049   damping 0.42, rings with a period o
 strongest            2.7e9    1.26   0.31    rings with a period of 5 periods, decays 10% a period
 ===================  =======  =====  ======  =====================================================
 
-The figures come from the loop's poles with the one period of delay above. The
-reference model, which follows the RTL and its dither bit for bit, confirms them
-on the nominal echo. Over periods 33 to 64 of track, with three noise seeds
-each, the mean ``ALTITUDE`` lies within 0.035 half chip of the echo at fractions
-0, 0.25, 0.5, 0.75 and 0.85 of a half chip (echo centred on its bin, see Sizes
-and margins), with a standard deviation of at most 0.065 within a run. The
-weakest echo, over periods 301 to 400 of track, sits 0.06 to 0.21 half chip
-beyond the echo with a standard deviation of 0.18 to 0.31, so its offset is
-below the bound but not measured well. The testbench checks the mean of 20
-periods on the nominal echo at three fractions within 0.3 half chip (run track).
+The figures come from the loop's poles with the one period of delay above. In
+the reference model, which follows the RTL and its dither bit for bit, the
+nominal echo rings with a period of about 30 periods after the entry. Over
+periods 33 to 64 of track, with three noise seeds each, its mean ``ALTITUDE``
+lies within 0.035 half chip of the echo at fractions 0, 0.25, 0.5, 0.75 and
+0.85 of a half chip (echo centred on its bin, see Sizes and margins), with a
+standard deviation of at most 0.07 within a run (``scripts/altitude_study.py
+--centre 0.5``). The weakest echo, over periods 301 to 400 of track, sat 0.06
+to 0.21 half chip beyond the echo with a standard deviation of 0.18 to 0.31
+(on the model with the 23-bit LFSR of an earlier build), so its offset is below
+the bound but not measured well. The testbench checks the mean of 20 periods
+on the nominal echo at three fractions within 0.3 half chip (run track).
 
 19 is the smallest ``KP_SHIFT`` that keeps the strongest echo below the ringing
 point, and 21 the largest ``KI_SHIFT`` that keeps the weakest echo's offset under
@@ -922,18 +924,19 @@ without useful work in the split, so no operand is isolated.
 
 Release 3.0 (run 024, commit 2522809) has the tree sizing alone. Run 027
 added the gates and failed the clock slew limit, and release 3.1 (run 029,
-commit b5445bf) has both levers:
+commit b5445bf) has both levers. Release 4.0 (run 031, commit c355308) keeps
+them with the mended function:
 
-=======================  ============  ============  ============  ============
-group                    run 021       run 024       run 027       run 029
-=======================  ============  ============  ============  ============
-clock network            24.36 mW      10.85 mW      9.60 mW       10.09 mW
-registers                20.28 mW      20.07 mW      15.42 mW      15.47 mW
-combinational logic      4.85 mW       4.86 mW       6.29 mW       5.90 mW
-SRAMs                    0.006 mW      0.006 mW      0.006 mW      0.006 mW
-pads                     5.37 mW       5.36 mW       5.36 mW       5.36 mW
-total                    54.86 mW      41.15 mW      36.68 mW      36.82 mW
-=======================  ============  ============  ============  ============
+=======================  ============  ============  ============  ============  ============
+group                    run 021       run 024       run 027       run 029       run 031
+=======================  ============  ============  ============  ============  ============
+clock network            24.36 mW      10.85 mW      9.60 mW       10.09 mW      10.28 mW
+registers                20.28 mW      20.07 mW      15.42 mW      15.47 mW      15.66 mW
+combinational logic      4.85 mW       4.86 mW       6.29 mW       5.90 mW       6.25 mW
+SRAMs                    0.006 mW      0.006 mW      0.006 mW      0.006 mW      0.006 mW
+pads                     5.37 mW       5.36 mW       5.36 mW       5.36 mW       5.36 mW
+total                    54.86 mW      41.15 mW      36.68 mW      36.82 mW      37.56 mW
+=======================  ============  ============  ============  ============  ============
 
 The sizing took 13.61 mW off the clock network against the estimate of about
 11 mW, and the hold buffers fell from 1,248 in run 022 to 680. In run 024 the

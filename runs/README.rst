@@ -36,8 +36,10 @@ run  what                          stage reached  WNS (ns)  TNS (ns)  hold (ns) 
 025  clock gates                   global route   n/a       n/a       n/a        0         n/a  n/a
 026  clock gates, full reroute     first ECO      n/a       n/a       n/a        0         n/a  n/a
 027  clock gates, both levers      sign-off       +0.090    0.000     +0.051     0         0    751,579
-028  split, balance window 0.1    sign-off       -0.012    n/a       n/a        n/a       n/a  n/a
-029  release 3.1, third ECO round sign-off       +0.029    0.000     +0.053     0         0    750,086
+028  split, balance window 0.1     sign-off       -0.012    n/a       n/a        n/a       n/a  n/a
+029  release 3.1, 3 ECO rounds     sign-off       +0.029    0.000     +0.053     0         0    750,086
+030  mended function               sign-off       +0.145    0.000     +0.050     0         0    759,940
+031  release 4.0, area trimmed     sign-off       +0.073    0.000     +0.030     0         0    754,738
 ===  ============================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002's WNS and hold are of the detailed placement; at its global route the
@@ -50,7 +52,7 @@ scripts built; their overflow is that of the global route before detailed
 routing. Run 010 was built from a branch that was not merged,
 and run 011's sign-off was stopped after its electrical check failed, before
 DRC had finished. ``signoff.csv`` holds the figures that the last ``--record`` wrote
-(run 029's, release 3.1; run 021's ``freesia_ralt_eco`` rows stay from release 2.1). Run 013 stopped in the base flow's second ECO round, run 014's ECO was
+(run 031's, release 4.0; run 021's ``freesia_ralt_eco`` rows stay from release 2.1). Run 013 stopped in the base flow's second ECO round, run 014's ECO was
 built by ``make eco-layout`` on run 012's database, and runs 014 to 016 give
 the ECO layout's figures, whose global route is incremental, so they have no
 overflow figure of their own (runs/014-release-1.2.rst). Run 016 rebuilt
@@ -73,6 +75,14 @@ three small items (one net's capacitance, 12 ps of setup, one clock pin at
 150.27 ps); its build folder was lost with the machine, so its row holds only
 the sign-off's setup figure read at the time. Run 029 is release 3.1, with a
 third ECO round and a 0.21 ns leaf slew target.
+
+Runs 030 and 031 belong to release 4.0 (runs/030-release-4.0.rst). Run 030
+is the mended RTL, whose sign-off failed the clock slew limit on one spare
+flop and whose starting utilization (52.03%) and clk skew (0.824 ns, own
+check) missed their targets. Run 031 is release 4.0, with the new logic
+trimmed and the replica's carry trees on Brent-Kung, at 51.90%. Both ran the
+steps of ``make signoff`` one by one, their sign-offs at a later commit whose
+layout inputs were the layout's own.
 
 Runs 019 to 021 belong to release 2.1 (runs/020-release-2.1.rst). Run 019
 rebuilt release 2.0 at the head with a DEF identical to run 018's, run 020 is

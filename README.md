@@ -2,14 +2,15 @@
 
 freesia-ralt is the baseband processor of a pseudo-noise radar altimeter in IHP SG13G2 at 137.5 MHz. It drives the transmitter with a 1,023-chip code at 34.375 Mchip/s, reads a dual 10-bit ADC at two complex samples per chip, correlates the echo in a bank of lag lanes at half-chip spacing, accumulates a 1,024-bin delay profile in eight 256x32 SRAMs, finds the earliest ground return and tracks it with a second-order code-delay loop. The chip is one flat level, `freesia_ralt`, with a 64-pad ring for a 64-lead QFN.
 
-Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row. Release 3.1 is the current release.** Releases 3.0 and 3.1 are full-layer respins in release 2.1's outline with release 2.1's function, made to cut the power on the sustained workload (specification, section Power consumption; runs/022-release-3.0.rst). Release 3.0 sizes the clock tree builder's buffers to their loads (all `buf_16` before) and takes 41.15 mW against release 2.1's 54.86 mW. Release 3.1 adds 23 clock gates for 883 rarely loaded flops and takes 36.82 mW, 10.09 mW of it in the clock network. Run 029, `make signoff` from an empty `build/` in a fresh clone at commit b5445bf, built release 3.1 from synthesis to the filled GDS in one run and gave SIGNOFF OPEN: 28 checks pass, both power goals among them (`power_mw` at most 44.0 and `clock_power_mw` at most 16.0, set in `signoff/freesia_ralt.toml` before the first run that changed power), and only the routing check's `top_layer` item is open, which counts the chip's ports on the kit's TopMetal2 bond pads, with our own signal-layer check standing in. Our own checks, the scan capture run among them, the power split and their planted faults pass on the release 3.1 layout. **Release 3.1** is commit b5445bf. Its release run (`signoff run signoff/freesia_ralt.toml --release`, on run 029's layout in the same clone) passes 29 checks, `lock`, `goals` and `record` among them, and fails only the routing `top_layer` item, because the release bars fail every open item, as for the earlier releases. Later commits add the hand-off tables of the release 3.1 layout, the pending row's retry text and the records.
+Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row, and one of our own checks fails by 0.7 um (a spare tie cell). Release 4.0 is the current release.** Release 4.0 mends the chip's function in release 3.1's outline (runs/030-release-4.0.rst): the lanes see the replica through a dither, so the track loop and `ALTITUDE` follow the echo's fractional delay (release 3.1 read up to 1.3 half chips off); no swap happens in a cycle in which `FREEZE` is set; every `SWEEP` and `POWER_SHIFT` field is taken at frame 4,074; `DC_LEAK` = 0 removes nothing; `SEQ`, `COMPLETED`, `PROFILE_RANGE` and `PROFILE_DATA` change together at a swap; and a detector run under way at an `ABORT` makes no entry. Run 031, the steps of `make signoff` from an empty `build/` in a fresh clone (the layout from commit 1a9f2fa, the sign-off at c355308, whose layout inputs are the same), built release 4.0 from synthesis to the filled GDS, and the whole sign-off on it gave SIGNOFF OPEN: 28 checks pass, the power goals among them (`power_mw` at most 44.0 and `clock_power_mw` at most 16.0), and only the routing check's `top_layer` item is open, which counts the chip's ports on the kit's TopMetal2 bond pads, with our own signal-layer check standing in. Our own checks, the scan capture run among them, the power split and their planted faults pass on the release 4.0 layout, all but the floorplan check of the final layout, on which one spare tie cell lies 40.7 um from its island's point against the 40 um radius (What is open). **Release 4.0** is commit c355308. RELEASE_RUN_TEXT
 
-![Layout of release 3.1, its 41 clock gates in red](runs/029-gates.png)
+![Layout of release 4.0, its 41 clock gates in red](runs/031-gates.png)
 
 ## Releases
 
 | release | commit | layout | starting utilization | release run |
 |---|---|---|---|---|
+| 4.0 | c355308 | run 031 (the steps of `make signoff` at c355308) | 51.90% with the spares | RELEASE_ROW_TEXT |
 | 3.1 | b5445bf | run 029 (`make signoff` at b5445bf) | 51.76% with the spares | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/022-release-3.0.rst) |
 | 3.0 | 2522809 | run 024 (`make signoff` at 2522809) | 51.90% with the spares | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/022-release-3.0.rst) |
 | 2.1 | fa1b4ba | run 021 (`make signoff` at fa1b4ba): release 2.0 rebuilt, then the metal-only ECO | release 2.0's, 51.92% | SIGNOFF FAIL, 30 passed, failed only the `top_layer` item (runs/020-release-2.1.rst) |
@@ -18,62 +19,69 @@ Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row. Re
 | 1.1 | ded2ac4 | run 012 (`make signoff` at ce25150) | 51.95% | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/012-release-1.1.rst) |
 | 1.0 | 6e16f1f | run 008 (`make signoff` at 62def9d) | 52.2% (missed) | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/008-signoff.rst) |
 
-Each release rebuilds from its own commit with an empty `build/`: `git checkout b5445bf` (3.1), `2522809` (3.0), `fa1b4ba` (2.1), `59968e7` (2.0), `eb4deb1` (1.2), `ded2ac4` (1.1) or `6e16f1f` (1.0), then `make signoff`. Since release 3.0 the testbench and its cases, with their generator, are locked with the specification's limits, so `signoff lock` and the `lock` check fail at the commits of releases 2.1 to 1.0, whose benches are the earlier ones. Such a rebuild is judged without the lock: its `make signoff` ends in SIGNOFF FAIL on `lock`, and the rest of its verdict is read from the other checks, or `signoff run` is given `--only` with every group but `lock`. No earlier release has been rebuilt since the lock. At release 2.1's commit, `make signoff` builds release 2.0's database from the sources of that commit, signs it off, applies `eco/rearm.patch` to a copy of the sources, builds the ECO from `eco/map.txt` on the database and signs that off, and `make eco-handoff` then builds its views. At release 1.2's commit, `make signoff` builds release 1.1's database and then release 1.2's ECO on it in the same way (run 016).
+Each release rebuilds from its own commit with an empty `build/`: `git checkout c355308` (4.0), `b5445bf` (3.1), `2522809` (3.0), `fa1b4ba` (2.1), `59968e7` (2.0), `eb4deb1` (1.2), `ded2ac4` (1.1) or `6e16f1f` (1.0), then `make signoff`. `signoff lock` compares the specification's limits alone, which are the same at every release commit, so the lock passes at each of them (checked with `signoff lock` at 59968e7 and fa1b4ba); earlier releases' benches are their own. No earlier release has been rebuilt this time. At release 2.1's commit, `make signoff` builds release 2.0's database from the sources of that commit, signs it off, applies `eco/rearm.patch` to a copy of the sources, builds the ECO from `eco/map.txt` on the database and signs that off, and `make eco-handoff` then builds its views. At release 1.2's commit, `make signoff` builds release 1.1's database and then release 1.2's ECO on it in the same way (run 016). Release 4.0 is a full layout from the RTL and needs none of those ECO scripts, which stay at those commits.
+
+Run 031 ran the steps of the `signoff` target one by one in the same order (the layout to the third ECO round with the two parasitics runs between, then the whole sign-off, our own checks and the power split), so that the sign-off, own checks and hand-off could share the machine with other work. The commit that runs them is c355308; its layout inputs are those of 1a9f2fa, on which the layout started, and `make eco3` at c355308 found every stage up to date.
 
 ## Targets and results
 
-Every figure in this table comes from run 029: `make signoff` from an empty `build/` in a fresh clone at commit b5445bf, which built release 3.1 from synthesis to the filled GDS, ran the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults, and the power split. CI (`.ci/run`, empty HOME, fresh clone) passed at commit 4fcb6a2 in 512 s, and at 46338b4 (b5445bf's flow with the run 029 records) on the build machine in about 17 minutes while the release run shared its cores. `make handoff`, `make handoff-check` and `make handoff-check-faults` (5 of 5 damaged views caught) ran on run 029's layout with its sign-off parasitics and passed, and `doc/handoff_*.rst` are its tables. Run 021 is release 2.1 and run 024 release 3.0, and runs/022-release-3.0.rst compares the three.
+Every figure in this table comes from run 031 (release 4.0, commit c355308): the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults, and the power split. CI (`.ci/run`, empty HOME, fresh clone) passed at commit c355308 on the build machine in 8 min 52 s. `make handoff`, `make handoff-check` and `make handoff-check-faults` ran on run 031's layout with its sign-off parasitics (both pass, 5 of 5 damaged views caught), and `doc/handoff_*.rst` are its tables. Run 029 is release 3.1, and runs/030-release-4.0.rst compares the two.
 
-| target | limit | result, run 029 (release 3.1) |
+| target | limit | result, run 031 (release 4.0) |
 |---|---|---|
-| power on the sustained workload | at most 44.0 mW, of it at most 16.0 mW in the clock network (goals since release 3.0) | 36.82 mW (release 2.1: 54.86, release 3.0: 41.15), clock network 10.09 mW (24.36, 10.85), registers 15.47 mW (20.28, 20.07), combinational logic 5.90 mW (4.85, 4.86), pads 5.36 mW, SRAMs 0.006 mW |
-| core clock, func | 137.5 MHz, no negative slack at any corner | setup +0.029 ns at slow, +2.750 ns at typical, +4.269 ns at fast; hold +0.053 ns at fast, +0.112 ns at typical, +0.169 ns at slow |
-| scan shift, 25 MHz | no negative slack | setup +12.579 ns at slow; hold +0.053 ns at fast, +0.092 ns at typical, +0.169 ns at slow |
+| power on the sustained workload | at most 44.0 mW, of it at most 16.0 mW in the clock network (goals since release 3.0) | 37.56 mW (release 3.1: 36.82), clock network 10.28 mW (10.09), registers 15.66 mW (15.47), combinational logic 6.25 mW (5.90), pads 5.36 mW, SRAMs 0.006 mW |
+| core clock, func | 137.5 MHz, no negative slack at any corner | setup +0.073 ns at slow, +2.766 ns at typical, +4.258 ns at fast; hold +0.030 ns at fast, +0.093 ns at typical, +0.169 ns at slow |
+| scan shift, 25 MHz | no negative slack | setup +10.667 ns at slow; hold +0.030 ns at fast, +0.086 ns at typical, +0.110 ns at slow |
 | electrical, antenna | no violation | slew, capacitance, fanout and antenna pass; every clock net at most 8 sinks |
-| lag count and cells | about 32,000 cells | `LAGS` = 24; 33,233 logic cells (the sign-off's count; 33,997 at RTL freeze) |
+| lag count and cells | about 32,000 cells | `LAGS` = 24; 33,231 logic cells (the sign-off's count; 33,997 at RTL freeze) |
 | sustained workload | at most 4,101 cycles a period | 4,094 |
-| testbench, coverage, gate-level | every run passes; 90% lines and branches | 12 of 12 runs of the locked bench on the RTL and on both netlists; 99.7% lines, 97.0% branches |
+| track update | within 12 cycles of the late dump | 12, in the RTL and the model (specification, section Track loop and altitude) |
+| testbench, coverage, gate-level | every run passes; 90% lines and branches | 12 of 12 runs on the RTL and on both netlists; 99.7% lines, 97.1% branches |
 | equivalence | the layout against the RTL | passes |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 18 of 20 (90%) |
-| clock insertion, clk | at most 3.5 ns | 3.254 ns at slow (release 3.0: 3.190), 1.446 ns at fast, in func and shift (own check) |
-| clock skew | at most 0.6 ns | clk 0.588 ns at slow and 0.305 ns at fast (func and shift); adc_clk 0.178 / 0.074 ns; spi_sclk 0.181 / 0.068 ns (own check); clock pin slew at most 146.6 ps at typical (sign-off, limit 150) |
+| clock insertion, clk | at most 3.5 ns | 3.344 ns at slow (release 3.1: 3.254), 1.480 ns at fast, in func and shift (own check) |
+| clock skew | at most 0.6 ns | clk 0.584 ns at slow and 0.310 ns at fast (func and shift); adc_clk 0.153 / 0.054 ns; spi_sclk 0.179 / 0.061 ns (own check); clock pin slew at most 143.7 ps at typical (sign-off, limit 150) |
 | SRAM clocks | within 0.2 ns of their channel registers | every SRAM inside its registers' range at slow and fast |
-| static IR drop | 3% per rail | 0.27%; power 36.82 mW on the workload |
-| starting utilization | 52% | 51.76% with all 18 spare islands (658,368 um² of cells and 395,908 um² of SRAM at placement), die 2,105 um, core 1,429.44 x 1,425.06 um |
+| static IR drop | 3% per rail | 0.27%; power 37.56 mW on the workload |
+| starting utilization | 52% | 51.90% with all 18 spare islands (661,253 um² of cells and 395,908 um² of SRAM at placement), die 2,105 um, core 1,429.44 x 1,425.06 um |
 | DRC, LVS | clean, with seal ring and fill | 0 DRC markers (main, density and extra rules), LVS clean |
-| signal layers | Metal1 to Metal5 | all 681,550 signal and clock wire segments on Metal1 to Metal5 (own check); the sign-off's `top_layer` item is open, see below |
+| signal layers | Metal1 to Metal5 | all 682,909 signal and clock wire segments on Metal1 to Metal5 (own check); the sign-off's `top_layer` item is open, see below |
 | TopMetal2 wide-line spacing | 5 um | no violation |
-| scan chains, capture, four-state simulation | both chains shift; capture matches the netlist; no control output unknown | 3,254 and 3,253 flops shift; 19 capture patterns match the netlist on all 6,507 chain flops; no X after reset |
-| spare cells | islands within reach of every logic cell | 18 islands, 372 cells, all free; farthest logic cell 345.8 um from an island (bound 350 um) |
+| scan chains, capture, four-state simulation | both chains shift; capture matches the netlist; no control output unknown | 3,267 and 3,266 flops shift; 19 capture patterns match the netlist on all 6,533 chain flops; no X after reset |
+| spare cells | islands within reach of every logic cell | 18 islands, 372 cells, all free; farthest logic cell 345.4 um from an island (bound 350 um); one tie cell 40.7 um from its island's point (radius 40 um) |
 
-Worst setup path: pair 1's `word[0]` into its second SRAM's `A_DIN[31]`, +0.029 ns at slow, captured by the SRAM clock, the same read-modify-write path as release 2.1's worst (pair 1 into `A_DIN[16]`, +0.131 ns) and release 3.0's (pair 2, +0.120 ns). The three ECO rounds took it from -0.284 ns, where the second round started on the sign-off's parasitics, to +0.029 ns; the third round's own timer read +0.119 ns on the second round's parasitics and the sign-off's extraction 90 ps less.
+Worst setup path: the tracking lanes' `track_valid[2]` into the squarer's `products[63]`, +0.073 ns at slow (release 3.1's worst was pair 1's read-modify-write path into `A_DIN[31]`, +0.029 ns; that path is now +0.14 ns or more). The three ECO rounds took the timer from -0.299 ns, where the second round started on the sign-off's parasitics, to +0.100 ns after the third; the sign-off's extraction read +0.073 ns on the final layout. The worst hold, +0.030 ns at fast in func and shift, is pair 0's `write_power[24]` into its SRAM's `A_DIN[25]` (release 3.1: +0.053 ns).
 
 ## What is open
 
-- Routing `top_layer` (`tool:` row in `signoff/pending`): the locked limit is Metal5 and the check counts the 44 chip ports, which the kit's pad cells put on their TopMetal2 bond pads, so no padded chip can pass it. It was tried again with signoff 1.6d in runs 005 to 029, the latest at commit b5445bf (run 029 and its release run), with the same 44 ports. No signal wire is drawn above Metal5, and `scripts/check_signal_layers.py`, run by `make own-checks` and seen to fail on a moved segment, stands in.
-- Thin margins in release 3.1, each passing: setup +0.029 ns at slow (release 3.0: +0.120), clk skew 0.588 ns at slow against 0.6, and the worst clock pin slew 146.6 ps at typical against 150. That pin, `u_core.u_profile.g_pair[1].u_pair.word[41]`, and one other flop hang on a `buf_16` of the profile unit's data gate tree that also drives three leaf buffers, over about 400 um; the sizing has no larger buffer for it, and the split of slow nets handles leaf nets only. The third ECO round's timer read +0.119 ns of setup on the second round's sign-off parasitics, and the sign-off read +0.029 ns on the final layout; the difference was not traced to its nets.
-- Combinational power rose by 1.04 mW from release 3.0 to 3.1: in run 029, 1,576 cells named `hold*` take 1.59 mW, against 680 and 0.41 mW in run 024, while the repair logs report 728 hold insertions. Neither the count nor the reason for the extra hold cells was traced (runs/022-release-3.0.rst).
-- The sign-off's DRC took 3,873 s in run 029, against about 1,700 s in run 024; most of it was one KLayout process on the extra rules deck. The cause was not looked into.
-- Run 028 (commit 3c31599) failed three items, which the third ECO round and the leaf slew target of release 3.1 address (runs/022-release-3.0.rst); its build folder was lost with the machine before its own checks were read.
-- `ID` reads 0x5241_1802 in releases 2.1, 3.0 and 3.1, since `ID[7:0]` is the register map's revision and the locked bench fixes it. A host can't tell them apart by any register. Releases 3.0 and 3.1 also have chains of the same lengths (3,254 and 3,253 flops), so a test program tells them apart by the captured response of a pattern against each release's chain files (integration notes, section Changes from release 3.0).
-- The testbench and its cases are locked since release 3.0, so `make signoff` at the commits of releases 2.1 to 1.0 fails `lock` (Releases above). No earlier release has been rebuilt since.
-- The baseline (run 022, the folded design with release 2.1's flow) took 55.78 mW, 1.7% above release 2.1's 54.86 mW, more than the 1% the plan allows. The split puts 0.83 mW of the difference in hold buffers (1,248 against 664) and 0.13 mW in the tree builder's dummy loads. Why the new placement needed so many more hold buffers was not traced; run 024, with the sized tree, needed 680.
-- The global route stage repairs outside the router's incremental mode and routes the design again, and its setup repair removes no buffer (release 3.0's stage removes no buffer but still repairs incrementally). The incremental router failed with GRT-0228 after a buffer removal (run 023) and took over 40 minutes in `repair_design` with the added gates (run 025); neither cause inside the router was found. The stage's hold margin is then about 0 on the new routes, and the routed ECO rounds repair hold as before.
-- The ECO rounds release the SRAM input buffers' dont_touch before hold repair, after a hold repair stopped on one (RSZ-3009, run 026). Release 3.0 was built before that change and with two ECO rounds; release 3.1 has three.
-- The clock fanout guard runs ahead of the balancing step, after the tree's hold repair and after the balancing step. In run 029 the first pass split the three gated roots of 16 sinks (the sequencer's commit, lock and scale gates) and the later passes found nothing. It was seen to catch a planted 15-sink net (`make clock-fanout-fault`).
-- Six of release 3.1's gates (the offset unit's two estimates and its sample register, the replica's half-chip counter and its three tap groups) load in half the cycles, at the edge of the rule for a gate; the estimate gave them about 0.3 mW together. The capture FIFO's 336 words on `adc_clk` stay on a free clock, since a gate there would need the scan enable synchronized into `adc_clk`.
-- The stage-level power estimate (`scripts/power_estimate.tcl`) can't see clock gating: it takes the clock pins' activity from the earlier sign-off's simulation, so the gates were judged by the sign-off's figure alone.
-- The scan capture run is a zero-delay simulation. The bench's cell models and the reference both come from the kit's typical Liberty functions, so a wrong function there would fool both. It never reads a gate's test pin at the capture edge, the SRAMs' read data come from the simulation, output pins are not compared, and the four synchronizer flops off the chains are left out. Each register-group gate is open in at least one pattern and closed in another.
-- The offset unit's two subtractions keep their Brent-Kung trees by their line numbers in `rtl/ralt_offset.sv` (`flow/settings/synthesis.tcl`); an edit above them must keep the lines, as a comment in the RTL says.
-- Mutants: the gates change the draw. Release 3.1's gives 26 of 30 and 18 of 20, as release 3.0's did. Whole-design survivors: 1, the tracking lanes' sample register without its reset, a survivor of release 3.0's draw too; 19, the synchronized scan enable inverted at the test pin of the lock monitor's gate, which the registers' own enables hide at the pins; 22, the scan_out AND's `test_mode` input, which only scan mode shows; 23, a track block abandoned by a new sweep counted as closed (`close_valid` in the sequencer), new in this draw and not analysed further. Control survivors: 103, the square unit's early slot never reserved, where an assertion fails when the lanes dump two cycles early but cannot fire on the mutant, which differs only where the assertion would fire (106 in release 3.0's draw); 111, the detector's floor state no longer clearing the multiplier's step count, which is equivalent, since the 3-bit count is 0 after reset and wraps to 0 at the end of each multiplication, so it is 0 whenever the floor state is entered (read in `rtl/ralt_detector.sv`). The bench is locked, so no test was added for them.
+- Routing `top_layer` (`tool:` row in `signoff/pending`): the locked limit is Metal5 and the check counts the 44 chip ports, which the kit's pad cells put on their TopMetal2 bond pads, so no padded chip can pass it. It was tried again with signoff 1.6d in runs 005 to 031, the latest at commit c355308 (run 031 and its release run), with the same 44 ports. No signal wire is drawn above Metal5, and `scripts/check_signal_layers.py`, run by `make own-checks` and seen to fail on a moved segment, stands in.
+- Our own floorplan check fails on the final layout: the spare tie cell `spare_main_0_3_tie_0` lies 40.7 um from its island's point, 0.7 um beyond the 40 um radius. The legalization of the global route stage moved it; the check passes on the placed database, which CI checks. It still ties its island's spare gates. The spare cells are not locked in that stage, which is the cause to mend.
+- Thin margins, each passing: hold +0.030 ns at fast (release 3.1: +0.053), setup +0.073 ns at slow, clk skew 0.584 ns at slow against 0.6, and the worst clock pin slew 143.7 ps at typical against 150. The latest clk sinks are the profile pairs' word registers behind the profile's data gate, whose subtree is four levels deep; the balancing step places delay ahead of that gate on placement estimates.
+- Run 030, the first layout of the mended RTL (commit 2bf0be3), failed the sign-off's clock slew limit on one spare flop (243.9 ps at typical), our own clk skew check (0.824 ns, the same data gate subtree 0.34 ns later behind two balancing buffers) and the starting utilization (52.03%). Release 4.0 (run 031) differs from it by the trims of the new logic and the replica's Brent-Kung trees, not by a fix aimed at the skew, so the skew margin rests on that placement (runs/030-release-4.0.rst).
+- The testbench's twelve runs took 31 to 34 s of simulation together on a quiet machine and 40.0 s while two layouts shared the cores, against the 40 s that the sign-off's guidance asks for.
+- The case generator's own check of `defaults_nominal` fails: from an entry a half chip off, the prompt still moves by ±0.31 half chip in periods 9 to 24 against the check's quarter half chip, since the nominal loop rings with a period of 28 periods (specification, section Track loop and altitude). The case is written before the check and its bench run passes; the check is kept as it was.
+- The reference model refuses a case in which a track entry meets the end of a one-period sweep, which the RTL abandons as the specification says, so no case covers it.
+- The directed checks of `FREEZE` after the plan take it in three cycles in search and two in track, not in every cycle of the range; the profile registers around a swap are read in the cycle before the change and the cycle of it.
+- The weakest echo's offset in track (specification, loop table) was measured in the model only, over periods 301 to 400 of track, at 0.06 to 0.21 half chip with a standard deviation of 0.18 to 0.31, so the 0.24 of the analysis is not confirmed. The prompt loses 27% of its power midway between two half chips, so the lock test's margin on the weakest echo depends on the echo's fraction.
+- `ID` reads 0x5241_1802 in releases 2.1, 3.0, 3.1 and 4.0, since `ID[7:0]` is the register map's revision. A host can't tell them apart by any register; a test program tells release 4.0 by its chain lengths (3,267 and 3,266 flops) and releases 3.0 and 3.1 by the captured response of a pattern (integration notes, sections Changes from release 3.1 and Changes from release 3.0).
+- Combinational power is 6.25 mW (release 3.1: 5.90, release 3.0: 4.86); release 3.1's hold cells (1,576 cells named `hold*` against 728 insertions in its repair logs) were not reconciled, and release 4.0's were not counted.
+- The sign-off's DRC took 1,629 s in run 031, with the extra rules deck in parts (run 029: 3,873 s, run 024: about 1,700 s); a release run leaves the extra rules out above 10,000 cells, as before.
+- The global route stage repairs outside the router's incremental mode and routes the design again, and its setup repair removes no buffer. The incremental router failed with GRT-0228 after a buffer removal (run 023) and took over 40 minutes in `repair_design` with the added gates (run 025); neither cause inside the router was found. The stage's hold margin is then about 0 on the new routes, and the routed ECO rounds repair hold as before.
+- The ECO rounds release the SRAM input buffers' dont_touch before hold repair, after a hold repair stopped on one (RSZ-3009, run 026).
+- The clock fanout guard runs ahead of the balancing step, after the tree's hold repair and after the balancing step. It was seen to catch a planted 15-sink net (`make clock-fanout-fault`).
+- Six of the gates (the offset unit's two estimates and its sample register, the replica's half-chip counter and its three tap groups) load in half the cycles, at the edge of the rule for a gate. The capture FIFO's 336 words on `adc_clk` stay on a free clock, since a gate there would need the scan enable synchronized into `adc_clk`. The dither LFSR (17 flops) and the lead flags run on the free clock.
+- The stage-level power estimate (`scripts/power_estimate.tcl`) can't see clock gating: it takes the clock pins' activity from the earlier sign-off's simulation.
+- The scan capture run is a zero-delay simulation. The bench's cell models and the reference both come from the kit's typical Liberty functions, so a wrong function there would fool both. It never reads a gate's test pin at the capture edge, the SRAMs' read data come from the simulation, output pins are not compared, and the four synchronizer flops off the chains are left out.
+- The offset unit's two subtractions keep their Brent-Kung trees by their line numbers in `rtl/ralt_offset.sv` (`flow/settings/synthesis.tcl`, lines 81 and 82); an edit above them must keep the lines, as a comment in the RTL says. Synthesis moves area among units by several hundred um² with any edit (runs/030-release-4.0.rst), so the starting utilization's margin of 0.10% is small against it.
+- Mutants: release 4.0's draw gives 26 of 30 and 18 of 20. Whole-design survivors: 1, the tracking lanes' sample register without its reset; 19, the synchronized scan enable inverted at the test pin of the lock monitor's gate, which the registers' own enables hide at the pins; 22, the scan_out AND's `test_mode` input, which only scan mode shows; 24, a track block abandoned at a return to search counted as closed (`close_valid`), whose records go into the accumulating buffer, where the next sweep's first period writes over every bin of its range and bins outside it read as zero, so it is equivalent by that reading, not proved. Control survivors: 103, the square unit's early slot never reserved, which differs only where an assertion would fire; 112, the detector's floor state no longer clearing the multiplier's step count, which is equivalent, since the count is 0 whenever the floor state is entered (read in `rtl/ralt_detector.sv`). No test was added for them.
 - The Liberty models of the hand-off cover the functional mode only.
 - Spare cells: all 372 are free. Every spare flop is on `clk`, so a fix in the `adc_clk` or `spi_sclk` domain that needs a flop still needs all layers.
-- The tree builder's tap buffer `clk_trunk_4` ends about 207 um west of its scripted point in every build since release 1.1 (run 029: 206.9 um), moved by a legalization after the builder. Insertion and skew meet their limits with it.
+- The tree builder's tap buffer `clk_trunk_4` ends about 207 um west of its scripted point in every build since release 1.1, moved by a legalization after the builder.
 - Two FIFO overflows between the same two `clk` edges leave the overflow flag as it was and are not counted, which takes an `adc_clk` at more than twice its nominal rate.
 - The pair channels' logic is placed by the timing-driven placer, mostly at the mouths of the channels east of the SRAM column, not inside them. Placement regions per channel were tried (runs/006-new-flow.rst) and overflowed the global route.
 - The SRAMs could not share a clock leaf with their gated channel flops; the balancing step keeps each SRAM clock inside its channel registers' latency range instead (checked by `scripts/sram_clock.tcl`). Metal5 carries signals over the SRAMs.
 - The tracking lanes compute what lag lanes m-1 to m+1 compute (about 1,200 cells); the plan requires them. The skid buffer never holds more than two entries.
-- RTL freeze: commit 2b46878, `LAGS` = 24. Changes since, each with its reason in the specification (section Sizes and margins): the loop gains' reset values, release 1.2's overrange count and interrupt, release 2.1's interrupt re-arm and `ID` revision, and release 3.1's clock gates.
+- RTL freeze: commit 2b46878, `LAGS` = 24. Changes since, each with its reason in the specification: the loop gains' reset values, release 1.2's overrange count and interrupt, release 2.1's interrupt re-arm and `ID` revision, release 3.1's clock gates, and release 4.0's mends (replica dither, FREEZE and swap timing, settings at the plan, `DC_LEAK` = 0, status at a swap, no entry after an `ABORT`).
 
 ## Using the repository
 
@@ -90,6 +98,7 @@ Tools on the machine: OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang,
     make handoff              # hand-off views of the signed-off layout; handoff-check reads them back and handoff-check-faults sees it fail
     make picture-gates        # picture of the signed-off layout with the clock gates in red
     make picture-spares       # picture of the signed-off layout with the spare cells in red
+    scripts/altitude_study.py # mean ALTITUDE of the reference model in track against the echo's bin (--help)
 
 `make signoff` removes `build/flow` and rebuilds it; each stage reruns only when the content of its inputs changed (`flow/stage.sh`). Every view in `build/handoff` is made from committed files by `make signoff` followed by `make handoff`. `build/` holds every result and may be a link to a cache folder.
 
@@ -98,7 +107,7 @@ Tools on the machine: OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang,
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `freesia_ralt` is the chip top |
-| tb/ | top-level testbench (locked with the limits), scan shift, scan capture and four-state benches |
+| tb/ | top-level testbench, scan shift, scan capture and four-state benches |
 | model/ | bit-exact reference model |
 | tests/cases/ | generated test inputs and expected results, with their generator |
 | constraints/ | SDC for the `func` and `shift` modes |
