@@ -431,10 +431,9 @@ periods 33 to 64 of track, with three noise seeds each, its mean ``ALTITUDE``
 lies within 0.035 half chip of the echo at fractions 0, 0.25, 0.5, 0.75 and
 0.85 of a half chip (echo centred on its bin, see Sizes and margins), with a
 standard deviation of at most 0.07 within a run (``scripts/altitude_study.py
---centre 0.5``). The weakest echo, over periods 301 to 400 of track, sat 0.06
-to 0.21 half chip beyond the echo with a standard deviation of 0.18 to 0.31
-(on the model with the 23-bit LFSR of an earlier build), so its offset is below
-the bound but not measured well. The testbench checks the mean of 20 periods
+--centre 0.5``). The weakest echo, over periods 301 to 400 of track with three
+seeds, sits 0.02 to 0.17 half chip beyond the echo with a standard deviation of
+0.23 to 0.28, so its offset is below the bound but not measured well. The testbench checks the mean of 20 periods
 on the nominal echo at three fractions within 0.3 half chip (run track).
 
 19 is the smallest ``KP_SHIFT`` that keeps the strongest echo below the ringing

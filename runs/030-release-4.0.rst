@@ -280,7 +280,8 @@ What failed or went unchecked
   layout was not released.
 - The bench took 40.0 s under load, at the 40 s guidance.
 - The weakest echo's offset was measured in the model alone, not in the
-  bench, and not well (standard deviation 0.18 to 0.31 half chip).
+  bench, and not well (0.02 to 0.17 half chip beyond the echo, standard
+  deviation 0.23 to 0.28 half chip).
 - The case generator's check of ``defaults_nominal`` fails and is kept.
 - The model refuses an entry that meets the end of a one-period sweep, and no
   case covers it.

@@ -62,7 +62,7 @@ Worst setup path: the tracking lanes' `track_valid[2]` into the squarer's `produ
 - The case generator's own check of `defaults_nominal` fails: from an entry a half chip off, the prompt still moves by ±0.31 half chip in periods 9 to 24 against the check's quarter half chip, since the nominal loop rings with a period of 28 periods (specification, section Track loop and altitude). The case is written before the check and its bench run passes; the check is kept as it was.
 - The reference model refuses a case in which a track entry meets the end of a one-period sweep, which the RTL abandons as the specification says, so no case covers it.
 - The directed checks of `FREEZE` after the plan take it in three cycles in search and two in track, not in every cycle of the range; the profile registers around a swap are read in the cycle before the change and the cycle of it.
-- The weakest echo's offset in track (specification, loop table) was measured in the model only, over periods 301 to 400 of track, at 0.06 to 0.21 half chip with a standard deviation of 0.18 to 0.31, so the 0.24 of the analysis is not confirmed. The prompt loses 27% of its power midway between two half chips, so the lock test's margin on the weakest echo depends on the echo's fraction.
+- The weakest echo's offset in track (specification, loop table) was measured in the model only, over periods 301 to 400 of track with three seeds, at 0.02 to 0.17 half chip beyond the echo with a standard deviation of 0.23 to 0.28, so the 0.24 of the analysis is not confirmed. The prompt loses 27% of its power midway between two half chips, so the lock test's margin on the weakest echo depends on the echo's fraction.
 - `ID` reads 0x5241_1802 in releases 2.1, 3.0, 3.1 and 4.0, since `ID[7:0]` is the register map's revision. A host can't tell them apart by any register; a test program tells release 4.0 by its chain lengths (3,267 and 3,266 flops) and releases 3.0 and 3.1 by the captured response of a pattern (integration notes, sections Changes from release 3.1 and Changes from release 3.0).
 - Combinational power is 6.25 mW (release 3.1: 5.90, release 3.0: 4.86); release 3.1's hold cells (1,576 cells named `hold*` against 728 insertions in its repair logs) were not reconciled, and release 4.0's were not counted.
 - The sign-off's DRC took 1,629 s in run 031, with the extra rules deck in parts (run 029: 3,873 s, run 024: about 1,700 s); a release run leaves the extra rules out above 10,000 cells, as before.
