@@ -195,7 +195,12 @@ route stage's on), where the spare cells are not locked. The planted faults of
 the own checks were caught 10 of 10, the power split matched the report in
 every group and caught 6 of 6 faults, and ``make handoff``,
 ``make handoff-check`` and ``make handoff-check-faults`` (5 of 5) passed on
-the layout with the sign-off's parasitics. RELEASE_RUN_RECORD
+the layout with the sign-off's parasitics. The release run (``--release -j 4``,
+same clone and layout) gave SIGNOFF FAIL, 29 passed, failing only the routing
+``top_layer`` item, with ``lock``, ``goals`` and ``record`` passing; its DRC
+left out the kit's extra rules deck (over 10,000 cells), which the whole run
+ran and passed. CI (``.ci/run``, empty HOME, fresh clone) passed at c355308 in
+8 min 52 s and at 2092d5c in 8 min 30 s.
 
 Before and after
 ----------------

@@ -2,7 +2,7 @@
 
 freesia-ralt is the baseband processor of a pseudo-noise radar altimeter in IHP SG13G2 at 137.5 MHz. It drives the transmitter with a 1,023-chip code at 34.375 Mchip/s, reads a dual 10-bit ADC at two complex samples per chip, correlates the echo in a bank of lag lanes at half-chip spacing, accumulates a 1,024-bin delay profile in eight 256x32 SRAMs, finds the earliest ground return and tracks it with a second-order code-delay loop. The chip is one flat level, `freesia_ralt`, with a 64-pad ring for a 64-lead QFN.
 
-Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row, and one of our own checks fails by 0.7 um (a spare tie cell). Release 4.0 is the current release.** Release 4.0 mends the chip's function in release 3.1's outline (runs/030-release-4.0.rst): the lanes see the replica through a dither, so the track loop and `ALTITUDE` follow the echo's fractional delay (release 3.1 read up to 1.3 half chips off); no swap happens in a cycle in which `FREEZE` is set; every `SWEEP` and `POWER_SHIFT` field is taken at frame 4,074; `DC_LEAK` = 0 removes nothing; `SEQ`, `COMPLETED`, `PROFILE_RANGE` and `PROFILE_DATA` change together at a swap; and a detector run under way at an `ABORT` makes no entry. Run 031, the steps of `make signoff` from an empty `build/` in a fresh clone (the layout from commit 1a9f2fa, the sign-off at c355308, whose layout inputs are the same), built release 4.0 from synthesis to the filled GDS, and the whole sign-off on it gave SIGNOFF OPEN: 28 checks pass, the power goals among them (`power_mw` at most 44.0 and `clock_power_mw` at most 16.0), and only the routing check's `top_layer` item is open, which counts the chip's ports on the kit's TopMetal2 bond pads, with our own signal-layer check standing in. Our own checks, the scan capture run among them, the power split and their planted faults pass on the release 4.0 layout, all but the floorplan check of the final layout, on which one spare tie cell lies 40.7 um from its island's point against the 40 um radius (What is open). **Release 4.0** is commit c355308. RELEASE_RUN_TEXT
+Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row, and one of our own checks fails by 0.7 um (a spare tie cell). Release 4.0 is the current release.** Release 4.0 mends the chip's function in release 3.1's outline (runs/030-release-4.0.rst): the lanes see the replica through a dither, so the track loop and `ALTITUDE` follow the echo's fractional delay (release 3.1 read up to 1.3 half chips off); no swap happens in a cycle in which `FREEZE` is set; every `SWEEP` and `POWER_SHIFT` field is taken at frame 4,074; `DC_LEAK` = 0 removes nothing; `SEQ`, `COMPLETED`, `PROFILE_RANGE` and `PROFILE_DATA` change together at a swap; and a detector run under way at an `ABORT` makes no entry. Run 031, the steps of `make signoff` from an empty `build/` in a fresh clone (the layout from commit 1a9f2fa, the sign-off at c355308, whose layout inputs are the same), built release 4.0 from synthesis to the filled GDS, and the whole sign-off on it gave SIGNOFF OPEN: 28 checks pass, the power goals among them (`power_mw` at most 44.0 and `clock_power_mw` at most 16.0), and only the routing check's `top_layer` item is open, which counts the chip's ports on the kit's TopMetal2 bond pads, with our own signal-layer check standing in. Our own checks, the scan capture run among them, the power split and their planted faults pass on the release 4.0 layout, all but the floorplan check of the final layout, on which one spare tie cell lies 40.7 um from its island's point against the 40 um radius (What is open). **Release 4.0** is commit c355308. Its release run (`signoff run signoff/freesia_ralt.toml --release -j 4`, on run 031's layout in the same clone) passes 29 checks, `lock`, `goals` and `record` among them, and fails only the routing `top_layer` item, because the release bars fail every open item, as for the earlier releases; its DRC leaves out the kit's extra rules deck above 10,000 cells, which the whole run 031 ran and passed. Later commits add the records and the hand-off tables of run 031.
 
 ![Layout of release 4.0, its 41 clock gates in red](runs/031-gates.png)
 
@@ -10,7 +10,7 @@ Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row, an
 
 | release | commit | layout | starting utilization | release run |
 |---|---|---|---|---|
-| 4.0 | c355308 | run 031 (the steps of `make signoff` at c355308) | 51.90% with the spares | RELEASE_ROW_TEXT |
+| 4.0 | c355308 | run 031 (the steps of `make signoff` at c355308) | 51.90% with the spares | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/030-release-4.0.rst) |
 | 3.1 | b5445bf | run 029 (`make signoff` at b5445bf) | 51.76% with the spares | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/022-release-3.0.rst) |
 | 3.0 | 2522809 | run 024 (`make signoff` at 2522809) | 51.90% with the spares | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/022-release-3.0.rst) |
 | 2.1 | fa1b4ba | run 021 (`make signoff` at fa1b4ba): release 2.0 rebuilt, then the metal-only ECO | release 2.0's, 51.92% | SIGNOFF FAIL, 30 passed, failed only the `top_layer` item (runs/020-release-2.1.rst) |
@@ -19,13 +19,13 @@ Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row, an
 | 1.1 | ded2ac4 | run 012 (`make signoff` at ce25150) | 51.95% | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/012-release-1.1.rst) |
 | 1.0 | 6e16f1f | run 008 (`make signoff` at 62def9d) | 52.2% (missed) | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/008-signoff.rst) |
 
-Each release rebuilds from its own commit with an empty `build/`: `git checkout c355308` (4.0), `b5445bf` (3.1), `2522809` (3.0), `fa1b4ba` (2.1), `59968e7` (2.0), `eb4deb1` (1.2), `ded2ac4` (1.1) or `6e16f1f` (1.0), then `make signoff`. `signoff lock` compares the specification's limits alone, which are the same at every release commit, so the lock passes at each of them (checked with `signoff lock` at 59968e7 and fa1b4ba); earlier releases' benches are their own. No earlier release has been rebuilt this time. At release 2.1's commit, `make signoff` builds release 2.0's database from the sources of that commit, signs it off, applies `eco/rearm.patch` to a copy of the sources, builds the ECO from `eco/map.txt` on the database and signs that off, and `make eco-handoff` then builds its views. At release 1.2's commit, `make signoff` builds release 1.1's database and then release 1.2's ECO on it in the same way (run 016). Release 4.0 is a full layout from the RTL and needs none of those ECO scripts, which stay at those commits.
+Each release rebuilds from its own commit with an empty `build/`: `git checkout c355308` (4.0), `b5445bf` (3.1), `2522809` (3.0), `fa1b4ba` (2.1), `59968e7` (2.0), `eb4deb1` (1.2), `ded2ac4` (1.1) or `6e16f1f` (1.0), then `make signoff`. `signoff lock` compares the specification's limits alone, which are the same at every release commit, so the lock should pass at each of them; `signoff lock` was run at 59968e7 and fa1b4ba and passed there. The earlier releases' benches are their own. No earlier release has been rebuilt this time. At release 2.1's commit, `make signoff` builds release 2.0's database from the sources of that commit, signs it off, applies `eco/rearm.patch` to a copy of the sources, builds the ECO from `eco/map.txt` on the database and signs that off, and `make eco-handoff` then builds its views. At release 1.2's commit, `make signoff` builds release 1.1's database and then release 1.2's ECO on it in the same way (run 016). Release 4.0 is a full layout from the RTL and needs none of those ECO scripts, which stay at those commits.
 
-Run 031 ran the steps of the `signoff` target one by one in the same order (the layout to the third ECO round with the two parasitics runs between, then the whole sign-off, our own checks and the power split), so that the sign-off, own checks and hand-off could share the machine with other work. The commit that runs them is c355308; its layout inputs are those of 1a9f2fa, on which the layout started, and `make eco3` at c355308 found every stage up to date.
+Run 031 ran the commands of the `signoff` target one by one (the layout to the third ECO round with the two parasitics runs between, then the whole sign-off, our own checks and the power split), so that the layout could start while the tests and documents were still being finished. Our own checks ran beside the sign-off once its parasitics were written, where the target runs them after it. The layout started at 1a9f2fa; the sign-off ran at c355308, whose layout inputs are the same, and `make eco3` there found every stage up to date.
 
 ## Targets and results
 
-Every figure in this table comes from run 031 (release 4.0, commit c355308): the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults, and the power split. CI (`.ci/run`, empty HOME, fresh clone) passed at commit c355308 on the build machine in 8 min 52 s. `make handoff`, `make handoff-check` and `make handoff-check-faults` ran on run 031's layout with its sign-off parasitics (both pass, 5 of 5 damaged views caught), and `doc/handoff_*.rst` are its tables. Run 029 is release 3.1, and runs/030-release-4.0.rst compares the two.
+Every figure in this table comes from run 031 (release 4.0, commit c355308): the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults, and the power split. CI (`.ci/run`, empty HOME, fresh clone) passed on the build machine at commit c355308 in 8 min 52 s and at 2092d5c (c355308 with the run 031 records) in 8 min 30 s. `make handoff`, `make handoff-check` and `make handoff-check-faults` ran on run 031's layout with its sign-off parasitics (both pass, 5 of 5 damaged views caught), and `doc/handoff_*.rst` are its tables. Run 029 is release 3.1, and runs/030-release-4.0.rst compares the two.
 
 | target | limit | result, run 031 (release 4.0) |
 |---|---|---|
