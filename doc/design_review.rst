@@ -154,7 +154,9 @@ Second review
        arrives four half chips early, about 8.7 m low.
      - high
      - The read side inserts a zero sample below three words and drops one above
-       five, counting each, so latency stays within one sample.
+       five, counting each, so the latency from an ADC edge to its sample's
+       cycle stays between 11 and 17 core cycles and the echo within 1.5 half
+       chips of its delay (specification, section Sizes and margins).
      - ``fifo_slip`` (``adc_clk`` 400 ppm slow and fast, slip counts, echo bin within one)
      - passes: ``fifo_slip`` (run 008)
    * - SR-3

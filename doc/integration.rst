@@ -265,8 +265,11 @@ clock          pin  frequency               notes
 =============  ===  ======================  ===================================================
 
 ``clk`` and ``adc_clk`` may come from unrelated oscillators. A difference in
-frequency costs an occasional FIFO slip, counted in ``FIFO_SLIPS``, and does not
-move the measured delay.
+frequency costs an occasional FIFO slip, counted in ``FIFO_SLIPS``. The measured
+delay moves with the phase of the two clocks: it takes a new offset at each
+start of the capture FIFO (reset or ``CAPTURE_RESTART``), slides with their rate
+difference between slips and steps back at each slip, by up to 1.5 half chips
+in all (Programming).
 
 The clock tree figures run from the clock pad to the clock pin of every flop
 and every SRAM, with propagated clocks on the sign-off's parasitics and without
@@ -356,8 +359,17 @@ specification, section Sizes and margins), so a bin ``b`` stands for a
 round-trip delay of ``b - 8`` half chips at 14.545 ns each, or about 2.18 m of
 altitude per bin. In track, ``ALTITUDE - 8`` is the round-trip delay in half
 chips less a quarter half chip when ``adc_clk`` rises half a ``clk`` period after
-``clk``. That offset follows the phase of the two clocks, so the host calibrates
-it once for its board (specification, Sizes and margins).
+``clk``. In general the offset is ``(T - 14) / 2`` half chips, where ``T`` is
+the time in core cycles from the ``adc_clk`` edge that captures an ADC word to
+the start of its sample's cycle, 13.5 at that phase. The two clocks are
+asynchronous, so ``T`` takes a new value from 13 to 15 cycles at each start of
+the capture FIFO (reset or ``CAPTURE_RESTART``) and, when their rates differ,
+slides between slips, down to 11 cycles for a slow ``adc_clk`` and up to 17 for
+a fast one. ``ALTITUDE - 8`` thus lies within 1.5 half chips of the round-trip
+delay, and within a half chip of it while ``adc_clk`` runs at exactly half
+``clk``. No calibration removes the offset, since the chip has no time
+reference for ``adc_clk`` (specification, section Sizes and margins, Echo
+latency).
 
 Scan test
 ---------
@@ -464,6 +476,8 @@ Further items are added here as they are found.
 - One spare tie cell, ``spare_main_0_3_tie_0``, lies 40.7 um from its island's
   point, 0.7 um beyond the island's radius, after the legalization of the
   global route stage moved it. It still ties the island's spare gates.
-- The offset between ``ALTITUDE`` and the delay at the pins depends on the
-  phase of ``adc_clk`` against ``clk`` (Programming), so the host calibrates it
-  once for its board.
+- The offset between ``ALTITUDE`` and the delay at the pins moves with the
+  phase of ``adc_clk`` against ``clk`` (Programming): it takes a new value at
+  each start of the capture FIFO and slides between slips when the two rates
+  differ, by up to 1.5 half chips (about 3.3 m of altitude) in all, and no
+  calibration removes it.

@@ -115,19 +115,19 @@ level ``L``    action                                        counted as
 6 to 16        pop two words, the second is the sample       dropped
 =============  ============================================  ===================
 
-A drop frees its second word for the write side one cycle after the first.
-The regulation keeps the latency within one sample of its value at the start, so
-a slow or fast ``adc_clk`` costs an occasional slip and never shifts the measured
-delay. The read side never pops below three words, so once it runs the level stays at
-2 or more and an empty FIFO cannot occur. At exactly half the core clock the
-level seen in the I cycles never leaves 3 to 5, and between them it can read one
-more or one less. The write side sees
-the level about three words higher than the read side, because each pointer
-reaches the other side two flops late, so 16 words are needed for the write side
-never to find the FIFO full while the read side regulates at 6. With 8 words a
-fast ``adc_clk`` overflowed at each drop. A zero
-sample has I = Q = 0 after offset removal, no overrange, and leaves the DC
-estimate unchanged.
+A drop frees its second word for the write side one cycle after the first. The
+regulation keeps the time from an ``adc_clk`` edge to its sample's cycle between
+11 and 17 core cycles, and between 13 and 15 at the start, so a slow or fast
+``adc_clk`` costs an occasional slip and shifts the measured delay by up to 1.5
+half chips (section Sizes and margins, Echo latency). The read side never pops
+below three words, so once it runs the level stays at 2 or more and an empty
+FIFO cannot occur. At exactly half the core clock the level seen in the I cycles
+never leaves 3 to 5, and between them it can read one more or one less. The
+write side sees the level about three words higher than the read side, because
+each pointer reaches the other side two flops late, so 16 words are needed for
+the write side never to find the FIFO full while the read side regulates at 6.
+With 8 words a fast ``adc_clk`` overflowed at each drop. A zero sample has
+I = Q = 0 after offset removal, no overrange, and leaves the DC estimate unchanged.
 
 **Offset removal.** Each rail keeps a DC estimate ``dc`` of 26 bits (10 integer
 and 16 fraction bits, two's complement), cleared by reset. For a popped value
@@ -1070,8 +1070,9 @@ cycle                 event
 the FIFO write, two synchronizer flops, the level seen at four words and the
 four-cycle read pipeline. Since ``code_out`` lags the core's transmit code by one
 cycle, an echo of zero delay at the pins peaks in bin 8, and an echo delayed by
-``2d`` core cycles peaks in bin ``8 + d``. The regulation keeps this within one
-sample when ``adc_clk`` drifts.
+``2d`` core cycles peaks in bin ``8 + d``. Another phase or rate of ``adc_clk``
+changes the 13.5 cycles and moves the bins with it, as the last paragraph of
+this section gives.
 
 For an echo without a band limit, every pin delay from ``2d - 0.5`` to
 ``2d + 1.5`` core cycles gives the samples of bin ``8 + d`` exactly, because the
@@ -1083,5 +1084,38 @@ follow the delay between those steps. The track loop then puts the prompt on the
 echo, so an echo delayed by ``2d + 0.5`` cycles reads ``ALTITUDE = 8 + d``, and
 ``ALTITUDE - 8`` is the pin delay in half chips less 0.25. That quarter half chip
 belongs to this phase of ``adc_clk`` against ``clk`` (rising edges half a ``clk``
-period apart, as in the testbench). Another phase moves it by up to a half chip,
-so a host calibrates the offset once for its board.
+period apart, as in the testbench).
+
+In general ``ALTITUDE - 8`` is the pin delay in half chips plus ``(T - 14) / 2``,
+where ``T`` is the time in core cycles from the ``adc_clk`` edge that captures a
+word to the start of its sample's cycle (13.5 above). Since ``adc_clk`` and
+``clk`` are asynchronous, ``T`` takes a new value at each start of the capture
+FIFO (reset or ``CAPTURE_RESTART``) and, when their rates differ, slides between
+slips. The FIFO's regulation bounds it (section Sample path, FIFO): each level
+that the read side can see in an I cycle stands for a window of ``T`` one
+sample (two cycles) wide, and the read side starts at four words, inserts a
+zero sample at two and drops a word at six. So:
+
+=============================  ============================  ==============================
+``adc_clk``                    ``T`` (core cycles)           ``(T - 14) / 2`` (half chips)
+=============================  ============================  ==============================
+at the start of the FIFO       13 to 15, set by the phase    -0.5 to +0.5
+exactly half the core clock    stays at its start value      as at the start
+slow                           falls to 11, then 11 to 13,   down to -1.5, then -1.5 to -0.5
+                               rising by 2 at each
+                               inserted zero sample
+fast                           rises to 17, then 15 to 17,   up to +1.5, then +0.5 to +1.5
+                               falling by 2 at each
+                               dropped word
+=============================  ============================  ==============================
+
+``ALTITUDE - 8`` therefore lies within 1.5 half chips of the pin delay, and
+within a half chip of it while ``adc_clk`` runs at exactly half the core clock.
+An ``adc_clk`` off its rate by a fraction ``f`` moves ``T`` by ``f`` cycles a
+core cycle, down for a slow one and up for a fast one, 0.08 cycle or 0.041 half
+chip a code period at 20 ppm, and each slip steps it back by one sample (at 20
+ppm about every 25 code periods), a step that the loop follows with its step
+response (section Track loop and altitude). The core has no time reference for
+``adc_clk``, so no calibration removes this error, and the requirements give no
+accuracy figure for ``ALTITUDE``. The window edges above come from the FIFO's
+thresholds.

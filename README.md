@@ -54,12 +54,13 @@ Worst setup path: the tracking lanes' `track_valid[2]` into the squarer's `produ
 
 ## What is open
 
-- Routing `top_layer` (`tool:` row in `signoff/pending`): the locked limit is Metal5 and the check counts the 44 chip ports, which the kit's pad cells put on their TopMetal2 bond pads, so no padded chip can pass it. It was tried again with signoff 1.6d in runs 005 to 031, the latest at commit c355308 (run 031 and its release run), with the same 44 ports. No signal wire is drawn above Metal5, and `scripts/check_signal_layers.py`, run by `make own-checks` and seen to fail on a moved segment, stands in.
+- Routing `top_layer` (`tool:` row in `signoff/pending`): the locked limit is Metal5 and the check counts the 44 chip ports, which the kit's pad cells put on their TopMetal2 bond pads, so no padded chip can pass it. It was tried again with signoff 1.6d in runs 005 to 031 (run 031's release run too) and once more at commit a695e32 on run 031's layout, with the same 44 ports. No signal wire is drawn above Metal5, and `scripts/check_signal_layers.py`, run by `make own-checks` and seen to fail on a moved segment, stands in.
 - Our own floorplan check fails on the final layout: the spare tie cell `spare_main_0_3_tie_0` lies 40.7 um from its island's point, 0.7 um beyond the 40 um radius. The legalization of the global route stage moved it; the check passes on the placed database, which CI checks. It still ties its island's spare gates. The spare cells are not locked in that stage, which is the cause to mend.
 - Thin margins, each passing: hold +0.030 ns at fast (release 3.1: +0.053), setup +0.073 ns at slow, clk skew 0.584 ns at slow against 0.6, and the worst clock pin slew 143.7 ps at typical against 150. The latest clk sinks are the profile pairs' word registers behind the profile's data gate, whose subtree is four levels deep; the balancing step places delay ahead of that gate on placement estimates.
 - Run 030, the first layout of the mended RTL (commit 2bf0be3), failed the sign-off's clock slew limit on one spare flop (243.9 ps at typical), our own clk skew check (0.824 ns, the same data gate subtree 0.34 ns later behind two balancing buffers) and the starting utilization (52.03%). Release 4.0 (run 031) differs from it by the trims of the new logic and the replica's Brent-Kung trees, not by a fix aimed at the skew, so the skew margin rests on that placement (runs/030-release-4.0.rst).
 - The testbench's twelve runs took 31 to 34 s of simulation together on a quiet machine and 40.0 s while two layouts shared the cores, against the 40 s that the sign-off's guidance asks for.
 - The case generator's own check of `defaults_nominal` fails: from an entry a half chip off, the prompt still moves by ±0.31 half chip in periods 9 to 24 against the check's quarter half chip, since the nominal loop rings with a period of 28 periods (specification, section Track loop and altitude). The case is written before the check and its bench run passes; the check is kept as it was.
+- `ALTITUDE - 8` is the round-trip delay plus an offset that the chip can't know: `(T - 14) / 2` half chips, where `T` is the time from the `adc_clk` edge that captures a word to its sample's cycle. The offset takes a new value from -0.5 to +0.5 half chip at each start of the capture FIFO, and with a slow or fast `adc_clk` it slides between slips, down to -1.5 or up to +1.5 half chips (about 3.3 m of altitude), so no calibration removes it (specification, section Sizes and margins, Echo latency). The requirements give no accuracy figure for `ALTITUDE`. The bounds come from the FIFO's thresholds and are not measured on the RTL: the bench's `fifo_slip` run checks only that the detector's bin stays within one of its bin at the nominal rate with `adc_clk` 400 ppm slow and fast, and the other runs use one phase of `adc_clk`, whose offset is -0.25 half chip.
 - The reference model refuses a case in which a track entry meets the end of a one-period sweep, which the RTL abandons as the specification says, so no case covers it.
 - The directed checks of `FREEZE` after the plan take it in three cycles in search and two in track, not in every cycle of the range; the profile registers around a swap are read in the cycle before the change and the cycle of it.
 - The weakest echo's offset in track (specification, loop table) was measured in the model only, over periods 301 to 400 of track with three seeds, at 0.02 to 0.17 half chip beyond the echo with a standard deviation of 0.23 to 0.28, so the 0.24 of the analysis is not confirmed. The prompt loses 27% of its power midway between two half chips, so the lock test's margin on the weakest echo depends on the echo's fraction.
