@@ -25,7 +25,7 @@ Run 031 ran the commands of the `signoff` target one by one (the layout to the t
 
 ## Targets and results
 
-Every figure in this table comes from run 031 (release 4.0, commit c355308): the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults, and the power split. CI (`.ci/run`, empty HOME, fresh clone) passed on the build machine at commit c355308 in 8 min 52 s and at 2092d5c (c355308 with the run 031 records) in 8 min 30 s. `make handoff`, `make handoff-check` and `make handoff-check-faults` ran on run 031's layout with its sign-off parasitics (both pass, 5 of 5 damaged views caught), and `doc/handoff_*.rst` are its tables. Run 029 is release 3.1, and runs/030-release-4.0.rst compares the two.
+Every figure in this table comes from run 031 (release 4.0, commit c355308): the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults, and the power split. CI (`.ci/run`, empty HOME, fresh clone) passed on the build machine at commit c355308 in 8 min 52 s, at 2092d5c (c355308 with the run 031 records) in 8 min 30 s, and at 70f1c76 (the documents of the offset between `ALTITUDE` and the pin delay) in 8 min 43 s. `make handoff`, `make handoff-check` and `make handoff-check-faults` ran on run 031's layout with its sign-off parasitics (both pass, 5 of 5 damaged views caught), and `doc/handoff_*.rst` are its tables. Run 029 is release 3.1, and runs/030-release-4.0.rst compares the two.
 
 | target | limit | result, run 031 (release 4.0) |
 |---|---|---|
