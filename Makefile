@@ -83,7 +83,8 @@ clock_tree: place
 # global route and fill cells
 global_route: clock_tree
 	@$(STAGE) global_route "$(GLOBAL_ROUTE_DB)" \
-	  "$(CLOCK_TREE_DB) $(ROUTING) flow/global_route.tcl flow/clock_fanout.tcl flow/settings/clock_tree.tcl" \
+	  "$(CLOCK_TREE_DB) $(ROUTING) flow/global_route.tcl flow/clock_fanout.tcl flow/sram_diodes.tcl \
+	   flow/settings/clock_tree.tcl" \
 	  $(OPENROAD) flow/global_route.tcl
 	@grep "timing:\|^Total" $(FLOW_BUILD)/logs/global_route.log | tail -2
 
@@ -100,7 +101,7 @@ route: global_route
 # repair. $(1) is the round's build folder, $(2) its prefix, $(3) its routed
 # source, $(4) the sign-off parasitics of that source (empty: the round
 # extracts its own).
-ECO_INPUTS := $(ROUTING) constraints/shift.sdc flow/settings/eco.tcl flow/eco.tcl
+ECO_INPUTS := $(ROUTING) constraints/shift.sdc flow/settings/eco.tcl flow/eco.tcl flow/sram_diodes.tcl
 eco_spef = $(if $(1),ECO_SPEF_DIR=$(dir $(firstword $(1))))
 eco_round = \
 	env FLOW_BUILD=$(1) $(STAGE) $(2)_func "$(1)/$(2)_func.odb" "$(3) $(4) $(ECO_INPUTS)" \

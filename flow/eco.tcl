@@ -446,6 +446,25 @@ if {$step eq "antenna"} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+
+  # SRAM pins that the round's edits left without a diode
+  source flow/sram_diodes.tcl
+  lassign [missing_sram_diodes $sram_diode_reach $sram_diode_fanout_limit] missing full
+  puts "eco: [llength $missing] SRAM pins without a diode, $full more on nets at the fanout limit"
+  if {[llength $missing]} {
+    global_route -start_incremental
+    set nets [legalize_sram_diodes [insert_sram_diodes $antenna_diode $sram_diode_reach $sram_diode_fanout_limit]]
+    global_route -end_incremental
+    set block [ord::get_db_block]
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -droute_end_iter $route_iterations -output_drc $build/reports/${prefix}_drc.rpt -verbose 1
+  }
+
   set violations [check_antennas]
   for {set round 1} {$violations > 0 && $round <= $eco_antenna_rounds} {incr round} {
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $eco_antenna_margin

@@ -45,6 +45,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
   -sequence $route_repair_moves
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 detailed_placement
+
+# SRAM pin diodes, before the nets are routed again
+source flow/sram_diodes.tcl
+legalize_sram_diodes [insert_sram_diodes $antenna_diode $sram_diode_reach $sram_diode_fanout_limit]
+
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -24,7 +24,13 @@ check() {
   local name=$1
   shift
   "$@" > "$out/logs/$name.log" 2>&1
-  local status=$?
+  report "$name" $?
+}
+
+# report NAME STATUS: the verdict line of a check that has run
+report() {
+  local name=$1
+  local status=$2
   local verdict
   verdict=$(grep -E ': (PASS|FAIL)|^check_floorplan: ' "$out/logs/$name.log" | tail -1)
   if [[ $status -eq 0 && -n $verdict && $verdict != *FAIL* ]]; then
@@ -36,10 +42,15 @@ check() {
   fi
 }
 
+# The GDS antenna check takes about half an hour, so it runs beside the rest.
+scripts/check_antenna_gds.sh "$gds" "$out/antenna" 4 > "$out/logs/antenna_gds.log" 2>&1 &
+antenna_check=$!
+
 # Parasitics are signoff's where a whole run has written them, and otherwise
 # extracted here with the kit's corner rules.
 declare -A spef
 extracted=()
+extractions=()
 for corner in slow fast; do
   if [[ $spef_dir == estimate ]]; then
     export CHECK_PARASITICS=estimate
@@ -56,10 +67,13 @@ for corner in slow fast; do
       extracted+=("$corner")
       env CHECK_DB="$database" CHECK_CORNER=$corner CHECK_SPEF="${spef[$corner]}" \
         $openroad scripts/extract_parasitics.tcl > "$out/logs/extract_$corner.log" 2>&1 &
+      extractions+=($!)
     fi
   fi
 done
-wait
+for extraction in "${extractions[@]}"; do
+  wait "$extraction"
+done
 for corner in "${extracted[@]}"; do
   printf '%-24s %s\n' "extract_$corner" "$(grep -E '^extraction' "$out/logs/extract_$corner.log" | tail -1)"
 done
@@ -108,6 +122,8 @@ check signal_layers python3 scripts/check_signal_layers.py "${database%.odb}.def
 check scan_shift scripts/scan_shift.sh "$database" "$out/scan"
 check scan_capture scripts/scan_capture.sh "$database" "$out/scan_capture"
 check four_state scripts/four_state.sh "$out/four_state"
+wait $antenna_check
+report antenna_gds $?
 
 if [[ $failed -gt 0 ]]; then
   echo "own checks: FAIL ($failed checks failed on $database)"

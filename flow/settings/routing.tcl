@@ -16,6 +16,10 @@ set route_repair_moves "sizeup,swap,clone,split"
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set antenna_iterations 3
+# A diode within this reach of an SRAM pin serves it. The fanout limit is the
+# constraints' own.
+set sram_diode_reach 20.0
+set sram_diode_fanout_limit 8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # detailed route
