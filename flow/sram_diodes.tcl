@@ -6,7 +6,9 @@
 # an SRAM output net, gets its own diode next to the pin, before the nets are
 # routed. Tie nets are left out, because their cell sits among the eight
 # neighbouring pins that it ties. A net already at the fanout limit gets no
-# diode, and the count of those is reported.
+# diode, and the count of those is reported. The diodes are not dont_touch,
+# since hold repair buffers ahead of an SRAM pin and its diode together and
+# stopped on a dont_touch diode (RSZ-3006).
 
 # pins that need a diode: {iterm x y}
 proc sram_diode_pins {} {
@@ -99,7 +101,6 @@ proc insert_sram_diodes {diode_master reach_um fanout_limit} {
     $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
-    $diode setDoNotTouch 1
     lappend created [list $diode $iterm]
   }
   puts "sram diodes: [llength $created] placed, $full pins on nets at the fanout limit"
