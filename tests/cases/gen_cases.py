@@ -709,6 +709,7 @@ def lock_loss_case(name, gain_auto, seed):
         base = entry + index * PERIOD + 900
         case.read(REG_STATUS, at=base, mask=STATUS_MASK & ~0x10)
         case.read(REG_LOCK_STATUS)
+        case.read(REG_NCO_RATE)
         if index % 2 == 0:
             case.read(REG_LOCK_SUM)
             case.read(REG_LOCK_THRESHOLD)
@@ -729,6 +730,18 @@ def check_lock_loss(case, chip, gain_auto):
         assert max(gains) > gains[0], "gain never rose: %s" % gains
         thresholds = [value for _, name, value in case.checks if name == "LOCK_THRESHOLD"]
         assert len(set(thresholds)) > 1, "lock threshold never scaled"
+
+    # The rate must leave the nominal value in track, so that a loop which kept
+    # it into search would read differently there
+    rates = {1: [], 2: []}
+    mode = None
+    for _, name, value in case.checks:
+        if name == "STATUS":
+            mode = value & 3
+        elif name == "NCO_RATE" and mode in rates:
+            rates[mode].append(value)
+    assert rates[2] and rates[2][-1] != NOMINAL_RATE, "rate nominal at the loss: %s" % rates[2]
+    assert rates[1] and all(rate == NOMINAL_RATE for rate in rates[1]), "rate in search: %s" % rates[1]
 
 
 def case_loss_fixed():
