@@ -47,7 +47,7 @@ status=$?
 [[ $status -eq 0 ]] || fail "klayout exit status $status, see $out/klayout.log"
 [[ -s $out/antenna.lyrdb ]] || fail "no report written"
 
-# markers by rule, with the place of each
+# markers by rule, with the place and the cumulative ratio of each
 python3 - "$out/antenna.lyrdb" <<'EOF'
 import re
 import sys
@@ -62,16 +62,25 @@ if root.find("categories") is None or root.find("items") is None:
     print("antenna_gds: FAIL (report has no categories or items)")
     sys.exit(1)
 
-rules = [category.findtext("name").strip("'") for category in root.iter("category")]
+rules = [category.findtext("name").strip("'") for category in root.find("categories").findall("category")]
 markers = {}
-for item in root.find("items").iter("item"):
+for item in root.find("items").findall("item"):
     rule = item.findtext("category").strip("'")
-    values = [value.text or "" for value in item.iter("value")]
-    points = [float(number) for number in re.findall(r"-?\d+\.?\d*", " ".join(values))]
-    xs, ys = points[0::2], points[1::2]
-    place = f"({min(xs):.2f}, {min(ys):.2f}) to ({max(xs):.2f}, {max(ys):.2f})" if xs else "no shape"
-    extra = [value for value in values if not value.startswith(("polygon", "box", "edge"))]
-    markers.setdefault(rule, []).append(" ".join([place] + extra))
+    ratios = {}
+    xs, ys = [], []
+    for value in item.iter("value"):
+        text = value.text or ""
+        match = re.match(r"\[#(\w+)\] float: (\S+)$", text)
+        if match:
+            ratios[match.group(1)] = float(match.group(2))
+            continue
+        points = [float(number) for number in re.findall(r"-?\d+\.?\d*", text)]
+        xs += points[0::2]
+        ys += points[1::2]
+    place = f"gate at ({min(xs):.2f}, {min(ys):.2f})" if xs else "no shape"
+    sums = [ratio for name, ratio in ratios.items() if name.startswith("sum_") or name == "m1_ratio"]
+    cumulative = f", cumulative ratio up to {max(sums):.1f}" if sums else ""
+    markers.setdefault(rule, []).append(place + cumulative)
 
 print(f"antenna_gds: {len(rules)} rules run")
 for rule, places in sorted(markers.items()):
