@@ -437,6 +437,65 @@ if {$step eq "route"} {
   save_stage ${prefix}_route
 }
 
+# Gate pins whose cumulative antenna ratio on some layer comes within
+# margin_percent of its limit, read from a verbose report of check_antennas
+proc near_limit_pins {report margin_percent} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set pins [dict create]
+  set pin ""
+  set ratio 0.0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s*Cumulative area ratio:\s+([\d.]+)} $line -> ratio]} continue
+    if {[regexp {^\s*Required ratio:\s+([\d.]+) \(Cumulative area\)} $line -> limit]} {
+      if {$limit > 0 && $ratio >= (1.0 - $margin_percent / 100.0) * $limit} {
+        dict set pins $pin [format "%.1f of %.0f" $ratio $limit]
+      }
+    }
+  }
+  close $stream
+  set found {}
+  dict for {name figure} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "eco: antenna report names $name, which is not in the design"
+    }
+    puts "eco: $name at a cumulative ratio of $figure"
+    lappend found $iterm
+  }
+  return $found
+}
+
+# A diode beside each pin, unless its net is at the fanout limit. A diode
+# already on the net does not count, since the ratio shows that none joins the
+# pin's own lower metal. Returns the new cells with their pins.
+proc insert_pin_diodes {iterms diode_master fanout_limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_master]
+  set index 0
+  set created {}
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set loads [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+    if {$loads >= $fanout_limit} {
+      puts "eco: no diode for [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [$net getName] has $loads loads"
+      continue
+    }
+    while {[$block findInst margin_diode_$index] ne "NULL"} {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $master margin_diode_$index]
+    $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend created [list $diode $iterm]
+  }
+  puts "eco: [llength $created] diodes at pins near the antenna limit"
+  return $created
+}
+
 # Antenna repair in a session of its own: in the routing session the router
 # refused the repaired guides as congested (DRT-0352).
 if {$step eq "antenna"} {
@@ -451,12 +510,27 @@ if {$step eq "antenna"} {
   source flow/sram_diodes.tcl
   lassign [missing_sram_diodes $sram_diode_reach $sram_diode_fanout_limit] missing full
   puts "eco: [llength $missing] SRAM pins without a diode, $full more on nets at the fanout limit"
-  if {[llength $missing]} {
+
+  # Pins near the limit get a diode too. The GDS counts a little more metal
+  # than the router's check: run 033 left a hold cell's input at 198.1 here
+  # and at 201.9 in the GDS.
+  check_antennas -verbose -report_file $build/reports/${prefix}_antenna_ratios.rpt
+  set near [near_limit_pins $build/reports/${prefix}_antenna_ratios.rpt $eco_antenna_near_margin]
+
+  if {[llength $missing] || [llength $near]} {
     global_route -start_incremental
     set nets [legalize_sram_diodes [insert_sram_diodes $antenna_diode $sram_diode_reach $sram_diode_fanout_limit]]
+    set before [snapshot]
+    set created [insert_pin_diodes $near $antenna_diode $sram_diode_fanout_limit]
+    set locked [lock_placement $before]
+    detailed_placement
+    unlock_placement $locked
+    foreach entry $created {
+      lappend nets [[[[lindex $entry 0] findITerm A] getNet] getName]
+    }
     global_route -end_incremental
     set block [ord::get_db_block]
-    foreach name $nets {
+    foreach name [lsort -unique $nets] {
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

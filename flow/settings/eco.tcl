@@ -7,6 +7,8 @@ set eco_hold_margin 0.05
 set eco_setup_moves "unbuffer,sizeup,swap,buffer,clone,split"
 set eco_antenna_margin 25
 set eco_antenna_rounds 3
+# pins within this share (%) of their antenna limit get a diode before repair
+set eco_antenna_near_margin 10
 # SRAM outputs: 90% of the 64 fF Liberty limit
 set eco_sram_output_limit 0.0576
 set eco_sram_output_buffer sg13g2_buf_4
