@@ -6,7 +6,7 @@
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
-HANDOFF_RUN ?= 031
+HANDOFF_RUN ?= 034
 HANDOFF_EXCERPT := runs/excerpts/$(HANDOFF_RUN)-handoff-timing.txt
 HANDOFF_OPENROAD := env FLOW_THREADS=1 openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_DIE := $(shell awk '/^set die_size/ {print $$3}' flow/settings/floorplan.tcl)

@@ -14,8 +14,9 @@ if [[ $# -lt 2 ]]; then
   echo "usage: scripts/check_antenna_gds.sh GDS OUT_DIR [THREADS [TOPCELL]]"
   exit 2
 fi
-gds=$1
-out=$2
+# KLayout resolves a relative report path from the GDS's folder
+gds=$(realpath -m "$1")
+out=$(realpath -m "$2")
 threads=${3:-4}
 topcell=${4:-freesia_ralt}
 deck_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
