@@ -6,12 +6,26 @@ fill, for a 64-lead QFN. These notes are for the board and package owners, for
 test, and for whoever drives the chip from a host processor. Pins, frames and
 registers are in the interface specification, behaviour in the specification.
 
-The figures below come from the layout of release 4.0, which run 031 built
-with the steps of ``make signoff`` from a clean checkout (commit c355308). The
+The figures below come from the layout of release 4.1, which run 034 built
+with the steps of ``make signoff`` (runs/032-sram-diodes.rst). The
 sign-off run on it gave SIGNOFF OPEN: every check passes but the routing
 check's top-layer item, which counts the chip's ports on the kit's TopMetal2
 bond pads. ``signoff/pending`` lists it. Tables that carry figures are generated include files, so they
 follow the layout when ``make handoff`` runs on a new one.
+
+Changes from release 4.0
+------------------------
+
+Release 4.1 is release 4.0's RTL and synthesis in a layout with more antenna
+diodes, with the same pins, pad ring, package, clocks, constraints and
+register map. Every SRAM input that logic drives and every flop input that an
+SRAM output drives has a diode beside it, and so has every gate pin that came
+within 10% of its antenna limit, because release 4.0 had three gates inside
+one SRAM over the limit once the metal inside the SRAMs was counted
+(specification, section Floorplan and clocking). The placement up to the clock
+tree, and with it the scan chains (3,267 and 3,266 flops) and the capture
+response, are those of release 4.0. No register or test pattern tells the two
+apart, so the GDS and the hand-off views of one release belong together.
 
 Changes from release 3.1
 ------------------------
@@ -284,10 +298,10 @@ Power
 -----
 
 On the sustained workload (the testbench's ``workload`` run, 16 periods a
-position over a sweep) at the typical corner, release 4.0 takes 37.56 mW from
-VDD and the I/O supply together: 10.28 mW in the clock network, 15.66 mW in
-the registers, 6.25 mW in combinational logic and 5.36 mW in the pads with
-the board's 10 pF loads (release 3.1: 36.82 mW in all; release 3.0: 41.15 mW,
+position over a sweep) at the typical corner, release 4.1 takes 37.48 mW from
+VDD and the I/O supply together: 10.27 mW in the clock network, 15.67 mW in
+the registers, 6.17 mW in combinational logic and 5.36 mW in the pads with
+the board's 10 pF loads (release 4.0: 37.56 mW in all; release 3.1: 36.82 mW; release 3.0: 41.15 mW,
 10.85 in the clock network; release 2.1: 54.86 mW, 24.36 in the clock
 network). The SRAMs' share is what the kit's views give, a few microwatts, and
 is surely low. The workload sweeps in search, with the tracking lanes'
@@ -377,7 +391,7 @@ Scan test
 Every flop but the two synchronizers of ``scan_en`` and ``test_mode`` is on
 one of two chains, chain 0 from ``scan_in[0]`` (pin 8) to ``scan_out[0]``
 (pin 7) and chain 1 from ``scan_in[1]`` (pin 4) to ``scan_out[1]`` (pin 3).
-In release 4.0 chain 0 has 3,267 flops and chain 1 3,266, the spare flops
+In releases 4.0 and 4.1 chain 0 has 3,267 flops and chain 1 3,266, the spare flops
 among them (releases 3.0 and 3.1: 3,254 and 3,253, in another order in each;
 releases 2.0 and 2.1: 3,252 each). Neither chain inverts. Every clock
 gate is open while the synchronized ``scan_en`` is high, so the chains shift
@@ -438,7 +452,7 @@ its name and chain neighbours and changes only its D, so the chain files stay
 as they are and only the capture values of test patterns change. A net from a spare gate that runs more than 200 um, or
 that ends on an SRAM input, should go through the island's buffer to keep its
 slew within the limits. The table lists every spare cell of the layout, with
-the lower-left corner of its cell in die coordinates. In release 4.0 every
+the lower-left corner of its cell in die coordinates. In release 4.1 every
 spare cell is free:
 
 .. include:: handoff_spares.rst
@@ -471,8 +485,12 @@ Further items are added here as they are found.
   domain that needs a flop still needs all layers. The spare flops are free of
   dont_touch, which the clock tree builder needs, so a later repair step could
   resize or move them.
-- ``ID`` reads the same in releases 2.1, 3.0, 3.1 and 4.0 (Changes from release
-  3.1), and only the chain lengths tell release 4.0 apart.
+- ``ID`` reads the same in releases 2.1, 3.0, 3.1, 4.0 and 4.1 (Changes from
+  release 3.1), only the chain lengths tell releases 4.0 and 4.1 from the
+  earlier ones, and nothing but the layout tells release 4.1 from 4.0.
+- The sign-off's antenna check does not see the metal and gates inside the
+  SRAMs. The GDS antenna check of the project, which does, finds no gate over
+  the limit in release 4.1 and three in release 4.0.
 - One spare tie cell, ``spare_main_0_3_tie_0``, lies 40.7 um from its island's
   point, 0.7 um beyond the island's radius, after the legalization of the
   global route stage moved it. It still ties the island's spare gates.

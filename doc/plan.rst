@@ -341,8 +341,9 @@ built from the same number of periods. A sum below the threshold counts a low
 block, and any other sum clears the count. When the count reaches
 ``LOCK_BLOCKS``, altitude valid is cleared and the chip returns to search at the
 next boundary with a move to ``START_BIN``, which also clears the NCO phase and
-the half-chip parity. The block in progress at the return is dropped without a
-swap.
+the half-chip parity. The rate is 2^23 from that boundary on, so ``NCO_RATE``
+reads 0x800000 in search after a loss (run lock_loss reads it once a period).
+The block in progress at the return is dropped without a swap.
 
 Detector
 --------
@@ -623,6 +624,34 @@ own extraction, the second and third against the parasitics that the sign-off
 extracts from the round before; the third round came with release 3.1, after
 run 028 ended with one net over its capacitance limit and 12 ps of setup on
 nets that the second round had routed again.
+
+The router's antenna check sees neither the metal inside an SRAM nor its
+gates, and the kit's antenna deck counts a driver as protection even where
+only a higher metal joins it to the gate. An SRAM's own pin wire already takes a third of the
+technology LEF's cumulative ratio of 200 (``A_ADDR[5]`` has 13.93 um² of
+Metal2 on a 0.20 um² gate, a ratio of 70), so about 130 um of Metal2 to Metal4
+on the gate side of a net breaks the rule. Run 032 found three such SRAM
+gates in the release 4.0 layout, two of them on ``A_ADDR`` pins, at ratios of
+215.0 to 239.4 on Metal4.
+Every SRAM input that logic drives, the clock pins included, and every gate
+input on an SRAM output net therefore gets its own ``sg13g2_antennanp`` beside
+the pin (``flow/sram_diodes.tcl``). The diodes are placed at global route after
+the repair and before the nets are routed again, each legalized alone from its
+pin, and each ECO round's antenna step gives a diode to any such pin that the
+round's edits left without one within 20 um. A net already at the fanout limit
+of 8 gets no diode, and the flow reports it. The tie nets of the constant pins
+get none, since each tie cell sits among the eight neighbouring pins that it
+ties and joins them on the lowest metals. The diodes come after placement and
+are not part of the starting utilization, as the router's own diodes are not.
+
+The GDS also counts a little more metal than the router does: run 033 left a
+hold cell's input at 198.1 by the router's count and 201.9 in the GDS. So
+each ECO round's antenna step gives a diode to every gate pin whose
+cumulative ratio on some layer comes within 10% of its limit by the router's
+count, before the router's own repair of the pins over it.
+``scripts/check_antenna_gds.sh`` (``make own-checks``) checks the final GDS with
+a copy of the kit's antenna deck in which each layer's metal counts wherever no
+diode or driver is joined to the gate by the metals up to that layer.
 
 Two scan chains of about 3,250 flops each are stitched by location after global
 placement, along a serpentine of horizontal bands (``flow/scan_stitch.tcl``).

@@ -40,6 +40,9 @@ run  what                          stage reached  WNS (ns)  TNS (ns)  hold (ns) 
 029  release 3.1, 3 ECO rounds     sign-off       +0.029    0.000     +0.053     0         0    750,086
 030  mended function               sign-off       +0.145    0.000     +0.050     0         0    759,940
 031  release 4.0, area trimmed     sign-off       +0.073    0.000     +0.030     0         0    754,738
+032  release 4.0 rebuilt           third ECO      n/a       n/a       n/a        0         n/a  n/a
+033  SRAM pin diodes               sign-off       +0.063    0.000     +0.050     0         0    757,213
+034  release 4.1, margin diodes    sign-off       +0.049    0.000     +0.037     0         0    757,151
 ===  ============================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002's WNS and hold are of the detailed placement; at its global route the
@@ -52,7 +55,7 @@ scripts built; their overflow is that of the global route before detailed
 routing. Run 010 was built from a branch that was not merged,
 and run 011's sign-off was stopped after its electrical check failed, before
 DRC had finished. ``signoff.csv`` holds the figures that the last ``--record`` wrote
-(run 031's, release 4.0; run 021's ``freesia_ralt_eco`` rows stay from release 2.1). Run 013 stopped in the base flow's second ECO round, run 014's ECO was
+(run 034's, release 4.1; run 021's ``freesia_ralt_eco`` rows stay from release 2.1). Run 013 stopped in the base flow's second ECO round, run 014's ECO was
 built by ``make eco-layout`` on run 012's database, and runs 014 to 016 give
 the ECO layout's figures, whose global route is incremental, so they have no
 overflow figure of their own (runs/014-release-1.2.rst). Run 016 rebuilt
@@ -75,6 +78,13 @@ three small items (one net's capacitance, 12 ps of setup, one clock pin at
 150.27 ps); its build folder was lost with the machine, so its row holds only
 the sign-off's setup figure read at the time. Run 029 is release 3.1, with a
 third ECO round and a 0.21 ns leaf slew target.
+
+Runs 032 to 034 belong to release 4.1 (runs/032-sram-diodes.rst). Run 032
+rebuilt release 4.0 up to its third ECO round's GDS, on which our GDS
+antenna check found three SRAM gates over the limit. Run 033 added the SRAM
+pin diodes from the global route stage on, and run 034 the diodes at pins
+near the limit in the ECO rounds. Each took the stages before its change
+from the run before, and ran the rest of the ``signoff`` target's steps.
 
 Runs 030 and 031 belong to release 4.0 (runs/030-release-4.0.rst). Run 030
 is the mended RTL, whose sign-off failed the clock slew limit on one spare

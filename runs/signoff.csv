@@ -1,19 +1,19 @@
 name,figure,value
 freesia_ralt,bench_period_cycles,4094
-freesia_ralt,cell_area_um2,754738
+freesia_ralt,cell_area_um2,757151
 freesia_ralt,core_area_um2,2.03704e+06
 freesia_ralt,die_area_um2,4.43102e+06
-freesia_ralt,excepted_endpoints,27164
+freesia_ralt,excepted_endpoints,27116
 freesia_ralt,exceptions,37
-freesia_ralt,hold_slack_ns,0.030174
+freesia_ralt,hold_slack_ns,0.037284
 freesia_ralt,max_delays_ns,62
 freesia_ralt,multicycles,6
 freesia_ralt,period_ns,7.2727
-freesia_ralt,power_mw,37.5548
-freesia_ralt,setup_slack_ns,0.073287
+freesia_ralt,power_mw,37.4795
+freesia_ralt,setup_slack_ns,0.049075
 freesia_ralt,synth_cells,41609
-freesia_ralt,timed_endpoints,46549
-freesia_ralt,wire_length_um,2.055e+06
+freesia_ralt,timed_endpoints,46525
+freesia_ralt,wire_length_um,2.0537e+06
 freesia_ralt_eco,bench_period_cycles,4094
 freesia_ralt_eco,cell_area_um2,787226
 freesia_ralt_eco,core_area_um2,2.03704e+06
