@@ -625,14 +625,15 @@ extracts from the round before; the third round came with release 3.1, after
 run 028 ended with one net over its capacitance limit and 12 ps of setup on
 nets that the second round had routed again.
 
-The router's antenna check sees neither the metal inside an SRAM nor its
-gates, and the kit's antenna deck counts a driver as protection even where
-only a higher metal joins it to the gate. An SRAM's own pin wire already takes a third of the
-technology LEF's cumulative ratio of 200 (``A_ADDR[5]`` has 13.93 um² of
+The router's antenna check sees neither the metal inside an SRAM nor its gates,
+and the kit's antenna deck counts a driver as protection even where only a
+higher metal joins it to the gate. An SRAM's own pin wire already takes a third
+of the technology LEF's cumulative ratio of 200 (``A_ADDR[5]`` has 13.93 um² of
 Metal2 on a 0.20 um² gate, a ratio of 70), so about 130 um of Metal2 to Metal4
-on the gate side of a net breaks the rule. Run 032 found three such SRAM
-gates in the release 4.0 layout, two of them on ``A_ADDR`` pins, at ratios of
-215.0 to 239.4 on Metal4.
+on the gate side of a net breaks the rule. Run 032 found three such SRAM gates
+in the release 4.0 layout, two of them on ``A_ADDR`` pins, at ratios of 215.0
+to 239.4 on Metal4.
+
 Every SRAM input that logic drives, the clock pins included, and every gate
 input on an SRAM output net therefore gets its own ``sg13g2_antennanp`` beside
 the pin (``flow/sram_diodes.tcl``). The diodes are placed at global route after
@@ -644,14 +645,14 @@ get none, since each tie cell sits among the eight neighbouring pins that it
 ties and joins them on the lowest metals. The diodes come after placement and
 are not part of the starting utilization, as the router's own diodes are not.
 
-The GDS also counts a little more metal than the router does: run 033 left a
-hold cell's input at 198.1 by the router's count and 201.9 in the GDS. So
-each ECO round's antenna step gives a diode to every gate pin whose
-cumulative ratio on some layer comes within 10% of its limit by the router's
-count, before the router's own repair of the pins over it.
-``scripts/check_antenna_gds.sh`` (``make own-checks``) checks the final GDS with
-a copy of the kit's antenna deck in which each layer's metal counts wherever no
-diode or driver is joined to the gate by the metals up to that layer.
+The GDS counts a little more metal than the router does, and run 033 left a
+hold cell's input at 198.1 by the router's count and at 201.9 in the GDS. So
+each ECO round's antenna step gives a diode to every gate pin whose cumulative
+ratio on some layer comes within 10% of its limit by the router's count, before
+the router's own repair of the pins over it. ``scripts/check_antenna_gds.sh``
+(``make own-checks``) checks the final GDS with a copy of the kit's antenna
+deck in which each layer's metal counts wherever no diode or driver is joined
+to the gate by the metals up to that layer.
 
 Two scan chains of about 3,250 flops each are stitched by location after global
 placement, along a serpentine of horizontal bands (``flow/scan_stitch.tcl``).
