@@ -49,12 +49,12 @@ other cell locked. The global route stage places them after its repair and
 before it routes the nets again, and each ECO round's antenna step places one
 for any such pin that has no diode within 20 um. Run 033 took the stages up
 to the clock tree from run 032 (same inputs, found up to date by
-``flow/stage.sh``) and built the rest at 64cb27b in another clone.
+``flow/stage.sh``) and built the rest in another clone, first at 7aca5ce.
 
 The first ECO round stopped at once: hold repair buffers ahead of an SRAM pin
 and its diode together, and the diode was dont_touch (RSZ-3006). The diodes
-are no longer dont_touch, and the layout was built again from the global
-route stage.
+are no longer dont_touch (eedb8c7), and the layout was built again from the
+global route stage with those flow files.
 
 =====================================  ===================  ===================
 figure                                 run 032 (release     run 033
@@ -149,6 +149,13 @@ absolute paths (9808605) it ran again on the same GDS and passed::
 
    antenna_gds: 31 rules run
    antenna_gds: PASS (0 markers)
+
+The release run (``signoff run signoff/freesia_ralt.toml --release -j 4``, at
+1b0892c on run 034's layout in the same clone, 46 min) gave SIGNOFF FAIL, 29
+passed, failing only the routing ``top_layer`` item, with ``lock``, ``goals``
+and ``record`` passing; its DRC left out the kit's extra rules deck, which the
+whole sign-off of run 034 ran and passed. CI (``.ci/run``, empty HOME, fresh
+clone) passed at 1b0892c in 10 min 41 s.
 
 The own checks' planted faults were caught 10 of 10, the power split matched
 the power check in every group and caught 6 of 6 faults

@@ -2,7 +2,7 @@
 
 freesia-ralt is the baseband processor of a pseudo-noise radar altimeter in IHP SG13G2 at 137.5 MHz. It drives the transmitter with a 1,023-chip code at 34.375 Mchip/s, reads a dual 10-bit ADC at two complex samples per chip, correlates the echo in a bank of lag lanes at half-chip spacing, accumulates a 1,024-bin delay profile in eight 256x32 SRAMs, finds the earliest ground return and tracks it with a second-order code-delay loop. The chip is one flat level, `freesia_ralt`, with a 64-pad ring for a 64-lead QFN.
 
-Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row, and one of our own checks fails by 0.7 um (a spare tie cell). Release 4.1 is the current release.** Release 4.1 is release 4.0's RTL in a layout with antenna diodes at the SRAM pins (runs/032-sram-diodes.rst). The sign-off's antenna check and the router's passed release 4.0, but neither sees the metal and gates inside an SRAM, and our GDS antenna check, which does, found three gates inside pair 1's SRAM b over the ratio of 200 (up to 239.4 on Metal4). Every SRAM input that logic drives and every flop input on an SRAM output now has its own diode beside the pin, placed before the nets are routed again at global route, and each ECO round gives a diode to every gate pin within 10% of its antenna limit. Run 034 built that layout, and the whole sign-off on it gave SIGNOFF OPEN: 28 checks pass, the power goals among them (`power_mw` at most 44.0 and `clock_power_mw` at most 16.0), and only the routing check's `top_layer` item is open, which counts the chip's ports on the kit's TopMetal2 bond pads, with our own signal-layer check standing in. Our GDS antenna check finds no gate over the limit on it. Our other own checks, the scan capture run among them, the power split and their planted faults pass on the release 4.1 layout, all but the floorplan check of the final layout, on which one spare tie cell lies 40.7 um from its island's point against the 40 um radius, as in release 4.0 (What is open). The testbench's `lock_loss` run now reads `NCO_RATE` in every period, which catches a sequencer that keeps the loop's rate when it leaves track. **Release 4.1** is the commit that adds runs/032-sram-diodes.rst, and a later commit records its release run (`signoff run signoff/freesia_ralt.toml --release -j 4` on run 034's layout).
+Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row, and one of our own checks fails by 0.7 um (a spare tie cell). Release 4.1 is the current release.** Release 4.1 is release 4.0's RTL in a layout with antenna diodes at the SRAM pins (runs/032-sram-diodes.rst). The sign-off's antenna check and the router's passed release 4.0, but neither sees the metal and gates inside an SRAM, and our GDS antenna check, which does, found three gates inside pair 1's SRAM b over the ratio of 200 (up to 239.4 on Metal4). Every SRAM input that logic drives and every flop input on an SRAM output now has its own diode beside the pin, placed before the nets are routed again at global route, and each ECO round gives a diode to every gate pin within 10% of its antenna limit. Run 034 built that layout, and the whole sign-off on it gave SIGNOFF OPEN: 28 checks pass, the power goals among them (`power_mw` at most 44.0 and `clock_power_mw` at most 16.0), and only the routing check's `top_layer` item is open, which counts the chip's ports on the kit's TopMetal2 bond pads, with our own signal-layer check standing in. Our GDS antenna check finds no gate over the limit on it. Our other own checks, the scan capture run among them, the power split and their planted faults pass on the release 4.1 layout, all but the floorplan check of the final layout, on which one spare tie cell lies 40.7 um from its island's point against the 40 um radius, as in release 4.0 (What is open). The testbench's `lock_loss` run now reads `NCO_RATE` in every period, which catches a sequencer that keeps the loop's rate when it leaves track. **Release 4.1** is commit 1b0892c. Its release run (`signoff run signoff/freesia_ralt.toml --release -j 4`, on run 034's layout in the same clone) passes 29 checks, `lock`, `goals` and `record` among them, and fails only the routing `top_layer` item, because the release bars fail every open item, as for the earlier releases; its DRC leaves out the kit's extra rules deck above 10,000 cells, which the whole run 034 ran and passed. Later commits add the release run's record and a rewrap of the specification's antenna paragraphs.
 
 ![Layout of release 4.1, its 615 SRAM pin diodes in red](runs/034-diodes.png)
 
@@ -10,7 +10,7 @@ Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row, an
 
 | release | commit | layout | starting utilization | release run |
 |---|---|---|---|---|
-| 4.1 | the commit that adds runs/032-sram-diodes.rst | run 034 (the stages of `make signoff`, see below) | 51.90% with the spares | recorded in a later commit |
+| 4.1 | 1b0892c | run 034 (the stages of `make signoff`, see below) | 51.90% with the spares | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/032-sram-diodes.rst) |
 | 4.0 | c355308 | run 031 (the steps of `make signoff` at c355308) | 51.90% with the spares | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/030-release-4.0.rst) |
 | 3.1 | b5445bf | run 029 (`make signoff` at b5445bf) | 51.76% with the spares | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/022-release-3.0.rst) |
 | 3.0 | 2522809 | run 024 (`make signoff` at 2522809) | 51.90% with the spares | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/022-release-3.0.rst) |
@@ -20,13 +20,13 @@ Status: **not signed off. SIGNOFF OPEN, whose one open item is a `tool:` row, an
 | 1.1 | ded2ac4 | run 012 (`make signoff` at ce25150) | 51.95% | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/012-release-1.1.rst) |
 | 1.0 | 6e16f1f | run 008 (`make signoff` at 62def9d) | 52.2% (missed) | SIGNOFF FAIL, 29 passed, failed only the `top_layer` item (runs/008-signoff.rst) |
 
-Each release rebuilds from its own commit with an empty `build/`: `git checkout` of release 4.1's commit (the one that adds runs/032-sram-diodes.rst), `c355308` (4.0), `b5445bf` (3.1), `2522809` (3.0), `fa1b4ba` (2.1), `59968e7` (2.0), `eb4deb1` (1.2), `ded2ac4` (1.1) or `6e16f1f` (1.0), then `make signoff`. `signoff lock` compares the specification's limits alone, which are the same at every release commit, so the lock should pass at each of them; `signoff lock` was run at 59968e7 and fa1b4ba and passed there. The earlier releases' benches are their own. No earlier release has been rebuilt this time. At release 2.1's commit, `make signoff` builds release 2.0's database from the sources of that commit, signs it off, applies `eco/rearm.patch` to a copy of the sources, builds the ECO from `eco/map.txt` on the database and signs that off, and `make eco-handoff` then builds its views. At release 1.2's commit, `make signoff` builds release 1.1's database and then release 1.2's ECO on it in the same way (run 016). Release 4.0 is a full layout from the RTL and needs none of those ECO scripts, which stay at those commits.
+Each release rebuilds from its own commit with an empty `build/`: `git checkout 1b0892c` (4.1), `c355308` (4.0), `b5445bf` (3.1), `2522809` (3.0), `fa1b4ba` (2.1), `59968e7` (2.0), `eb4deb1` (1.2), `ded2ac4` (1.1) or `6e16f1f` (1.0), then `make signoff`. `signoff lock` compares the specification's limits alone, which are the same at every release commit, so the lock should pass at each of them; `signoff lock` was run at 59968e7 and fa1b4ba and passed there. The earlier releases' benches are their own. No earlier release has been rebuilt this time. At release 2.1's commit, `make signoff` builds release 2.0's database from the sources of that commit, signs it off, applies `eco/rearm.patch` to a copy of the sources, builds the ECO from `eco/map.txt` on the database and signs that off, and `make eco-handoff` then builds its views. At release 1.2's commit, `make signoff` builds release 1.1's database and then release 1.2's ECO on it in the same way (run 016). Release 4.0 is a full layout from the RTL and needs none of those ECO scripts, which stay at those commits.
 
-Run 034 is the layout of release 4.1, built by the stages of the `signoff` target in three fresh clones. Run 032 ran `make signoff` at f0ba240 from an empty `build/` up to the third ECO round's GDS (its whole sign-off was stopped). Run 033 took run 032's stages up to the clock tree and built global and detailed routing at 64cb27b, and run 034 took those and ran the three ECO rounds, the two parasitics runs between them and the whole sign-off at 6452623. `flow/stage.sh` found every stage taken over up to date, since its inputs had the same content, so `make signoff` at the release commit should build the same layout, but it was not run end to end. Our own checks ran once the sign-off's parasitics were written; the GDS antenna check ran again after its report path was mended at 9808605.
+Run 034 is the layout of release 4.1, built by the stages of the `signoff` target in three fresh clones. Run 032 ran `make signoff` at f0ba240 from an empty `build/` up to the third ECO round's GDS (its whole sign-off was stopped). Run 033 took run 032's stages up to the clock tree and built global and detailed routing with the flow files of eedb8c7, and run 034 took those and ran the three ECO rounds, the two parasitics runs between them and the whole sign-off at 6452623. `flow/stage.sh` found every stage taken over up to date, since its inputs had the same content, so `make signoff` at the release commit should build the same layout, but it was not run end to end. The whole sign-off ran at 6452623 and the release run at 1b0892c, whose layout inputs are the same. Our own checks ran once the sign-off's parasitics were written; the GDS antenna check ran again after its report path was mended at 9808605.
 
 ## Targets and results
 
-Every figure in this table comes from run 034 (release 4.1, layout inputs of 6452623): the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults, and the power split. CI (`.ci/run`, empty HOME, fresh clone) passed on the build machine at 70f1c76 in 8 min 43 s (release 4.0's sources with the documents of the offset between `ALTITUDE` and the pin delay); `make handoff`, `make handoff-check` and `make handoff-check-faults` ran on run 034's layout with its sign-off parasitics (both pass, 5 of 5 damaged views caught), and `doc/handoff_*.rst` are its tables.
+Every figure in this table comes from run 034 (release 4.1, layout inputs of 6452623): the whole sign-off (`signoff run signoff/freesia_ralt.toml --record`), our own checks and their planted faults, and the power split. CI (`.ci/run`, empty HOME, fresh clone) passed on the build machine at 1b0892c (release 4.1) in 10 min 41 s, while the release run shared the cores, and at 70f1c76 (release 4.0's sources with the documents of the offset between `ALTITUDE` and the pin delay) in 8 min 43 s. `make handoff`, `make handoff-check` and `make handoff-check-faults` ran on run 034's layout with its sign-off parasitics (both pass, 5 of 5 damaged views caught), and `doc/handoff_*.rst` are its tables.
 
 | target | limit | result, run 034 (release 4.1) |
 |---|---|---|
